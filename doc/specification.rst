@@ -1,0 +1,713 @@
+Gypsum-QM specification
+=======================
+
+Gypsum-QM is the queue manager on each die of a four-die switch. It keeps the
+die's 8,192 buffer cells in 1,024 linked-list queues, admits every enqueue against
+a per-class threshold on the queue's depth summed over all four dies, and trades
+tokens, confirms and depth reports with the three other dies over
+source-synchronous lanes. It is built in ASAP7 for an 800 MHz core clock and is
+hardened as one flat level, ``gypsum_qm``, with 19 SRAM macros and about 50,000
+placed instances.
+
+The ports, registers, message formats and the outcome wherever requests meet are
+given in *Gypsum-QM interface*. This document gives the structure and the rules
+that the RTL, the reference model and the testbench share. Numbers that
+verification needs are given once, here or there.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - u_engine
+     - qm_engine
+     - the enqueue, dequeue and free-return buffers, the issue logic, the answer
+       registers, and four slices u_slice0 to u_slice3 (qm_slice)
+   * - u_ledger
+     - qm_ledger
+     - eight banks, each a qm_rf_128x64 with its own read-modify-write pipeline,
+       forwarding registers, source queues and arbiter; the class thresholds; the
+       admission decision
+   * - u_token0..2
+     - qm_token
+     - the token tracker of link k: outstanding-token memory (qm_rf_128x64), token
+       id pool, confirm and reject handling, purge
+   * - u_link0..2
+     - qm_link
+     - the link adapter of link k: link state and INIT exchange, credits, message
+       packing and unpacking, the coalescing window, the owner's result store, the
+       receive and transmit crossing FIFOs (qm_async_fifo), u_rx (qm_lane_rx) and
+       u_tx (qm_lane_tx)
+   * - u_refresh
+     - qm_refresh
+     - the refresh walk over all 1,024 queues, shared by the three links
+   * - u_ring
+     - qm_ring
+     - the ring node on ring_clk, the register bridge to core_clk, and the
+       registers
+   * - u_rst_*
+     - qm_reset_sync
+     - one reset synchronizer for each reset input and domain
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - word
+   * - link memory, one a slice
+     - fakeram7_2048x39
+     - [38:32] check bits, [31:19] next pointer, [18:5] metadata, [4:3] state
+       (0 FREE, 1 VALID, 2 PENDING, 3 SKIP), [2:0] queue tag
+   * - head/tail table, one a slice
+     - fakeram7_256x34
+     - [33:21] head, [20:8] tail (the placeholder), [7] empty, [6] error, [5:0] 0,
+       ... see Slice
+   * - ledger bank, eight
+     - fakeregfile_128x64
+     - [15:0] local depth, [31:16] shadow of link 0's partner, [47:32] link 1's,
+       [63:48] link 2's
+   * - outstanding tokens, one a link
+     - fakeregfile_128x64
+     - [12:0] cell pointer, [25:13] next placeholder, [35:26] queue, [49:36]
+       metadata, [50] epoch, [63:51] 0
+
+The check bits are a (39,32) SEC-DED code over bits [31:0] of the link word, an
+extended Hamming code. The 32 data bits take, in order, the positions 3, 5, 6, 7,
+9 and onwards up to 38 of a codeword numbered from 1, skipping the powers of two.
+Check bit i (bit 32 + i, i = 0 to 5) is the parity of the data bits whose position
+has bit i set, and check bit 6 (bit 38) is the parity of the 32 data and 6 check
+bits, so a word of all zeros has all-zero check bits. The queue tag of a cell of queue Q is ``Q[7:5] ^ Q[2:0] ^ {1'b0,
+Q[9:8]}``. The head/tail word keeps head in [33:21], tail in [20:8], empty in [7],
+error in [6], and even parity of [33:6] in [5]; bits [4:0] are 0. A head/tail
+parity error is handled as a double-bit error of the queue.
+
+Slice
+-----
+
+Each slice owns the queues whose ``queue[4:3]`` is its number, 256 of them, and
+the 2,048 cells whose ``ptr[1:0]`` is its number.
+
+Lists and placeholders
+~~~~~~~~~~~~~~~~~~~~~~
+
+A non-empty queue has a head and a tail. The tail is a placeholder: a cell owned by
+the queue whose link word is not yet written. The head is the first cell, or the
+placeholder itself when all of the queue's cells have been dequeued and a PENDING
+cell is not in front. An empty queue owns no pointer and has empty set in its
+head/tail word.
+
+Append of a cell to queue Q with old placeholder P and new placeholder N (taken
+from the pool):
+
+* Q empty: take two pointers, P and N. Write P's link word {next N, meta, state,
+  tag}. Head/tail becomes {head P, tail N, empty 0}.
+* Q not empty: P is the tail. Write P's link word {next N, meta, state, tag}.
+  Head/tail becomes {head unchanged, tail N}.
+
+The state is VALID for a local queue and PENDING for a remote one. The answered
+pointer is P in both cases.
+
+Dequeue of queue Q with head H and tail T:
+
+* empty set, or H equals T: answer empty.
+* error set: answer error.
+* Otherwise read H's link word and correct it. By state: PENDING answers empty and
+  changes nothing. VALID answers H with its metadata and the head becomes next;
+  when next equals T the queue has no more cells, so T returns to the pool and
+  empty is set. SKIP returns H to the pool, the head becomes next (with the same
+  rule for T), and the dequeue goes on with the new head two cycles later. FREE, a
+  tag mismatch or a double-bit error set the error bit and answer error.
+
+The only writes to a link word are the append (VALID or PENDING), the confirm
+write (VALID or SKIP, from the token tracker, with the same next pointer and
+metadata), and the free-list spill (FREE with next the old free-list head).
+
+Pipeline
+~~~~~~~~
+
+An operation issued to a slice in cycle t (an append or a dequeue) reads the
+head/tail table with address presented in cycle t, so the word is in the macro's
+output in t+1. The table is written back in t+3, and the next operation issued to
+that slice on the same queue, which can come at t+2 at the earliest, takes head,
+tail, empty and error from the pending write-back register and not from the table
+(head/tail forwarding). A slice accepts an operation every second cycle at most, so
+table reads fall in the cycles of one parity and write-backs in the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - append
+     - dequeue
+   * - t
+     - table read; ledger reads the entry (admission)
+     - table read
+   * - t+1
+     - table word; ledger adds and compares; resources checked
+     - table word; link memory read at head
+   * - t+2
+     - decision; pool pops; link memory write at P
+     - link word out, corrected and registered
+   * - t+3
+     - table write-back; answer registered
+     - table write-back; answer registered (or SKIP re-issue)
+
+The link memory is thus used at t+2 by an append and at t+1 by a dequeue. The
+other cycles serve, in round-robin order with new appends, the confirm writes from
+the three token trackers, free-list spills and refills. The list loop (link word
+out at t+2, correction into the head register, address of the next read at t+3)
+sets the rate of one queue to one dequeue every second cycle.
+
+Free pool
+~~~~~~~~~
+
+Each slice has a pool of 16 pointers in flops, a fresh-row counter and a free list
+in its link memory. A new placeholder comes from the pool, else from the fresh-row
+counter (rows never used since reset, 0 to 2,047), else nowhere: the pool is
+refilled from the free list in spare link-memory cycles whenever it holds fewer
+than 8 pointers and the free list is not empty, and an append that finds too few
+pointers in pool and counter together is refused. Free returns from deq_free, SKIP
+cells and released placeholders enter the pool, and when it holds 16 the oldest is
+spilled to the free list in a spare cycle. The pool, the counter and the free list
+always hold exactly the pointers that no queue, token or scheduler owns.
+
+Issue
+~~~~~
+
+The enqueue, dequeue and free-return buffers each hold two requests; ready is high
+when a buffer has a free entry, counting the request taken in the same cycle. In
+each cycle the issue logic may send the oldest enqueue and the oldest dequeue to
+their slices, each only if its slice issued nothing in the cycle before and the
+two go to different slices. When both want one slice, the one that waited longer
+goes first, the enqueue on a tie. A dequeue whose SKIP walk continues holds its
+slice as if newly issued. One free return a cycle goes to its slice's pool.
+
+An enqueue also needs its ledger bank: the ledger accepts one admission a cycle,
+always ahead of the bank's other sources.
+
+Ledger
+------
+
+The ledger has eight banks. Bank b holds the entries of the queues with
+``queue[5:3] = b``, at entry ``{queue[9:6], queue[2:0]}``. Both ports of the
+register file run on core_clk.
+
+Operations
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - source
+     - effect
+   * - admit
+     - engine
+     - compute sum + 1 <= threshold with the other conditions from the engine;
+       when admitted, local + 1
+   * - decrement
+     - engine, after a VALID dequeue
+     - local - 1
+   * - back-out
+     - token tracker k, after a reject or purge
+     - local - 1; on a reject (not a purge) also shadow of the owner := 0xFFFF
+   * - token check
+     - link k, TOKEN from its partner (this die owns the queue)
+     - compute sum + 1 <= THRESH[class]; if so shadow k + 1 and the result is
+       accept, else reject; the result goes to link k's result store
+   * - depth write
+     - link k, DEPTH from its partner
+     - shadow k := depth
+   * - refresh read
+     - refresh walk
+     - read local; report to the refresh unit
+   * - query
+     - register LEDGER_QUERY
+     - read the whole entry into LEDGER_LO and LEDGER_HI
+
+Depths saturate at 0 and 0xFFFF. A decrement or back-out of a local depth of 0 is
+a design error that the reference model flags.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Each bank runs one operation a cycle. In cycle s the arbiter picks an operation
+and presents the read address. In s+1 the entry is at the register file's output;
+the new value is computed and registered. In s+2 it is written with a mask on the
+field that changes (two fields for a reject back-out). An operation in s+1 whose
+entry equals that of the operation one cycle ahead takes the entry from the
+write-back register of that operation; one whose entry equals that of the operation
+two cycles ahead takes it from the second write-back register, because the write
+of that operation lands at the same edge as this read.
+
+When an admission or token check follows another admission or token check on the
+same entry, the second waits one cycle, so the sum and compare are never fed from
+the write-back register of the cycle before. Other operations never wait.
+
+The arbiter serves the admission first. The other sources (decrement, back-outs
+from each token tracker, link operations from each link, refresh read, query) each
+have a two-entry queue in front of the bank and are served in round-robin order. A
+source whose queue is full is held back at its producer: the engine does not
+issue a dequeue whose bank has no room for its decrement, a token tracker waits, a
+link stops reading its receive FIFO, and the refresh walk waits.
+
+Depth changes
+~~~~~~~~~~~~~
+
+Every change of a local depth (admit, decrement, back-out) is offered, as the
+queue and the new local depth, to the coalescing windows of the three links in the
+cycle after it is computed. The windows take one change a cycle, picked in
+round-robin order among the banks. A change that is not taken is dropped and counts
+as a window drop on every link.
+
+Token tracker
+-------------
+
+Tracker k holds the cells of remote queues owned by link k's partner until that
+die answers their tokens.
+
+Token ids
+~~~~~~~~~
+
+128 token ids, each free or outstanding. The tracker offers the lowest free id to
+the admission. When an admission is decided for a remote queue of link k, the
+tracker marks the id outstanding, writes the token word ({cell P, next placeholder
+N, queue, metadata, epoch}) and queues the TOKEN for its link. TOKENs leave in
+admission order.
+
+Results
+~~~~~~~
+
+A CONFIRM result from the link names a token id, accept or reject, and the epoch of
+the token. A result whose epoch differs from the link's current epoch, or whose id
+is not outstanding, is dropped and counted as a protocol error. Otherwise the
+tracker reads the token word and asks the slice of the cell for a confirm write:
+state VALID on accept, SKIP on reject, with the same next pointer, metadata and
+tag. On reject it also sends a back-out to the ledger. The id is then free.
+Results of one link are handled one a cycle, in arrival order.
+
+Purge
+~~~~~
+
+When the link goes down every outstanding token is rejected locally: the tracker
+walks the ids, writes each outstanding cell SKIP and sends a back-out (without
+setting the owner's shadow). While the purge runs the link stays down and the
+tracker offers no token id. Then the epoch flips.
+
+Links
+-----
+
+Link states
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - DOWN
+     - a side of one of the link's crossing FIFOs is in reset, or link_enable is
+       0, or a purge is running; nothing is sent
+   * - SYNC
+     - every side is out of reset; INIT is sent every 32 core cycles
+   * - UP
+     - traffic
+
+A link enters DOWN from SYNC or UP when a FIFO side goes into reset, when
+link_enable falls, when the die id changes, or when an INIT with ack 0 arrives in
+UP (the partner restarted). On entering DOWN the link flips its epoch, clears its
+window, its result store and its credit counters, starts the purge of its token
+tracker, and discards every message it reads from its receive FIFO until it leaves
+DOWN. It leaves DOWN for SYNC when the purge is done, every side of both FIFOs is
+out of reset and link_enable is 1.
+
+Link start
+~~~~~~~~~~
+
+INIT and CREDIT messages are never written into the receive FIFO, so they cost no
+credit and are sent whatever the credit count. The receive lane keeps the fields
+of the last INIT in a holding register and flips a toggle, which the core side
+synchronizes and then reads the held fields. INITs are at least 32 core cycles
+apart, far more than the synchronizer needs.
+
+In SYNC the link sends INIT with ack = seen every 32 core cycles, where seen is set
+when an INIT has been received since the link entered SYNC. An INIT whose die id is
+not the expected partner's, ``(die_id + k + 1) mod 4``, is a protocol error and is
+otherwise ignored. When an INIT with ack 1 arrives in SYNC, the link sends one INIT
+with ack 1 as its next message and enters UP eight core cycles later. In UP an INIT
+with ack 1 is ignored, and an INIT with ack 0 takes the link to DOWN.
+
+This settles the start-up race between two dies that leave reset at different
+times. An INIT that is lost because the partner's receive side is still in reset is
+simply repeated. Only an unacknowledged INIT means a restart, and a die sends
+unacknowledged INITs only before it has seen one of the partner's, so the INITs
+still in flight when a die comes up never restart the partner.
+
+Credits
+~~~~~~~
+
+The receive FIFO holds 32 messages. Every message carries the sender's credit
+count: the number of entries that its core side has read from its receive FIFO
+since the link entered SYNC, mod 64. The count is 0 in every INIT, because nothing
+is read in SYNC. The sender of a TOKEN, CONFIRM or DEPTH needs a credit: it may
+send one while the number sent since it entered UP, less the partner's credit
+count as received, is below the partner's grant (32).
+
+The receive lane takes the credit count off each message before the FIFO. Because
+a message lasts two lane cycles and the partner can free two entries in that time,
+the received count can jump by more than one. The lane therefore keeps its own
+count, which steps by one towards the received count in every rx_clk cycle (and is
+set to the received count by an INIT, which carries 0), and sends only that count's
+registered Gray code to core_clk through a two-flop synchronizer. Every value the
+core side samples is then a count that was really reached, and never more than the
+partner has freed.
+
+A CREDIT message is sent whenever the link is UP, its transmit FIFO has room and
+nothing else is ready, so an idle lane carries a CREDIT every two cycles and every
+lane runs at 500 M messages a second.
+
+Receive FIFO depth. A credit returns after the receiver's core reads an entry,
+writes its count into its next message (1 cycle), the message crosses its transmit
+FIFO (up to 4 messages, 8 ns, ahead of it and a 3-cycle pointer synchronizer),
+is serialized (2 ns), crosses the PHY and the wires (up to 4 ns, the PHY's figure
+is taken as a budget), is captured and paired (3 ns), steps the count (up to 2 ns
+behind), and crosses the Gray synchronizer (2 core cycles, 2.5 ns): about 23 ns
+one way. The message that the credit allows then takes the same path the other way
+(about 21 ns) and crosses the receive FIFO's synchronizer (2.5 ns) before it is
+read: about 47 ns in all, or 24 messages at 2 ns each. 32 entries cover it with 8
+to spare, so the credit loop never holds a lane below its full rate.
+
+Transmit order
+~~~~~~~~~~~~~~
+
+In UP the core side builds one message whenever the transmit FIFO has room:
+
+1. the refresh report pair, when a refresh slot is due (every eighth message
+   after the last refresh report) and the pair is ready and may leave;
+2. otherwise TOKEN and CONFIRM in turn when both are ready, else the one that is;
+3. otherwise a DEPTH from the window, when it holds a report that may leave;
+4. otherwise CREDIT.
+
+A TOKEN carries up to two tokens and a CONFIRM up to six results. A DEPTH carries
+two reports (the second is invalid when only one is ready).
+
+A DEPTH report must never leave ahead of the TOKEN of a cell that its depth counts.
+Each link counts the tokens admitted for it and the tokens it has sent, in 8 bits.
+A report keeps the admitted count as it was when its depth was read (for a window
+report, when the change was offered; for a refresh report, when the refresh read
+its depth), and may leave only when the sent count has reached it. Since TOKENs
+leave in admission order and at two a message, a report waits a few messages at
+most.
+
+Coalescing window
+~~~~~~~~~~~~~~~~~
+
+Each link has a window of ``COALESCE_QUEUES`` entries (16, allowed 8 to 32). A
+local depth change for a queue that is in the window replaces that entry's depth
+and count. Otherwise it takes a free entry, or, when the window is full, it is
+dropped and counted in LINK_ERRORS. Reports leave from the window oldest first. A
+link that is not UP drops every change without counting.
+
+Refresh
+~~~~~~~
+
+The refresh walk reads the local depth of queues 0 to 1,023 in turn, two at a
+time, through the ledger's refresh source, and offers each pair to all three links
+together with each link's admitted-token count. The walk reads the next pair when
+every link that is UP has sent the current one. A link sends the pair in its
+refresh slot, one message in eight, so each partner's shadows are rewritten within
+512 x 8 messages x 2 ns = 8.2 us of any change, whatever the load.
+
+Owner side
+~~~~~~~~~~
+
+A TOKEN from the partner gives one token check each (the queue must be local: a
+token for a queue that this die does not own is a protocol error and is answered
+reject). Each link has a result store with one entry a token id, so taking a TOKEN
+from the receive FIFO never waits for a transmit credit. The check's result is
+written into its id's entry. The CONFIRM builder collects pending results in id
+order from a rotating pointer, up to six a message, and sends the partner's epoch
+of the TOKENs that asked. A result is stored only when the link is still in the UP
+period in which its TOKEN arrived. A TOKEN for an id whose result is still pending
+is a protocol error, and the new check replaces the old.
+
+A DEPTH from the partner gives one depth write a report.
+
+Message handling order at the core side of the receive path is the FIFO's. A
+message with a type that is not TOKEN, CONFIRM or DEPTH (INIT and CREDIT never
+reach the FIFO) is a protocol error. The dispatch sends up to two ledger
+operations a cycle to different banks and up to one result a cycle to the tracker.
+
+Receive and transmit lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive lane captures rx data and valid in one row of 33 flops on rx_clk. A
+beat with bit 31 set starts a message, and the next valid beat with bit 31 clear
+completes it. A beat with bit 31 clear that follows no first beat, or a first beat
+that follows a first beat, drops what was held. A message that finds the receive
+FIFO full is dropped; with credits kept this never happens.
+
+The transmit lane reads its transmit FIFO (4 messages) on tx_clk and sends the
+two beats of each message in consecutive cycles from one row of 33 flops. Between
+messages valid is low. The forwarded clock txK_fclk is tx_clk itself, so data
+leaves edge-aligned with it and the partner captures with its own input delay.
+
+Register ring node
+------------------
+
+The ring node takes each frame into a seven-byte buffer on ring_clk. When it
+targets this die and is not done, the node hands the access to core_clk with a
+request and acknowledge handshake (request toggled on ring_clk, synchronized to
+core_clk, the address and data held steady until the acknowledge comes back), and
+the core side carries it out and returns the read data with the acknowledge. The
+node then sends the frame, changed as *Gypsum-QM interface* says. A frame for
+another die is sent unchanged. The ledger query is answered later: LEDGER_QUERY
+bit 31 tells when the entry has been read.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - core_clk
+     - 1.25 ns
+     - everything but the lane edges and the ring node
+   * - rx_clk0 to rx_clk2
+     - 1.0 ns
+     - capture row, beat pairing, credit stepping, INIT holding, receive FIFO
+       write side
+   * - tx_clk
+     - 1.0 ns
+     - transmit FIFO read sides, serializers and launch rows of all three lanes
+   * - tx0_fclk to tx2_fclk
+     - 1.0 ns
+     - generated from tx_clk on the output ports
+   * - ring_clk
+     - 10 ns
+     - ring node
+
+All clocks are asynchronous to one another. Crossings are the Gray-coded FIFO
+pointers (two-flop synchronizers), the FIFO storage (read only behind the
+synchronized pointer), the credit counts (Gray code), the INIT toggle and its held
+fields, the ring handshake and its held data, and the reset handshakes. The
+receive FIFO is the bounded-offset FIFO crossing of "Self-Stabilizing Byzantine
+Fault-Tolerant Clock Distribution in Grids", Section 1.
+
+Resets
+------
+
+Every reset input is asserted asynchronously and released through a two-flop
+reset synchronizer in its own domain. Flops use synchronous resets from the
+synchronizer's output. A reset never reaches another running domain directly: the
+other domain sees it only through a two-flop synchronizer of its own, so its
+assertion is synchronous there too.
+
+Each crossing FIFO is reset as one unit. When either side's own reset asserts,
+that side stops and raises a request; the other side stops as soon as it sees the
+request, clears its pointer and acknowledges; the first side then clears its own
+pointer, and both resume only when both own resets are released and the handshake
+has returned to idle. So neither pointer clears while the other side can still use
+it, and the link stays DOWN until both sides of both FIFOs run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - core_rst_n
+     - all core state is reset: queues, pool, tokens, windows, registers (to their
+       reset values), links DOWN. After release the ledger and head/tail tables are
+       cleared by a sweep of 256 cycles; enq_ready, deq_ready and deq_free_ready
+       stay low until it ends. Every crossing FIFO is reset as a unit, the ring node
+       completes a pending access without effect (done stays 0)
+   * - tx_rst_n
+     - the three transmit lanes stop (valid low, forwarded clocks keep running) and
+       the three transmit FIFOs are reset; all three links go DOWN and purge
+   * - rx_rstK_n
+     - receive lane K drops its beats and its FIFO is reset; link K goes DOWN and
+       purges
+   * - ring_rst_n
+     - the ring node and its handshake are reset; a frame inside it is lost;
+       registers keep their values
+
+A partner that sees our link go down sees either nothing (our lane in reset) or
+our unacknowledged INITs, and restarts its side of the link.
+
+Modes
+-----
+
+``func`` has scan_en and test_mode low. ``shift`` has both high, every clock at
+10 ns, and shifts the ten scan chains. Every flop but the two of each reset
+synchronizer is a mux-D scan flop in one chain of its own clock domain. Clock gates
+take test_mode on their test enable.
+
+Unit interfaces
+---------------
+
+Signals between the units, as the top connects them. Cycle numbers count from
+the issue cycle t of an enqueue. Every signal is driven from a flop unless marked
+comb.
+
+Engine and ledger
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - adm_next_valid, adm_next_queue[9:0]
+     - engine, comb, cycle t-1
+     - the enqueue that may issue in the next cycle; the ledger issues no token
+       check on its entry in this cycle, so that the admission never follows a
+       token check on the same entry
+   * - adm_valid, adm_queue[9:0], adm_de
+     - engine, comb, cycle t
+     - an admission, presented with the ledger read
+   * - adm_ok
+     - engine, comb, cycle t+1
+     - every condition but the depth one holds
+   * - adm_admit
+     - ledger, cycle t+2
+     - the decision (registered at the end of t+1)
+   * - dec_valid, dec_queue[9:0]
+     - engine
+     - a decrement after a VALID dequeue
+   * - dec_room[7:0]
+     - ledger
+     - bank b's decrement queue can take two more; the engine issues a dequeue of
+       a queue in bank b only while dec_room[b] is high
+   * - sweep_done
+     - engine, ledger
+     - each tells when its own sweep has ended
+
+Engine and token trackers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - id_avail[k]
+     - tracker k
+     - a token id is free, the token queue has room and no purge runs
+   * - take_valid[k], take_cell[12:0], take_next[12:0], take_queue[9:0],
+       take_meta[13:0]
+     - engine, cycle t+2
+     - a remote admission for link k
+   * - cw_valid[k], cw_ptr[12:0], cw_word[31:0]
+     - tracker k
+     - a confirm write: the data bits of the link word (check bits are added by
+       the slice)
+   * - cw_ready[k]
+     - engine, comb
+     - the confirm write is taken in this cycle
+
+Ledger and the others
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - bo_valid[k], bo_queue[9:0], bo_reject; bo_ready[k][7:0]
+     - tracker k; ledger
+     - a back-out; ready per bank
+   * - op_valid[k][1:0], op_check, op_queue, op_depth[15:0], op_id[6:0],
+       op_epoch; op_ready[k][7:0]
+     - link k; ledger
+     - up to two link operations a cycle (a token check or a depth write); ready
+       per bank
+   * - chk_valid[k], chk_id[6:0], chk_accept, chk_epoch
+     - ledger
+     - a token check result for link k's result store
+   * - chg_valid, chg_queue[9:0], chg_depth[15:0]
+     - ledger
+     - the one local depth change of this cycle for the windows
+   * - ref_valid, ref_queue[9:0]; ref_ready
+     - refresh; ledger
+     - a refresh read of one queue
+   * - refd_valid, refd_queue[9:0], refd_depth[15:0]
+     - ledger
+     - its local depth
+   * - qry_valid, qry_queue[9:0]; qry_done, qry_entry[63:0]
+     - ring; ledger
+     - the register query
+   * - thresh[c][15:0], thresh_de[c][15:0]
+     - ring
+     - class thresholds
+
+Links and the others
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - link_up[k], epoch[k]
+     - link k
+     - state UP; the link's current epoch
+   * - purge_req[k]; purge_done[k]
+     - link k; tracker k
+     - purge on entering DOWN
+   * - tok_valid[k], tok_id, tok_queue, tok_epoch; tok_pop[k]
+     - tracker k; link k
+     - the oldest unsent token; taken by the link
+   * - admitted_count[k][7:0]
+     - tracker k
+     - tokens admitted for link k, counted in the cycle of take_valid
+   * - res_valid[k], res_id, res_accept, res_epoch; res_ready[k]
+     - link k; tracker k
+     - one CONFIRM result
+   * - pair_valid, pair_queue0, pair_depth0, pair_queue1, pair_depth1,
+       pair_count[k][7:0]; pair_taken[k]
+     - refresh; link k
+     - the current refresh pair and each link's admitted count at its read
+   * - die_id[1:0], link_enable[2:0]
+     - ring
+     - configuration
+   * - proto_error[k], window_drop[k]
+     - link k
+     - one-cycle counting pulses for LINK_ERRORS
+   * - chg_lost
+     - ledger
+     - a local depth change was not taken by the windows this cycle; counts as a
+       window drop of every link
+
+Engine and ring
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - meaning
+   * - inject_arm, inject_double, inject_bit[5:0], inject_slice[1:0]; inject_done
+     - ring; engine
+     - the INJECT register and the pulse that clears its arm bit
+   * - ecc_corrected, ecc_uncorrected, seq_error
+     - engine
+     - one-cycle counting pulses
+   * - admit_bytes_valid, refuse_bytes_valid, bytes[15:0]
+     - engine
+     - byte counts to add, in the cycle of the answer
