@@ -1,0 +1,22 @@
+// Simulation model of the fakeram7_2048x39 macro: a write stores wd_in, and read data holds until the next read
+module fakeram7_2048x39 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [10:0] addr_in,
+  input  logic [38:0] wd_in,
+  output logic [38:0] rd_out
+);
+
+  logic [38:0] memory [2048];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
