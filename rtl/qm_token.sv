@@ -1,0 +1,368 @@
+// Each remote admission takes the lowest free token id, writes the cell's token word and
+// queues the TOKEN for the link. A result reads the word back and asks the engine for the
+// confirm write, and on a reject the ledger for a back-out. The next read is issued before
+// the last one is answered, so a result whose write cannot leave at once is read again.
+module qm_token (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             link_up,
+  input  logic             epoch,
+  input  logic             purge_req,
+  output logic             purge_done,
+
+  output logic             id_avail,
+  input  logic             take_valid,
+  input  logic [12:0]      take_cell,
+  input  logic [12:0]      take_next,
+  input  logic [9:0]       take_queue,
+  input  logic [13:0]      take_meta,
+  output logic [7:0]       admitted_count,
+
+  output logic [1:0]       tok_valid,
+  output logic [1:0][6:0]  tok_id,
+  output logic [1:0][9:0]  tok_queue,
+  output logic [1:0]       tok_epoch,
+  input  logic [1:0]       tok_pop,
+
+  input  logic             res_valid,
+  input  logic [6:0]       res_id,
+  input  logic             res_accept,
+  input  logic             res_epoch,
+  output logic             res_ready,
+
+  output logic             cw_valid,
+  output logic [12:0]      cw_ptr,
+  output logic [31:0]      cw_word,
+  input  logic             cw_ready,
+
+  output logic             bo_valid,
+  output logic [9:0]       bo_queue,
+  output logic             bo_reject,
+  input  logic [7:0]       bo_ready,
+
+  output logic             proto_error
+);
+
+  import qm_pkg::*;
+
+  localparam int TOKEN_QUEUE_DEPTH = 16;
+  localparam int RESULT_DEPTH = 3;
+
+  typedef enum logic [2:0] {
+    PURGE_IDLE,
+    PURGE_WAIT,
+    PURGE_WALK,
+    PURGE_DRAIN,
+    PURGE_DONE
+  } purge_state_t;
+
+  purge_state_t purge_state;
+  logic         wait_count;
+  logic         walk_start;
+
+  // Lowest free token id
+  logic [127:0] outstanding;
+  logic [127:0] lowest_free;
+  logic [6:0]   free_id;
+  logic [7:0]   outstanding_count;
+  logic         release_id;
+  logic [6:0]   release_index;
+
+  assign lowest_free = ~outstanding & (outstanding + 128'd1);
+
+  always_comb begin
+    free_id = 7'd0;
+    for (int index = 0; index < 128; index++) begin
+      if (lowest_free[index]) begin
+        free_id = free_id | 7'(index);
+      end
+    end
+  end
+
+  // Token memory
+  logic        token_ren;
+  logic [6:0]  token_raddr;
+  logic [63:0] token_rdata;
+
+  qm_rf_128x64 u_tokens (
+    .clk   (clk),
+    .ren   (token_ren),
+    .raddr (token_raddr),
+    .rdata (token_rdata),
+    .wen   (take_valid),
+    .waddr (free_id),
+    .wdata ({13'd0, epoch, take_meta, take_queue, take_next, take_cell}),
+    .wmask ({64{1'b1}})
+  );
+
+  // Token queue, oldest first
+  logic [TOKEN_QUEUE_DEPTH-1:0][6:0] pending_id;
+  logic [TOKEN_QUEUE_DEPTH-1:0][9:0] pending_queue;
+  logic [4:0] queue_count;
+  logic [1:0] queue_pops;
+  logic [4:0] queue_kept;
+  logic [4:0] queue_count_next;
+  logic       sending;
+
+  assign sending = link_up && purge_state == PURGE_IDLE;
+  assign queue_pops = sending ? 2'(tok_pop[0]) + 2'(tok_pop[1]) : 2'd0;
+  assign queue_kept = queue_count - 5'(queue_pops);
+  assign queue_count_next = walk_start ? 5'd0 : queue_kept + 5'(take_valid);
+
+  assign tok_valid[0] = sending && queue_count != 5'd0;
+  assign tok_valid[1] = sending && queue_count >= 5'd2;
+  assign tok_id[0] = pending_id[0];
+  assign tok_id[1] = pending_id[1];
+  assign tok_queue[0] = pending_queue[0];
+  assign tok_queue[1] = pending_queue[1];
+  // Every queued token was taken in the current epoch, because a purge empties the queue.
+  assign tok_epoch = {epoch, epoch};
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < TOKEN_QUEUE_DEPTH; index++) begin
+      if (queue_pops == 2'd2 && index + 2 < TOKEN_QUEUE_DEPTH) begin
+        pending_id[index] <= pending_id[index + 2];
+        pending_queue[index] <= pending_queue[index + 2];
+      end else if (queue_pops == 2'd1 && index + 1 < TOKEN_QUEUE_DEPTH) begin
+        pending_id[index] <= pending_id[index + 1];
+        pending_queue[index] <= pending_queue[index + 1];
+      end
+      if (take_valid && 5'(index) == queue_kept) begin
+        pending_id[index] <= free_id;
+        pending_queue[index] <= take_queue;
+      end
+    end
+  end
+
+  // Result queue
+  logic [RESULT_DEPTH-1:0][6:0] result_id;
+  logic [RESULT_DEPTH-1:0]      result_accept;
+  logic [RESULT_DEPTH-1:0]      result_epoch;
+  logic [1:0] result_count;
+  logic       result_take;
+  logic       result_pop;
+  logic [1:0] result_kept;
+  logic [1:0] result_count_next;
+
+  assign result_take = res_valid && res_ready;
+  assign result_kept = result_count - 2'(result_pop);
+  assign result_count_next = result_kept + 2'(result_take);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < RESULT_DEPTH; index++) begin
+      if (result_pop && index + 1 < RESULT_DEPTH) begin
+        result_id[index] <= result_id[index + 1];
+        result_accept[index] <= result_accept[index + 1];
+        result_epoch[index] <= result_epoch[index + 1];
+      end
+      if (result_take && 2'(index) == result_kept) begin
+        result_id[index] <= res_id;
+        result_accept[index] <= res_accept;
+        result_epoch[index] <= res_epoch;
+      end
+    end
+  end
+
+  // Read stage
+  logic       read_valid, read_cancel;
+  logic       read_walk;
+  logic [6:0] read_id;
+  logic       read_accept, read_epoch;
+  logic       read_live;
+  logic [6:0] walk_id;
+  logic       read_fail;
+  logic       read_commit;
+
+  assign read_live = read_valid && !read_cancel;
+
+  always_comb begin
+    token_ren = 1'b0;
+    token_raddr = result_id[0];
+    if (purge_state == PURGE_WALK) begin
+      token_ren = !(read_live && walk_id == 7'd127);
+      token_raddr = read_live ? walk_id + 7'd1 : walk_id;
+    end else if (purge_state == PURGE_IDLE) begin
+      if (read_live) begin
+        token_ren = result_count >= 2'd2;
+        token_raddr = result_id[1];
+      end else begin
+        token_ren = result_count != 2'd0;
+      end
+    end
+  end
+
+  // Answer stage
+  logic        action_done;
+  logic        action_load;
+  logic [12:0] word_cell, word_next;
+  logic [9:0]  word_queue;
+  logic [13:0] word_meta;
+  logic        read_ok;
+  logic        read_quiet;
+
+  assign word_cell = token_rdata[12:0];
+  assign word_next = token_rdata[25:13];
+  assign word_queue = token_rdata[35:26];
+  assign word_meta = token_rdata[49:36];
+
+  assign action_done = (!cw_valid || cw_ready) && (!bo_valid || bo_ready[ledger_bank(bo_queue)]);
+
+  // Results left over from before a link went down are dropped without a count.
+  assign read_quiet = !read_walk && (purge_state != PURGE_IDLE || purge_req);
+  assign read_ok = outstanding[read_id] && (read_walk || read_epoch == epoch);
+  assign action_load = read_live && !read_quiet && read_ok && action_done;
+  assign read_fail = read_live && !read_quiet && read_ok && !action_done;
+  assign read_commit = read_live && !read_fail;
+  assign release_id = action_load;
+  assign release_index = read_id;
+  assign result_pop = (read_commit && !read_walk)
+                      || (purge_state != PURGE_IDLE && result_count != 2'd0 && !(read_live && !read_walk));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      read_cancel <= 1'b0;
+    end else begin
+      read_valid <= token_ren;
+      read_cancel <= read_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_walk <= purge_state == PURGE_WALK;
+    read_id <= token_raddr;
+    read_accept <= read_live ? result_accept[1] : result_accept[0];
+    read_epoch <= read_live ? result_epoch[1] : result_epoch[0];
+  end
+
+  // Confirm write and back-out
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cw_valid <= 1'b0;
+      bo_valid <= 1'b0;
+    end else if (action_load) begin
+      cw_valid <= 1'b1;
+      bo_valid <= read_walk || !read_accept;
+    end else begin
+      cw_valid <= cw_valid && !cw_ready;
+      bo_valid <= bo_valid && !bo_ready[ledger_bank(bo_queue)];
+    end
+  end
+
+  // VALID and SKIP differ only in bit 4 of the word.
+  logic        cw_skip;
+  logic [12:0] cw_next;
+  logic [13:0] cw_meta;
+  logic [2:0]  cw_tag;
+
+  assign cw_word = {cw_next, cw_meta, cw_skip, 1'b1, cw_tag};
+
+  always_ff @(posedge clk) begin
+    if (action_load) begin
+      cw_ptr <= word_cell;
+      cw_next <= word_next;
+      cw_meta <= word_meta;
+      cw_skip <= read_walk || !read_accept;
+      cw_tag <= queue_tag(word_queue);
+      bo_queue <= word_queue;
+      bo_reject <= !read_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      proto_error <= 1'b0;
+    end else begin
+      proto_error <= read_live && !read_walk && !read_quiet && !read_ok;
+    end
+  end
+
+  // Purge on link down
+  assign walk_start = purge_state == PURGE_WAIT && wait_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      purge_state <= PURGE_IDLE;
+      wait_count <= 1'b0;
+      walk_id <= 7'd0;
+    end else begin
+      case (purge_state)
+        PURGE_IDLE: begin
+          if (purge_req) begin
+            purge_state <= PURGE_WAIT;
+            wait_count <= 1'b0;
+          end
+        end
+        PURGE_WAIT: begin
+          wait_count <= 1'b1;
+          if (walk_start) begin
+            purge_state <= PURGE_WALK;
+            walk_id <= 7'd0;
+          end
+        end
+        PURGE_WALK: begin
+          if (read_commit && read_walk) begin
+            walk_id <= walk_id + 7'd1;
+            if (walk_id == 7'd127) begin
+              purge_state <= PURGE_DRAIN;
+            end
+          end
+        end
+        PURGE_DRAIN: begin
+          if (!cw_valid && !bo_valid && !read_valid) begin
+            purge_state <= PURGE_DONE;
+          end
+        end
+        default: begin
+          if (!purge_req) begin
+            purge_state <= PURGE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign purge_done = purge_state == PURGE_DONE;
+
+  // Counts and offers
+  logic [7:0]   outstanding_count_next;
+  logic [127:0] taken, released;
+
+  assign taken = take_valid ? lowest_free : 128'd0;
+  assign released = release_id ? (128'd1 << release_index) : 128'd0;
+
+  assign outstanding_count_next = outstanding_count + 8'(take_valid) - 8'(release_id);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= '0;
+      outstanding_count <= 8'd0;
+      queue_count <= 5'd0;
+      result_count <= 2'd0;
+      admitted_count <= 8'd0;
+      id_avail <= 1'b0;
+      res_ready <= 1'b0;
+    end else begin
+      outstanding <= (outstanding | taken) & ~released;
+      outstanding_count <= outstanding_count_next;
+      queue_count <= queue_count_next;
+      result_count <= result_count_next;
+      admitted_count <= admitted_count + 8'(take_valid) - (walk_start ? 8'(queue_kept + 5'(take_valid)) : 8'd0);
+      // Two admissions can be between their check and their take, so two ids and two places must be free.
+      // An id released in this cycle counts from the next one, which keeps the result check off this path.
+      id_avail <= link_up && purge_state == PURGE_IDLE && !purge_req
+                  && outstanding_count + 8'(take_valid) <= 8'd126 && queue_count_next <= 5'(TOKEN_QUEUE_DEPTH - 2);
+      res_ready <= purge_state == PURGE_IDLE && !purge_req && result_count_next != 2'(RESULT_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(take_valid && outstanding_count == 8'd128)) else $error("take with no free token id");
+      assert (!(take_valid && queue_kept == 5'(TOKEN_QUEUE_DEPTH))) else $error("token queue overflow");
+      assert (!(tok_pop == 2'b10)) else $error("second token sent without the first");
+    end
+  end
+
+endmodule
