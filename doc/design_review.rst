@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before any design work, and
+a second set of cases was worked through the plan later. Each row gives the
+failing case, its severity, the fix now in the specification, and the bench run,
+model property or sign-off item that covers it. Bench runs are named by their
+``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Appending behind tail T rewrote T's whole word (no write mask, SEC-DED over
+       all data bits), so an append took a read and two writes, 1.5 accesses a
+       cycle on one single-port slice in the full-rate pattern.
+     - serious
+     - Tails are pre-allocated placeholders, so an append writes one link word.
+       Remote cells are written PENDING at admission and VALID or SKIP at the
+       confirm. One pointer per non-empty queue is the cost.
+     - bench ``workload`` (enq_per_kcycle, deq_per_kcycle with local and remote
+       traffic), ``exhaust`` (many non-empty queues), ownership invariant of the
+       link model
+   * - R2
+     - One ledger pipeline with the admission first served one operation a cycle
+       against about 5.75 needed at full load, so decrements and link work
+       starved and the lanes stopped.
+     - serious
+     - Eight banks, each with its own pipeline, forwarding registers and arbiter.
+     - bench ``workload`` with all six lanes busy; ledger model (deadlock freedom)
+   * - R3
+     - Two tokens for a queue at threshold minus one, checked in consecutive
+       cycles, both confirmed, or needed the sum and compare inside the one-cycle
+       forwarding loop.
+     - serious
+     - An admission or token check that follows another on the same entry waits
+       one cycle; the engine's lookahead keeps a token check off the entry of the
+       next admission.
+     - ledger model (threshold rule); bench ``reject`` (two tokens at threshold
+       minus one in one message)
+   * - R4
+     - At full rate the windows stayed full and a refresh that used only spare
+       slots never ran, so a dropped change left a wrong shadow for as long as the
+       load lasted.
+     - serious
+     - The refresh owns one message in eight on each lane and one walk reads each
+       depth once for all three links, so shadows converge within 8.2 us.
+     - bench ``window`` (overflow and convergence under full load)
+   * - R5
+     - Credits came back only in messages that cost a credit, so after a ledger
+       stall both ends could sit at zero credits for good.
+     - serious
+     - The credit count is taken off before the receive FIFO, and CREDIT messages
+       cost nothing.
+     - link model (deadlock freedom with a two-entry FIFO); bench ``stall``
+   * - R6
+     - The dequeue answer had no empty or error encoding, so an empty queue
+       answered a live pointer and a cell could be handed out twice.
+     - serious
+     - The answer is pointer, metadata, empty and error; a queue with an
+       uncorrectable word keeps an error bit.
+     - bench ``empty`` (empty and PENDING queues), ``secded`` (single and double
+       injection through the ring)
+   * - R7
+     - A pulse of tx_rst_n reset only the read side of the transmit FIFO, which
+       then replayed stale slots; a receive reset alone moved a Gray pointer by
+       several bits at once.
+     - serious
+     - Each crossing FIFO is reset as one unit by a handshake through both sides'
+       synchronizers, the link stays down until all sides run, and bit 31 of each
+       beat marks the first beat.
+     - bench ``reset`` runs (each reset alone in mid-traffic, with a scoreboard
+       that fails on a repeated or lost message); link model resets
+   * - R8
+     - A token check queued at the owner when the requester's receive side reset
+       came back after the restart on a token id already reused.
+     - serious
+     - An epoch per link on every token and result; old-epoch results are
+       dropped; an unacknowledged INIT in UP means a partner restart.
+     - link model (owner's check queue as its own step); bench ``linkdown``
+   * - R9
+     - enq_ready depended on deq_queue in the same cycle, a path from the north
+       input pins to the west output pins with 625 + 625 + 37.5 ps in a 1,250 ps
+       period.
+     - serious
+     - Every ready comes from a flop, each request port has a two-entry buffer,
+       and the slice rule applies at the buffer heads.
+     - sign-off timing of the enq\_ and deq\_ ports in func at SS; bench
+       ``workload`` rates
+   * - R10
+     - 300 by 200 um less the notch gave 54.8% and not 52%, and 6,500 um2 of
+       cells left one NAND2 a non-flop instance.
+     - minor
+     - 8,000 um2 of cells, an L of about 50,300 um2, utilization counted over
+       the L.
+     - floorplan check at the first placement
+   * - R11
+     - COALESCE_QUEUES moves the count by only 5 to 9% over its range.
+     - minor
+     - 50,000 instances is an estimate; the first synthesis records the count
+       and the planned size is corrected, never padded or cut.
+     - first synthesis record in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A message slot lasts 1.6 core cycles, so the running credit count could
+       step by two between messages; its Gray code then changed two bits at once
+       and core_clk could sample a count never reached, a false credit.
+     - serious
+     - The receive lane steps its own count by one per rx_clk cycle towards the
+       received count and sends only that count's registered Gray code.
+     - assertion in qm_lane_rx (at most one Gray bit changes a cycle); bench
+       ``workload`` and ``stall`` (receive FIFO never overflows)
+   * - S2
+     - INIT had no acknowledgement, so start-up either hung (one lost INIT) or
+       restarted for ever (repeated INITs taken as restarts).
+     - serious
+     - INIT carries an ack bit; only an unacknowledged INIT in UP is a restart,
+       and one acknowledged INIT is sent before traffic.
+     - link model (start-up with one die long in reset, INIT ping-pong); bench
+       ``linkdown`` (partner leaves reset late)
+   * - S3
+     - TOKENs filled both dies' receive FIFOs while each waited for a credit to
+       send its CONFIRMs, so both links hung.
+     - serious
+     - The owner keeps a result store with one entry per token id, so reading a
+       TOKEN never waits for a transmit credit.
+     - link model (both dies flood tokens); bench ``stall``
+   * - S4
+     - rx_rst1_n falling just before a core_clk edge reached core flops with
+       synchronous resets asynchronously, so part of a FIFO pointer cleared and an
+       old CONFIRM was taken again.
+     - serious
+     - A reset enters another domain only through a two-flop synchronizer, and a
+       FIFO pointer clears only after the other side has stopped.
+     - sign-off crossings (reset scheme); bench ``reset`` runs
+   * - S5
+     - A paused remote queue with a stale shadow collected SKIP cells from every
+       reject until the refresh, up to 3,280 in 8.2 us against 2,048 cells in a
+       slice.
+     - serious
+     - A reject also sets the owner's shadow of that queue to 0xFFFF, so later
+       requests for the queue are refused until the owner's next report. At most
+       the tokens in flight at the first reject become SKIP. The SKIP cell itself
+       returns to the pool when a dequeue reaches it.
+     - bench ``reject`` (flood of requests to a queue whose owner rejects)
+   * - S6
+     - A dequeue could not write its head/tail word in the cycle after the read,
+       so the full-rate pattern stalled, and an enqueue behind a dequeue that
+       emptied the queue appended to a freed placeholder.
+     - serious
+     - Appends and dequeues write the table three cycles after the read, and the
+       next operation on the same queue takes head, tail and empty from the
+       pending write-back.
+     - bench ``workload``; bench ``empty`` (enqueue behind the dequeue that empties
+       the queue)
