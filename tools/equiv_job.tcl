@@ -1,0 +1,17 @@
+# Job file of the equivalence check: tclsh equiv_job.tcl TOP LIBS CLOCKS
+lassign $argv top libs clocks
+puts "input_paths:"
+puts "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts "verilog_design1_top: '$top'"
+puts "verilog_design2_top: '$top'"
+puts "liberty_files: \[[join [lmap lib $libs { format '%s' $lib }] {, }]\]"
+puts "mode: replace"
+puts "golden_x: free"
+puts "coarse_cells: true"
+puts "clock: \[[join $clocks {, }]\]"
+puts "control_rule: off"
+puts "constants: {scan_en: 0}"
+puts "hints: \['in/stages'\]"
+puts "threads: 4"
+puts "budget_wall_s: 1200"
