@@ -1,0 +1,100 @@
+# gypsum_qm: synthesis, floorplan and placement, and the checks that CI runs on them
+
+TOP := gypsum_qm
+BUILD := build/flow
+FUNC_SDC := constraints/gypsum_qm_func.sdc
+CLOCK_PORTS := core_clk rx_clk0 rx_clk1 rx_clk2 tx_clk ring_clk
+RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
+KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS] $$macro_libs]' | tclsh)
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place model equiv early check-floorplan check-floorplan-cases picture ci ci-signoff ci-flow FORCE
+all: place
+
+# A stage's stamp holds the hashes of its inputs and is rewritten only when their content changes,
+# so a stage is redone after an edit and never after a mere touch or a fresh checkout.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/equiv_job.tcl flow/settings.tcl
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) > $(@D)/files.txt
+	$(call synthesize,$(@D),$(@D)/files.txt,$(FUNC_SDC))
+
+synth: $(BUILD)/synth/synth.v
+
+# Floorplan: outline, macros, regions, pins, taps, scan flops and power grid
+FLOORPLAN_INPUTS := $(BUILD)/synth/synth.v $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/query.tcl \
+  flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+$(BUILD)/floorplan.stamp: $(BUILD)/synth/synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/floorplan/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call layout,flow/floorplan.tcl,$(@D)/floorplan.log,FLOW_NETLIST=$(BUILD)/synth/synth.v FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D))
+
+floorplan: $(BUILD)/floorplan/2_floorplan.odb
+
+# Placement: first placement, scan stitching, timing-driven placement and design repair
+PLACE_INPUTS := $(BUILD)/floorplan.stamp $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/query.tcl \
+  flow/scan.tcl flow/place.tcl
+$(BUILD)/place.stamp: $(BUILD)/floorplan/2_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(BUILD)/place/3_place.odb: $(BUILD)/place.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call layout,flow/place.tcl,$(@D)/place.log,FLOW_DB=$(BUILD)/floorplan/2_floorplan.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(@D))
+	grep -E "^(tns|wns|worst slack)" $(@D)/place.log
+
+place: $(BUILD)/place/3_place.odb
+
+# Checks of the placed design
+equiv: place
+	$(call equivalence,$(realpath build)/flow/equiv,$(BUILD)/place/3_place.v,$(BUILD)/synth)
+
+early: place
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/3_place.def --out $(BUILD)/early -j $(THREADS)
+
+check-floorplan: place
+	CHECK_DEF=$(BUILD)/place/3_place.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt CHECK_SETTINGS=flow/settings.tcl \
+	  CHECK_LIMITS=signoff/$(TOP).limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on each bad input kept in tests/cases/floorplan
+check-floorplan-cases: place
+	CHECK_DEF=$(BUILD)/place/3_place.def CHECK_CHAINS=tests/cases/floorplan/chains_unparsed.txt CHECK_SETTINGS=flow/settings.tcl \
+	  CHECK_LIMITS=signoff/$(TOP).limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/case_chains.txt; test $$? -eq 1
+	grep "^FAIL  chain_report" $(BUILD)/case_chains.txt
+	CHECK_DEF=$(BUILD)/place/3_place.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt CHECK_SETTINGS=tests/cases/floorplan/settings_top_m8.tcl \
+	  CHECK_LIMITS=signoff/$(TOP).limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/case_layers.txt; test $$? -eq 1
+	grep "^FAIL  routing_layers" $(BUILD)/case_layers.txt
+
+picture: place
+	PICTURE_DEF=$(BUILD)/place/3_place.def PICTURE_PNG=runs/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl
+
+# Other members' parts
+model:
+	$(MAKE) -C model
+
+# The testbench's runs, in Verilator as sign-off builds them and in the simulator
+include tb/bench.mk
+
+# Continuous integration
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS)
+
+ci-flow: place equiv early check-floorplan check-floorplan-cases
+
+# Both halves run even when the first fails, and ci fails if either did.
+ci:
+	@status=0; $(MAKE) ci-signoff || status=1; $(MAKE) -k ci-flow || status=1; exit $$status

@@ -1,0 +1,91 @@
+# Placement of gypsum_qm
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/query.tcl
+source [file dirname [info script]]/scan.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set out $::env(FLOW_OUT)
+
+# First placement, to order the chains
+global_placement -density $place_density -skip_io
+stitch_scan_chains $out/scan_chains.txt
+global_connect
+
+# Timing-driven placement with the chains in
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Gates: every endpoint timed, every supply pin connected
+global_connect
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock > $out/3_place_check_setup.txt
+set findings [string trim [read [open $out/3_place_check_setup.txt]]]
+if {$findings ne ""} {
+  error "constraints leave gaps, see $out/3_place_check_setup.txt"
+}
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  error "$open_supplies supply pins are unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Reports
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format end > $out/3_place_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/3_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/3_place_drv.txt
+
+# Worst setup path of each unit, for the RTL owners
+set units {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set parts [split [$inst getName] .]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  set unit [lindex $parts 0]
+  if {[regexp {^u_(engine|link[0-9])$} $unit] && [llength $parts] > 2 && [string match u_* [lindex $parts 1]]} {
+    append unit .[lindex $parts 1]
+  }
+  dict set units $unit 1
+}
+set table [open $out/3_place_units.txt w]
+puts $table [format "%-22s %9s  %-60s %s" unit slack_ps startpoint endpoint]
+foreach unit [lsort [dict keys $units]] {
+  set text [sta::with_output_to_variable report [list report_checks -path_delay max -to [get_cells $unit.*] -format full]]
+  if {![regexp {Startpoint: (\S+)} $report -> start] || ![regexp {Endpoint: (\S+)} $report -> end] || \
+      ![regexp {(-?[0-9.]+)\s+slack} $report -> slack]} {
+    continue
+  }
+  puts $table [format "%-22s %9.1f  %-60s %s" $unit $slack $start $end]
+}
+close $table
+
+# Threshold flavours among the placed cells, taps aside
+set flavours {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+    dict incr flavours $flavour
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $flavours]]
+puts [format "flavours: LVT %d, RVT %d, SLVT %d of %d cells (SLVT %.1f%%)" [dict get $flavours L] [dict get $flavours R] \
+  [dict get $flavours SL] $total [expr {100.0 * [dict get $flavours SL] / $total}]]
+
+write_db $out/3_place.odb
+write_def $out/3_place.def
+write_verilog $out/3_place.v

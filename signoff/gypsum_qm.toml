@@ -1,0 +1,67 @@
+include = "signoff/gypsum_qm.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/flow/final/6_final"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gypsum_qm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gypsum_qm_shift.sdc"]
+
+# Ports beyond the specification's budgets: every driver and load, the scan ports in func, and the shift mode
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 0]
+output_pct = [0, 0]
+
+[[timing.port]]
+name = ["enq_*", "deq_*", "rx*_data", "rx*_valid", "tx*_data", "tx*_valid", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macro_models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macro_models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the ten chains are stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, each released through a reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tx_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the resets are held inactive by the tester and the chains pass through plain muxes"
