@@ -1,0 +1,45 @@
+# Testbench runs of design.json, built as sign-off builds them and again in the team's simulator
+
+BENCH_OUT := build/tb
+BENCH_TOP := gypsum_qm_tb
+BENCH_PERIOD := +period_ns=1.25
+BENCH_MODELS := $(wildcard rtl/macro_models/*.sv)
+BENCH_SOURCES := $(shell echo 'package require json; set d [json::json2dict [read [open design.json]]]; puts [concat [dict get $$d files] [dict get $$d bench files]]' | tclsh)
+BENCH_RUNS_TCL := package require json; foreach run [dict get [json::json2dict [read [open design.json]]] bench plusargs] { puts $$run }
+
+.PHONY: bench bench-build bench-verilator bench-sim
+
+bench: bench-verilator bench-sim
+
+$(BENCH_OUT)/verilator/obj/bench: $(BENCH_MODELS) $(BENCH_SOURCES) design.json
+	rm -rf $(BENCH_OUT)/verilator && mkdir -p $(BENCH_OUT)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) --Mdir $(BENCH_OUT)/verilator/obj -o bench \
+	  $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_OUT)/verilator/build.log 2>&1 \
+	  || { grep -m 20 "%Error" $(BENCH_OUT)/verilator/build.log; exit 1; }
+
+bench-build: $(BENCH_OUT)/verilator/obj/bench
+
+# Each run must end with BENCH PASS; the figures of the workload are printed.
+bench-verilator: $(BENCH_OUT)/verilator/obj/bench
+	@rm -f $(BENCH_OUT)/verilator/failed; echo '$(BENCH_RUNS_TCL)' | tclsh | while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_'); \
+	  log=$(BENCH_OUT)/verilator/run.$$name.log; \
+	  $< +verilator+seed+1 $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  grep "^FIGURE" $$log; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  echo "verilator $$args: $${verdict:-no verdict} ($$(grep -o 'walltime [0-9.]* s' $$log))"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) echo "  see $$log"; touch $(BENCH_OUT)/verilator/failed;; esac; \
+	done; test ! -e $(BENCH_OUT)/verilator/failed || { rm -f $(BENCH_OUT)/verilator/failed; exit 1; }
+
+bench-sim:
+	@mkdir -p $(BENCH_OUT)/sim
+	@printf '%s\n' $(abspath $(BENCH_MODELS) $(BENCH_SOURCES)) > $(BENCH_OUT)/sim/files.f
+	@rm -f $(BENCH_OUT)/sim/failed; echo '$(BENCH_RUNS_TCL)' | tclsh | while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_'); \
+	  log=$(BENCH_OUT)/sim/run.$$name.log; \
+	  $(call simulate,$(BENCH_OUT)/sim/files.f,$(BENCH_TOP)) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  echo "simulator $$args: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) echo "  see $$log"; touch $(BENCH_OUT)/sim/failed;; esac; \
+	done; test ! -e $(BENCH_OUT)/sim/failed || { rm -f $(BENCH_OUT)/sim/failed; exit 1; }
