@@ -3,8 +3,14 @@
   "files": [
     "rtl/qm_pkg.sv",
     "rtl/gypsum_qm.sv",
+    "rtl/qm_async_fifo.sv",
     "rtl/qm_clock_gate.sv",
     "rtl/qm_engine.sv",
+    "rtl/qm_lane_rx.sv",
+    "rtl/qm_lane_tx.sv",
+    "rtl/qm_ledger.sv",
+    "rtl/qm_ledger_bank.sv",
+    "rtl/qm_ledger_fifo.sv",
     "rtl/qm_pool.sv",
     "rtl/qm_request_buffer.sv",
     "rtl/qm_reset_sync.sv",

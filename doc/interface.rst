@@ -299,10 +299,16 @@ A double-bit error in the head's link word, or a queue tag that does not match t
 queue, sets the queue's error bit and increments ECC_UNCORRECTED. The answer is
 error, now and for every later dequeue of that queue, and later enqueues to it are
 refused. The error bit is cleared only by core reset. A single-bit error is
-corrected and increments ECC_CORRECTED.
+corrected and increments ECC_CORRECTED. Both counters count every link-word read
+of the slice (dequeues, SKIP walk steps, free-list refills), so a PENDING head
+with a single-bit error counts once at each dequeue that reads it. A head/tail
+parity error is handled like a double-bit error of that queue.
 
-Dequeue answers have variable latency: at least 4 cycles after the request is
-taken, plus two cycles for every SKIP cell walked.
+Dequeue answers have variable latency: 5 cycles after the request is taken when
+the dequeue buffer is empty and the slice is free, plus two cycles for every SKIP
+cell walked. A queue whose error bit is set answers error even when it is empty.
+While a dequeue walks SKIP cells, later dequeues wait in the buffer, so answers
+stay in the order taken.
 
 Free return
 ~~~~~~~~~~~

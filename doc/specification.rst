@@ -278,7 +278,9 @@ Token ids
 ~~~~~~~~~
 
 128 token ids, each free or outstanding. The tracker offers the lowest free id to
-the admission. When an admission is decided for a remote queue of link k, the
+the admission. Because two admissions can be decided before the first one's take
+reaches the tracker, id_avail is high only while two ids and two places in the
+token queue (16) are free, so at most 127 tokens are outstanding on a link. When an admission is decided for a remote queue of link k, the
 tracker marks the id outstanding, writes the token word ({cell P, next placeholder
 N, queue, metadata, epoch}) and queues the TOKEN for its link. TOKENs leave in
 admission order.
@@ -711,3 +713,98 @@ Engine and ring
    * - admit_bytes_valid, refuse_bytes_valid, bytes[15:0]
      - engine
      - byte counts to add, in the cycle of the answer
+
+Floorplan
+---------
+
+The outline is an L: a bounding box with the die-to-die PHY in a notch at its
+lower right, a quarter of the box. The PHY's lanes enter at the notch's inner
+edges, so the link adapters sit along them.
+
+Size. The 19 macros take 18,138 um2 (4 x 20.33 x 166.6 um for the link memories,
+4 x 8.93 x 42.0 for the head/tail tables, 11 x 8.36 x 33.6 for the register
+files). With the cell area of the first synthesis, A_cells, the L's core area is
+(A_cells + 18,138) / 0.52, and the bounding box is four thirds of that with a
+width of 1.5 times the height. At the planned 8,000 um2 of cells this gives an L
+of 50,300 um2 and a box of about 317 by 211 um, with a notch of 158 by 106 um.
+Utilization is counted as cells and macros over the L's core area by the
+project's floorplan check, since the placer's own figure counts the box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west, both arms
+     - the four link-memory strips in a row, pins facing east, with channels of
+       about 8 um for pin escape and hold buffers
+   * - upper arm, east of the strips
+     - head/tail tables facing their slice logic; the enqueue front end under the
+       west pins above the strips; the dequeue front end under the north pins; the
+       ledger banks facing the ledger pipeline in the middle
+   * - along the notch's top edge
+     - links 0 and 1: lane logic at the pins, core side and token memory behind
+   * - along the notch's left edge
+     - link 2
+   * - south
+     - ring node and scan ports
+
+The PHY's lane order along the notch, from the east end of its top edge to the
+inner corner and then down its left edge, is rx0, tx0, rx1, tx1, rx2, tx2, with
+tx_clk at the inner corner. Each lane's clock pin sits in the middle of its 33
+data and valid pins. Enqueue pins are on the west edge above the strips, dequeue
+pins on the north edge, core_clk on the north edge above the notch's inner corner,
+ring and scan pins on the south edge.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps
+over cells and macros (M5 lands on the macros' M4 supply bars) and an M8 and M9
+mesh fed from a bump pattern on M9.
+
+Clocking
+--------
+
+core_clk enters on the north edge and runs as a placed trunk to four branch
+points: the link strips and slices, the ledger, links 0 and 1, and link 2 round the
+notch's inner corner. The tree builder makes the leaves, with the SRAM clock pins
+on the register tree, for at most 350 ps of insertion and 80 ps of skew at SS and
+FF.
+
+Each receive lane's clock pin drives one local spine along its row of 33 capture
+flops, which sit at the pins, so the spread of data-to-flop less clock-to-flop
+delay over the row stays within 60 ps. tx_clk enters at the inner corner and feeds
+the three transmit launch rows, and each forwarded clock leaves on a path matched
+to its lane's data so that data and clock are within 50 ps at the pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - core_clk stage at SS with 5% OCV
+     - 1,250 ps less 37.5 ps setup uncertainty; the list loop and the ledger's
+       forwarding are the known long paths
+   * - placed timing of the trial netlist
+     - within 5% of the period (62 ps) at SS, with scan flops, clock gates, OCV
+       and uncertainty in
+   * - lane stage at SS
+     - 1,000 ps less 30 ps; receive data is steady from 200 ps before to 200 ps
+       after the lane clock at the pins, which is an input delay of 200 ps (min)
+       and 800 ps (max)
+   * - enqueue and dequeue ports
+     - 625 ps outside on each side of the block, counted from the mean clock
+       arrival at the registers; every output comes from a flop, and every input
+       is registered except the enqueue queue number, which also feeds the
+       ledger's lookahead (about 590 ps inside)
+   * - ring ports
+     - 40% of 10 ns outside
+   * - SRAM timing
+     - the kit's typical-only views, derated 10%; every figure that rests on them
+       is an estimate
+   * - Vt mix
+     - SLVT at most 35% of instances
+   * - IR drop
+     - 3% of the supply on each rail, with 6 mW for each 2048x39, 2.5 for each
+       128x64 and 2 for each 256x34 memory

@@ -3,12 +3,14 @@
 const
   DEPTH_MAX: 2;              -- the saturation value, standing for 0xFFFF
   THRESHOLD: 1;              -- THRESH of the one class
-  -- A request waits at most AGE_LIMIT cycles in which it could have issued,
-  -- that is cycles without an admission and, for a token check, without the
-  -- same-entry rule holding it. Set COUNT_ENTRY_WAITS to count every cycle
-  -- and see the starvation trace.
+  -- A request waits at most AGE_LIMIT cycles that are free, that is without
+  -- an admission and without a token check held at its turn. Set
+  -- COUNT_ENTRY_WAITS to count every cycle and see the starvation trace.
   AGE_LIMIT: 6;
   COUNT_ENTRY_WAITS: false;
+  -- The refresh source doubles the state space and only competes in the
+  -- round robin, so it is left out of the default run.
+  WITH_REFRESH: false;
 
   DECREMENT_SOURCE: 0;
   BACKOUT_SOURCE: 1;
@@ -42,7 +44,6 @@ type
   queue_t: record
     valid: boolean;
     head: op_t;
-    owed: boolean;             -- the head was held by the same-entry rule
   end;
 
 var
@@ -181,7 +182,6 @@ procedure pop(s: source_t);
 begin
   undefine queue[s].head;
   queue[s].valid := false;
-  queue[s].owed := false;
 end;
 
 -- Pipeline helpers
@@ -310,19 +310,14 @@ begin
     end;
   end;
 
-  -- issue stage: the admission first, then a token check that was held by
-  -- the same-entry rule, then round robin over the sources
+  -- issue stage: the admission first, then round robin over the sources. A
+  -- token check that is held at its turn leaves the bank idle and keeps the
+  -- turn, so that no source can overtake it and it overtakes no source.
   issue := false;
   granted := false;
   watched := false;
   undefine issued;
   waited := false;
-  if queue[LINK_SOURCE].valid then
-    waited := held(queue[LINK_SOURCE].head, next_valid, next_entry);
-    if waited then
-      queue[LINK_SOURCE].owed := true;
-    end;
-  end;
   if admission != 0 then
     if s1.valid then
       assert !(s1.op.kind = CHECK & s1.op.entry = announce.entry)
@@ -333,21 +328,21 @@ begin
     issued.ok := admission = 1;
     issue := true;
   else
-    if queue[LINK_SOURCE].owed & !waited then
-      cover "a held token check is served ahead of its turn" true;
-      granted := true;
-      source := LINK_SOURCE;
-    end;
     for i: source_t do
       if !granted then
         source := (pointer + i) % 4;
-        if queue[source].valid & !(source = LINK_SOURCE & waited) then
+        if queue[source].valid then
           granted := true;
-          pointer := (source + 1) % 4;
         end;
       end;
     end;
-    if granted then
+    if granted & source = LINK_SOURCE then
+      waited := held(queue[LINK_SOURCE].head, next_valid, next_entry);
+    end;
+    if waited then
+      cover "a held token check keeps its turn" true;
+    elsif granted then
+      pointer := (source + 1) % 4;
       issued := queue[source].head;
       watched := issued.watched;
       undefine issued.watched;
@@ -433,7 +428,7 @@ begin
   if watched then
     age := 0;
   elsif watching() then
-    if COUNT_ENTRY_WAITS | (admission = 0 & !(waited & watched_in(LINK_SOURCE))) then
+    if COUNT_ENTRY_WAITS | (admission = 0 & !waited) then
       assert age < AGE_LIMIT "an operation waits too long in its queue";
       age := age + 1;
     end;
@@ -487,7 +482,7 @@ begin
   case 3, 4:
     return !queue[LINK_SOURCE].valid;
   case 5:
-    return !queue[REFRESH_SOURCE].valid;
+    return WITH_REFRESH & !queue[REFRESH_SOURCE].valid;
   else
     return true;
   end;
@@ -589,8 +584,7 @@ begin
   for s: source_t do
     undefine queue[s].head;
     queue[s].valid := false;
-    queue[s].owed := false;
-  end;
+    end;
   pointer := 0;
   announce.valid := false;
   undefine announce.entry;

@@ -21,6 +21,7 @@ type
   die_t: 0..1;
   ptr_t: scalarset(CELLS);
   id_t: scalarset(IDS);
+  epoch_t: scalarset(2);    -- only equality of epochs matters
   credit_t: 0..CREDIT_MOD-1;
   depth_t: 0..DEPTH_MAX;
   wait_t: 0..IDS;
@@ -42,7 +43,7 @@ type
     kind: kind_t;
     credit: credit_t;
     flag: boolean;          -- INIT ack, CONFIRM accept
-    epoch: boolean;         -- TOKEN, CONFIRM
+    epoch: epoch_t;         -- TOKEN, CONFIRM
     id: id_t;               -- TOKEN, CONFIRM
     cell: ptr_t;            -- ghost: the requester cell of a TOKEN or CONFIRM
     depth: depth_t;         -- DEPTH
@@ -66,7 +67,7 @@ type
     tx_reset: boolean;
     state: link_state_t;
     seen: boolean;
-    epoch: boolean;
+    epoch: epoch_t;
     sent: credit_t;           -- messages that took a credit since UP
     taken: credit_t;          -- receive-FIFO entries read since SYNC
     peer_count: credit_t;     -- the partner's count, kept by the receive lane
@@ -84,7 +85,7 @@ type
   token_t: record
     state: token_state_t;
     cell: ptr_t;
-    epoch: boolean;
+    epoch: epoch_t;
   end;
 
   requester_t: record
@@ -104,7 +105,7 @@ type
   op_t: record
     kind: op_kind_t;
     id: id_t;
-    epoch: boolean;
+    epoch: epoch_t;
     cell: ptr_t;
     depth: depth_t;
   end;
@@ -112,7 +113,7 @@ type
   result_t: record
     state: result_state_t;
     accept: boolean;
-    epoch: boolean;
+    epoch: epoch_t;
     cell: ptr_t;
   end;
 
@@ -357,14 +358,25 @@ begin
 end;
 
 procedure enter_down(d: die_t);
+var
+  next_epoch: epoch_t;
 begin
   if link[d].state != DOWN then
     mark_old(d);
     link[d].state := DOWN;
-    link[d].epoch := !link[d].epoch;
+    -- The owner sends no tokens here, so only the requester's epoch is kept.
+    if d = REQUESTER then
+      for e: epoch_t do
+        if e != link[d].epoch then
+          next_epoch := e;
+        end;
+      end;
+      link[d].epoch := next_epoch;
+    end;
     link[d].seen := false;
     link[d].sent := 0;
     link[d].taken := 0;
+    link[d].peer_count := 0;
     if d = REQUESTER then
       purge();
       undefine req.refresh;
@@ -405,7 +417,7 @@ begin
   mark_old(d);
   link[d].state := DOWN;
   link[d].seen := false;
-  link[d].epoch := false;
+  undefine link[d].epoch;
   link[d].sent := 0;
   link[d].taken := 0;
   if d = REQUESTER then
@@ -560,6 +572,7 @@ begin
       send(d, m);
       link[d].state := UP;
       link[d].sent := 0;
+      link[d].peer_count := 0;
     end;
   case UP:
     if !ack then
@@ -588,7 +601,11 @@ ruleset source: die_t do
     old := lane[source].old > 0;
     lane_pop(source);
     if rx_running(d) & !old then
-      link[d].peer_count := m.credit;
+      -- The partner's count matters only in UP, which starts at an INIT that
+      -- sets it to 0, so it is not followed in the other states.
+      if link[d].state = UP then
+        link[d].peer_count := m.credit;
+      end;
       switch m.kind
       case INIT:
         assert m.credit = 0 "INIT with a credit count";
@@ -804,8 +821,11 @@ end;
 -- depth at any time in UP with the admitted count. A window report obeys the
 -- same rule with a lower priority.
 
+-- A read is taken only when its report can meet a queued TOKEN or carries news
+-- for the owner; any other report would write the shadow with its own value.
 rule "requester refresh read"
   link[REQUESTER].state = UP & isundefined(req.refresh.depth)
+  & (req.queue_fill > 0 | own.shadow != req.local)
 ==>
 begin
   req.refresh.depth := req.local;

@@ -2,7 +2,7 @@ include = "signoff/gypsum_qm.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/flow/final/6_final"
+layout = "build/backend/final/6_final"
 
 [files]
 synth = "build/flow/synth/synth.v"

@@ -246,6 +246,13 @@ module gypsum_qm_tb;
     return 0;
   endfunction
 
+  function automatic bit enq_slice_busy(int slice);
+    foreach (model.enq_pending[i])
+      if (queue_slice(model.enq_pending[i].queue) == slice)
+        return 1;
+    return enq_have && queue_slice(enq_current.queue) == slice;
+  endfunction
+
   // Traffic generators
   function automatic void set_clear(int slice);
     qm_int_list list;
@@ -303,6 +310,7 @@ module gypsum_qm_tb;
     r.queue = 0;
     r.t_take = 0;
     r.not_before = 0;
+    r.uncontended = 0;
     if (deq_script.size() > 0) begin
       if (deq_script[0].not_before > cycle)
         return 0;
@@ -375,6 +383,8 @@ module gypsum_qm_tb;
       if (deq_ready === 1'b1 && core_live) begin
         dr = deq_current;
         dr.t_take = cycle + 1;
+        dr.uncontended = model.deq_pending.size() == 0 && !enq_slice_busy(queue_slice(dr.queue)) &&
+                         last_deq_answer[queue_slice(dr.queue)] + 3 < dr.t_take;
         model.deq_taken(dr);
         deq_have = 0;
         deq_taken_count++;
@@ -506,6 +516,7 @@ module gypsum_qm_tb;
     r.queue = queue;
     r.not_before = not_before;
     r.t_take = 0;
+    r.uncontended = 0;
     deq_script.push_back(r);
   endfunction
 
@@ -1318,6 +1329,7 @@ module gypsum_qm_tb;
     link_mask = 7;
     partners_traffic(0, 0, 0);
     startup(0);
+    auto_free = 0;
 
     // Reset values and access rules
     reg_expect(R_CTRL, 32'h0000_001C, "CTRL");
@@ -1464,8 +1476,8 @@ module gypsum_qm_tb;
     drain();
     admitted = model.admits - before_admits;
     refused = model.refusals - before_refusals;
-    if (!passed(admitted == 128 && refused == 6))
-      fail($sformatf("link 2 admitted %0d remote cells and refused %0d with results held, expected 128 and 6", admitted,
+    if (!passed(admitted == 127 && refused == 7))
+      fail($sformatf("link 2 admitted %0d remote cells and refused %0d with results held, expected 127 and 7", admitted,
                     refused));
     dequeue(remote);
     dequeue(local_queue(0, 1, 1));
@@ -1474,7 +1486,7 @@ module gypsum_qm_tb;
     wait_cycles(SETTLE_MSG + 50);
     for (int i = 0; i < 4; i++)
       enqueue(remote);
-    for (int i = 0; i < 132; i++)
+    for (int i = 0; i < 131; i++)
       dequeue(remote);
     drain(3000);
     if (!passed(model.cell_count(remote) == 0))

@@ -259,6 +259,7 @@ package qm_tb_pkg;
     int queue = 0;
     int t_take = 0;
     int not_before = 0;
+    bit uncontended = 0;
   } deq_req_t;
 
   typedef struct {
@@ -769,9 +770,9 @@ package qm_tb_pkg;
           sure_ok = 0;
           why = {why, $sformatf(" link %0d is changing state;", k)};
         end
-        // The size of the block's token queue is not given, so a long
-        // queue of unsent tokens leaves the token condition open.
-        if (book[k].await_token.size() >= 8)
+        // The token queue holds 16 and needs two free places. Tokens still on
+        // the lane count here too, so a long wait leaves the condition open.
+        if (book[k].await_token.size() >= 15)
           sure_ok = 0;
         prune_outstanding(k);
         out_hi = book[k].outstanding.size();
@@ -779,10 +780,11 @@ package qm_tb_pkg;
         foreach (book[k].outstanding[i])
           if (book[k].outstanding[i].t_result == 0)
             out_lo++;
-        if (out_lo >= 128) begin
+        // Two ids must be free, so 127 tokens at most are outstanding.
+        if (out_lo >= 127) begin
           must_refuse = 1;
           why = {why, $sformatf(" link %0d has %0d tokens outstanding;", k, out_lo)};
-        end else if (out_hi >= 128) begin
+        end else if (out_hi >= 127) begin
           sure_ok = 0;
           why = {why, $sformatf(" link %0d has %0d..%0d tokens outstanding;", k, out_lo, out_hi)};
         end
@@ -1048,6 +1050,16 @@ package qm_tb_pkg;
       if (!passed(ad - td >= 4))
         fail($sformatf("dequeue of queue 0x%03h answered %0d cycles after it was taken (at least 4)",
                                     r.queue, ad - td));
+      if (r.uncontended) begin
+        bit walk;
+        walk = q.error;
+        foreach (q.cells[i])
+          if (can_skip(q.cells[i], ad))
+            walk = 1;
+        if (!walk && !passed(ad - td + 1 <= 5))
+          fail($sformatf("uncontended dequeue of queue 0x%03h taken at cycle %0d answered in cycle %0d of its count (limit 5)",
+                         r.queue, td, ad - td));
+      end
       if (!passed(!(empty && error)))
         fail($sformatf("dequeue of queue 0x%03h answered both empty and error", r.queue));
 
