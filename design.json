@@ -24,7 +24,11 @@
     "rtl/qm_sram_2048x39.sv",
     "rtl/qm_sram_256x34.sv",
     "rtl/qm_sync.sv",
-    "rtl/qm_token.sv"
+    "rtl/qm_token.sv",
+    "rtl/qm_refresh.sv",
+    "rtl/qm_link.sv",
+    "rtl/qm_link_window.sv",
+    "rtl/qm_link_results.sv"
   ],
   "inc": [],
   "clocks": [

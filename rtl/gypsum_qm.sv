@@ -1,6 +1,6 @@
 // Gypsum-QM queue manager, the flat top level
 module gypsum_qm #(
-  parameter int COALESCE_QUEUES = 16
+  parameter int COALESCE_QUEUES = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -61,6 +61,21 @@ module qm_async_fifo #(
   logic                        empty;
   logic                        pop;
 
+  // Resets, asserted at a clock edge
+  // The reset synchronizers assert at once, and an edge inside the setup window of the Gray
+  // pointers could leave some of their bits cleared and the others not, which the other side
+  // would read as a jump. Each side therefore takes its reset through one more flop of its own.
+  logic                        wr_reset;
+  logic                        rd_reset;
+
+  always_ff @(posedge wr_clk) begin
+    wr_reset <= wr_rst;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_reset <= rd_rst;
+  end
+
   // Crossings
   qm_sync #(
     .WIDTH (ADDRESS_BITS + 1)
@@ -99,25 +114,25 @@ module qm_async_fifo #(
   // until it falls, so that the old acknowledge is never taken for the new one.
   always_ff @(posedge wr_clk) begin
     if (write_request) begin
-      write_request <= wr_rst || !read_acknowledge_sync;
+      write_request <= wr_reset || !read_acknowledge_sync;
     end else begin
-      write_request <= (wr_rst || write_deferred) && !read_acknowledge_sync;
+      write_request <= (wr_reset || write_deferred) && !read_acknowledge_sync;
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    write_deferred <= (wr_rst || write_deferred) && !write_request && read_acknowledge_sync;
+    write_deferred <= (wr_reset || write_deferred) && !write_request && read_acknowledge_sync;
   end
 
   // The acknowledge is held low while this side is in reset, which also brings both handshakes
   // out of an unknown start state.
   always_ff @(posedge wr_clk) begin
-    write_acknowledge <= read_request_sync && !wr_rst;
+    write_acknowledge <= read_request_sync && !wr_reset;
   end
 
   // The other side's request and acknowledge come through separate synchronizer flops and can
   // arrive a cycle apart, so the side resumes only after two idle cycles in a row.
-  assign write_idle = !wr_rst && !write_request && !write_deferred && !write_acknowledge && !read_request_sync
+  assign write_idle = !wr_reset && !write_request && !write_deferred && !write_acknowledge && !read_request_sync
     && !read_acknowledge_sync;
 
   always_ff @(posedge wr_clk) begin
@@ -128,7 +143,7 @@ module qm_async_fifo #(
   // Write pointer
   assign write_clear = read_request_sync || (write_request && read_acknowledge_sync);
   assign full = write_gray == (read_gray_sync ^ FULL_DIFFERENCE);
-  assign wr_ready = wr_running && !wr_rst && !full;
+  assign wr_ready = wr_running && !wr_reset && !full;
   assign write = wr_valid && wr_ready;
   assign write_pointer_next = write_pointer + (ADDRESS_BITS + 1)'(write);
 
@@ -166,21 +181,21 @@ module qm_async_fifo #(
   // Read side handshake
   always_ff @(posedge rd_clk) begin
     if (read_request) begin
-      read_request <= rd_rst || !write_acknowledge_sync;
+      read_request <= rd_reset || !write_acknowledge_sync;
     end else begin
-      read_request <= (rd_rst || read_deferred) && !write_acknowledge_sync;
+      read_request <= (rd_reset || read_deferred) && !write_acknowledge_sync;
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    read_deferred <= (rd_rst || read_deferred) && !read_request && write_acknowledge_sync;
+    read_deferred <= (rd_reset || read_deferred) && !read_request && write_acknowledge_sync;
   end
 
   always_ff @(posedge rd_clk) begin
-    read_acknowledge <= write_request_sync && !rd_rst;
+    read_acknowledge <= write_request_sync && !rd_reset;
   end
 
-  assign read_idle = !rd_rst && !read_request && !read_deferred && !read_acknowledge && !write_request_sync
+  assign read_idle = !rd_reset && !read_request && !read_deferred && !read_acknowledge && !write_request_sync
     && !write_acknowledge_sync;
 
   always_ff @(posedge rd_clk) begin
@@ -191,7 +206,7 @@ module qm_async_fifo #(
   // Read pointer
   assign read_clear = write_request_sync || (read_request && write_acknowledge_sync);
   assign empty = read_gray == write_gray_sync;
-  assign rd_valid = rd_running && !rd_rst && !empty;
+  assign rd_valid = rd_running && !rd_reset && !empty;
   assign pop = rd_pop && rd_valid;
   assign read_pointer_next = read_pointer + (ADDRESS_BITS + 1)'(pop);
 

@@ -2,7 +2,9 @@
 // (bit 31 set) with the next valid beat that has bit 31 clear. Every completed message sets
 // the target of a credit count that steps by one per rx_clk cycle and crosses to core_clk in
 // Gray code. An INIT is held in registers for the core side behind a toggle, and every other
-// message but CREDIT is offered to the receive FIFO as {type, body}.
+// message but CREDIT is offered to the receive FIFO as {phase, type, body}. The phase flips at
+// every INIT with ack 0, so the core side can tell the partner's messages from before its
+// last restart from those after it.
 module qm_lane_rx (
   input  logic        rx_clk,
   input  logic        rx_rst,
@@ -10,7 +12,7 @@ module qm_lane_rx (
   input  logic [31:0] rx_data,
 
   output logic        fifo_valid,
-  output logic [55:0] fifo_data,
+  output logic [56:0] fifo_data,
   input  logic        fifo_ready,
 
   input  logic        clk,
@@ -20,7 +22,8 @@ module qm_lane_rx (
   output logic [1:0]  init_die_id,
   output logic        init_epoch,
   output logic        init_ack,
-  output logic [5:0]  init_grant
+  output logic [5:0]  init_grant,
+  output logic        init_phase
 );
 
   import qm_pkg::*;
@@ -39,12 +42,19 @@ module qm_lane_rx (
   logic [5:0]  credit_gray;
   logic [2:0]  awake;
   logic        init_toggle;
+  logic        phase;
 
   logic [5:0]  credit_gray_sync;
   logic        running_sync;
   logic        toggle_sync;
   logic        toggle_seen;
   logic        running_before;
+  logic        rx_reset;
+
+  // The reset is asserted at a clock edge, so the credit count never leaves a mixed Gray code.
+  always_ff @(posedge rx_clk) begin
+    rx_reset <= rx_rst;
+  end
 
   // Capture row
   always_ff @(posedge rx_clk) begin
@@ -61,7 +71,7 @@ module qm_lane_rx (
   assign init_load = complete && message_type == MSG_INIT;
 
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
+    if (rx_reset) begin
       first_held <= 1'b0;
       fifo_valid <= 1'b0;
     end else begin
@@ -83,11 +93,20 @@ module qm_lane_rx (
 
   // The FIFO word takes its type and upper body straight from first_beat. The next first beat
   // reaches first_beat at the same edge as the FIFO write at the earliest, so the word is steady.
-  assign fifo_data = {first_beat[30:28], first_beat[21:0], second_beat};
+  assign fifo_data = {phase, first_beat[30:28], first_beat[21:0], second_beat};
+
+  // Restart phase
+  always_ff @(posedge rx_clk) begin
+    if (rx_reset) begin
+      phase <= 1'b0;
+    end else if (init_load && !first_beat[18]) begin
+      phase <= !phase;
+    end
+  end
 
   // Credit count
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
+    if (rx_reset) begin
       credit_target <= '0;
       credit_stepped <= '0;
     end else begin
@@ -107,8 +126,8 @@ module qm_lane_rx (
   end
 
   // Only a reset or an INIT moves the count by more than one step
-  assert property (@(posedge rx_clk) disable iff (rx_rst)
-    $past(!rx_rst && !init_load, 2) |-> $countones(credit_gray ^ $past(credit_gray)) <= 1)
+  assert property (@(posedge rx_clk) disable iff (rx_reset)
+    $past(!rx_reset && !init_load, 2) |-> $countones(credit_gray ^ $past(credit_gray)) <= 1)
     else $error("credit Gray code moved by more than one bit");
 
   // INIT holding registers
@@ -118,6 +137,7 @@ module qm_lane_rx (
       init_epoch <= first_beat[19];
       init_ack <= first_beat[18];
       init_grant <= first_beat[17:12];
+      init_phase <= phase ^ !first_beat[18];
     end
   end
 
@@ -126,7 +146,7 @@ module qm_lane_rx (
   // running again two cycles after that. Both steps are longer than a core_clk period, so the
   // core side follows the cleared toggle without taking it for an INIT.
   always_ff @(posedge rx_clk) begin
-    if (rx_rst) begin
+    if (rx_reset) begin
       awake <= '0;
     end else begin
       awake <= {awake[1:0], 1'b1};
@@ -134,7 +154,7 @@ module qm_lane_rx (
   end
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst) begin
+    if (!rx_reset) begin
       if (!awake[0]) begin
         init_toggle <= 1'b0;
       end else if (init_load) begin
