@@ -28,7 +28,8 @@
     "rtl/qm_refresh.sv",
     "rtl/qm_link.sv",
     "rtl/qm_link_window.sv",
-    "rtl/qm_link_results.sv"
+    "rtl/qm_link_results.sv",
+    "rtl/qm_find_first.sv"
   ],
   "inc": [],
   "clocks": [

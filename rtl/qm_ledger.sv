@@ -219,13 +219,19 @@ module qm_ledger
   end
 
   // Refresh and query results
-  logic [63:0] done_word;
+  // Both can finish in one cycle in different banks, so each takes its own bank's word.
+  logic [15:0] ref_depth;
+  logic [63:0] qry_word;
 
   always_comb begin
-    done_word = '0;
+    ref_depth = '0;
+    qry_word = '0;
     for (int bank = 0; bank < 8; bank++) begin
-      if (ref_done[bank] || qry_hit[bank]) begin
-        done_word = bank_done_word[bank];
+      if (ref_done[bank]) begin
+        ref_depth = bank_done_word[bank][15:0];
+      end
+      if (qry_hit[bank]) begin
+        qry_word = bank_done_word[bank];
       end
     end
   end
@@ -243,10 +249,10 @@ module qm_ledger
   always_ff @(posedge clk) begin
     if (ref_done != 8'd0) begin
       refd_queue <= ref_queue_held;
-      refd_depth <= done_word[15:0];
+      refd_depth <= ref_depth;
     end
     if (qry_hit != 8'd0) begin
-      qry_entry <= done_word;
+      qry_entry <= qry_word;
     end
   end
 

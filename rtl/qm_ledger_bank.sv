@@ -385,7 +385,22 @@ module qm_ledger_bank (
     end
   end
 
-  assign sum = 18'(forward[15:0]) + 18'(forward[31:16]) + 18'(forward[47:32]) + 18'(forward[63:48]);
+  // The sum takes s2's value before its conditional increment. A conditional operation never
+  // follows another on its entry, and s2_value equals s2_written for every other kind, so the
+  // registered decision stays off the sum and compare.
+  logic [63:0] forward_sum;
+
+  always_comb begin
+    if (s1_from_first) begin
+      forward_sum = s2_value;
+    end else if (s1_from_second) begin
+      forward_sum = s3_written;
+    end else begin
+      forward_sum = rdata;
+    end
+  end
+
+  assign sum = 18'(forward_sum[15:0]) + 18'(forward_sum[31:16]) + 18'(forward_sum[47:32]) + 18'(forward_sum[63:48]);
   assign fits = sum < 18'(s1_thresh);
   assign adm_fits = s1_valid && s1_kind == KIND_ADMIT && fits;
 
@@ -470,6 +485,8 @@ module qm_ledger_bank (
       assert (!(adm_valid && s1_conditional && s1_entry == adm_entry))
         else $error("admission right behind a conditional operation on its entry");
       assert (!(adm_valid && sweep_busy)) else $error("admission during the sweep");
+      assert (!(s1_conditional && s1_from_first && s2_valid && (s2_kind == KIND_ADMIT || s2_kind == KIND_CHECK)))
+        else $error("conditional operation right behind another on its entry");
     end
   end
 

@@ -1,6 +1,7 @@
 // Result store of one link at the owner: one entry per token id, so that a TOKEN can always be
-// taken from the receive FIFO. A picker moves one pending result a cycle, in id order from a
-// rotating pointer, into the CONFIRM being built, which holds up to six.
+// taken from the receive FIFO. A picker chooses one pending result a cycle, in id order from a
+// rotating pointer, and moves it a cycle later into the CONFIRM being built, which holds up to
+// six.
 module qm_link_results (
   input  logic            clk,
   input  logic            rst,
@@ -22,39 +23,68 @@ module qm_link_results (
 
   logic [127:0] pending;
   logic [127:0] accept;
-  logic [6:0]   pointer;
+  logic [7:0]   pointer;
   logic [127:0] upper;
-  logic         upper_any;
-  logic         any;
-  logic [6:0]   pick_id;
+  logic         upper_found;
+  logic [6:0]   upper_id;
+  logic         any_found;
+  logic [6:0]   any_id;
   logic         pick;
+  logic [6:0]   pick_id;
+  logic         move;
+  logic [6:0]   move_id;
   logic [2:0]   slot;
 
   assign cancel_pending[0] = pending[cancel_id[0]];
   assign cancel_pending[1] = pending[cancel_id[1]];
 
   // Picker
+  // The result picked last cycle is still pending here. The pointer has passed it, so only a
+  // wrap to the lowest ids could find it again, and a wrap waits for a cycle with no move.
   always_comb begin
     for (int index = 0; index < 128; index++) begin
-      upper[index] = pending[index] && index >= int'(pointer);
+      upper[index] = pending[index] && 8'(index) >= pointer;
     end
   end
 
-  assign upper_any = upper != '0;
-  assign any = pending != '0;
+  qm_find_first #(
+    .WIDTH (128)
+  ) u_upper (
+    .vector (upper),
+    .found  (upper_found),
+    .index  (upper_id)
+  );
 
-  always_comb begin
-    pick_id = 7'd0;
-    for (int index = 127; index >= 0; index--) begin
-      if (upper_any ? upper[index] : pending[index]) begin
-        pick_id = 7'(index);
+  qm_find_first #(
+    .WIDTH (128)
+  ) u_any (
+    .vector (pending),
+    .found  (any_found),
+    .index  (any_id)
+  );
+
+  // A taken CONFIRM frees all six places in the same cycle.
+  assign slot = confirm_take ? 3'd0 : confirm_count;
+  assign pick = (upper_found || (any_found && !move)) && 3'(slot + 3'(move)) < 3'd6;
+  assign pick_id = upper_found ? upper_id : any_id;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      move <= 1'b0;
+      pointer <= 8'd0;
+    end else begin
+      move <= pick;
+      if (pick) begin
+        pointer <= 8'(pick_id) + 8'd1;
       end
     end
   end
 
-  // A taken CONFIRM frees all six places in the same cycle.
-  assign slot = confirm_take ? 3'd0 : confirm_count;
-  assign pick = any && slot != 3'd6;
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      move_id <= pick_id;
+    end
+  end
 
   // Entries
   always_ff @(posedge clk) begin
@@ -64,7 +94,7 @@ module qm_link_results (
       for (int index = 0; index < 128; index++) begin
         if ((check_valid && check_id == 7'(index)) || (reject_valid && reject_id == 7'(index))) begin
           pending[index] <= 1'b1;
-        end else if ((pick && pick_id == 7'(index)) || (cancel_valid[0] && cancel_id[0] == 7'(index))
+        end else if ((move && move_id == 7'(index)) || (cancel_valid[0] && cancel_id[0] == 7'(index))
                      || (cancel_valid[1] && cancel_id[1] == 7'(index))) begin
           pending[index] <= 1'b0;
         end
@@ -86,18 +116,14 @@ module qm_link_results (
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       confirm_count <= 3'd0;
-      pointer <= 7'd0;
     end else begin
-      confirm_count <= slot + 3'(pick);
-      if (pick) begin
-        pointer <= pick_id + 7'd1;
-      end
+      confirm_count <= slot + 3'(move);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick) begin
-      confirm_results[slot] <= {pick_id, accept[pick_id]};
+    if (move) begin
+      confirm_results[slot] <= {move_id, accept[move_id]};
     end
   end
 

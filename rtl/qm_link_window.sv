@@ -32,6 +32,7 @@ module qm_link_window #(
   logic [ENTRIES-1:0][7:0]  entry_count;
   logic [INDEX_BITS-1:0]    used;
 
+  logic [ENTRIES-1:0]       reached;
   logic [1:0]               removed;
   logic [INDEX_BITS-1:0]    kept;
   logic [ENTRIES-1:0]       match;
@@ -49,6 +50,14 @@ module qm_link_window #(
   // The second report leaves only with the first
   assign removed = head_take[1] ? 2'd2 : head_take[0] ? 2'd1 : 2'd0;
   assign kept = used - INDEX_BITS'(removed);
+
+  // Counts differ by far less than half the range, so the sign of the difference decides. An
+  // entry is judged from its registered count, a cycle after it was written.
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      reached[index] = entry_ready[index] || !count_ahead(entry_count[index], sent_count);
+    end
+  end
 
   // Match among the entries that stay
   always_comb begin
@@ -93,13 +102,13 @@ module qm_link_window #(
         queue = entry_queue[index + int'(removed)];
         depth = entry_depth[index + int'(removed)];
         count = entry_count[index + int'(removed)];
-        ready = entry_ready[index + int'(removed)];
+        ready = reached[index + int'(removed)];
         rewrite = chg_valid && match[index + int'(removed)];
       end else begin
         queue = entry_queue[index];
         depth = entry_depth[index];
         count = entry_count[index];
-        ready = entry_ready[index];
+        ready = reached[index];
         rewrite = 1'b0;
       end
 
@@ -114,18 +123,17 @@ module qm_link_window #(
         ready = 1'b0;
       end
 
-      // Counts differ by far less than half the range, so the sign of the difference decides.
       entry_queue[index] <= queue;
       entry_depth[index] <= depth;
       entry_count[index] <= count;
-      entry_ready[index] <= ready || count == sent_count || !count_ahead(count, sent_count);
+      entry_ready[index] <= ready;
     end
   end
 
   function automatic logic count_ahead(input logic [7:0] count, input logic [7:0] sent);
     logic [7:0] difference;
     difference = count - sent;
-    count_ahead = !difference[7];
+    count_ahead = difference != 8'd0 && !difference[7];
   endfunction
 
 endmodule

@@ -25,8 +25,17 @@ module qm_secded_enc (
     end
   end
 
+  // The overall parity is taken from the data alone, one XOR tree deep, which equals the parity
+  // over data and check bits.
+  function automatic logic [31:0] parity_mask();
+    parity_mask = '1;
+    for (int check_index = 0; check_index < 6; check_index++) begin
+      parity_mask = parity_mask ^ check_mask(check_index);
+    end
+  endfunction
+
   assign word[31:0] = data;
   assign word[37:32] = check;
-  assign word[38] = ^{data, check};
+  assign word[38] = ^(data & parity_mask());
 
 endmodule

@@ -63,22 +63,18 @@ module qm_token (
 
   // Lowest free token id
   logic [127:0] outstanding;
-  logic [127:0] lowest_free;
   logic [6:0]   free_id;
   logic [7:0]   outstanding_count;
   logic         release_id;
   logic [6:0]   release_index;
 
-  assign lowest_free = ~outstanding & (outstanding + 128'd1);
-
-  always_comb begin
-    free_id = 7'd0;
-    for (int index = 0; index < 128; index++) begin
-      if (lowest_free[index]) begin
-        free_id = free_id | 7'(index);
-      end
-    end
-  end
+  qm_find_first #(
+    .WIDTH (128)
+  ) u_free_id (
+    .vector (~outstanding),
+    .found  (),
+    .index  (free_id)
+  );
 
   // Token memory
   logic        token_ren;
@@ -329,7 +325,7 @@ module qm_token (
   logic [7:0]   outstanding_count_next;
   logic [127:0] taken, released;
 
-  assign taken = take_valid ? lowest_free : 128'd0;
+  assign taken = take_valid ? (128'd1 << free_id) : 128'd0;
   assign released = release_id ? (128'd1 << release_index) : 128'd0;
 
   assign outstanding_count_next = outstanding_count + 8'(take_valid) - 8'(release_id);
