@@ -136,7 +136,10 @@ Second review
        restarted for ever (repeated INITs taken as restarts).
      - serious
      - INIT carries an ack bit; only an unacknowledged INIT in UP is a restart,
-       and one acknowledged INIT is sent before traffic.
+       and one acknowledged INIT is sent before traffic. Every restart begins with
+       an unacknowledged INIT, which flips a phase bit that the receive lane
+       writes into each FIFO word, so messages from before the partner's restart
+       are dropped.
      - link model (start-up with one die long in reset, INIT ping-pong); bench
        ``linkdown`` (partner leaves reset late)
    * - S3
@@ -152,7 +155,10 @@ Second review
        old CONFIRM was taken again.
      - serious
      - A reset enters another domain only through a two-flop synchronizer, and a
-       FIFO pointer clears only after the other side has stopped.
+       FIFO pointer clears only after the other side has stopped. Within a domain,
+       the FIFOs and lanes take the reset through one more flop of their own, so
+       a Gray pointer or launch flop is never half cleared by an assertion that
+       falls inside its setup window.
      - sign-off crossings (reset scheme); bench ``reset`` runs
    * - S5
      - A paused remote queue with a stale shadow collected SKIP cells from every

@@ -327,8 +327,10 @@ Where requests meet
 * An enqueue of a remote queue and the owner's confirm of an earlier cell of that
   queue are independent: confirms may come in any order and each changes only its
   own cell.
-* An enqueue that finds the slice's pool empty is refused even when a free return
-  to that slice is taken in the same cycle.
+* An enqueue and a free return to the same slice meet in the pool when the pool has
+  no pointer left. The returned pointer reaches the pool a cycle after it is taken,
+  and the enqueue may be issued before or after that, so it is either admitted with a
+  pointer (possibly the returned one) or refused. The order is free.
 
 Registers
 ---------

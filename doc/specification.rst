@@ -340,18 +340,31 @@ of the last INIT in a holding register and flips a toggle, which the core side
 synchronizes and then reads the held fields. INITs are at least 32 core cycles
 apart, far more than the synchronizer needs.
 
-In SYNC the link sends INIT with ack = seen every 32 core cycles, where seen is set
-when an INIT has been received since the link entered SYNC. An INIT whose die id is
-not the expected partner's, ``(die_id + k + 1) mod 4``, is a protocol error and is
-otherwise ignored. When an INIT with ack 1 arrives in SYNC, the link sends one INIT
-with ack 1 as its next message and enters UP eight core cycles later. In UP an INIT
-with ack 1 is ignored, and an INIT with ack 0 takes the link to DOWN.
+In SYNC the link sends INIT every 32 core cycles. Its first INIT after entering SYNC
+carries ack 0, and later ones carry ack = seen, where seen is set when an INIT of the
+partner has arrived after that first INIT. An INIT whose die id is not the expected
+partner's, ``(die_id + k + 1) mod 4``, is a protocol error and is otherwise ignored.
+When an INIT with ack 1 arrives in SYNC, the link sends one INIT with ack 1 as its next
+message, at least 8 core cycles after its last INIT so that the partner's toggle
+synchronizer sees both, and enters UP eight core cycles later. In UP an INIT with ack 1
+is ignored, and an INIT with ack 0 takes the link to DOWN.
 
 This settles the start-up race between two dies that leave reset at different
 times. An INIT that is lost because the partner's receive side is still in reset is
 simply repeated. Only an unacknowledged INIT means a restart, and a die sends
 unacknowledged INITs only before it has seen one of the partner's, so the INITs
 still in flight when a die comes up never restart the partner.
+
+Messages that the partner sent before its last restart can still be in the receive FIFO,
+or on their way, when the link starts again. The receive lane keeps a phase bit that flips
+at every INIT with ack 0 and writes it into every FIFO word, and the core side takes the
+phase of the last INIT with ack 0 that it has seen. Because every restart begins with such
+an INIT, a word of another phase was sent before the restart and is dropped without
+counting a credit. Words of the current phase wait in the FIFO while the link is in SYNC,
+since the partner can enter UP and send a few cycles before this side does.
+
+The partner's epoch is taken from its INITs. A TOKEN with another epoch is a protocol error
+and is dropped, and every CONFIRM carries the partner's epoch.
 
 Credits
 ~~~~~~~
@@ -372,8 +385,8 @@ registered Gray code to core_clk through a two-flop synchronizer. Every value th
 core side samples is then a count that was really reached, and never more than the
 partner has freed.
 
-A CREDIT message is sent whenever the link is UP, its transmit FIFO has room and
-nothing else is ready, so an idle lane carries a CREDIT every two cycles and every
+The grant is taken from the partner's INIT. A CREDIT message is sent whenever the link
+is UP, its transmit FIFO has room and nothing else is ready, so an idle lane carries a CREDIT every two cycles and every
 lane runs at 500 M messages a second.
 
 Receive FIFO depth. A credit returns after the receiver's core reads an entry,
@@ -423,7 +436,9 @@ Refresh
 
 The refresh walk reads the local depth of queues 0 to 1,023 in turn, two at a
 time, through the ledger's refresh source, and offers each pair to all three links
-together with each link's admitted-token count. The walk reads the next pair when
+together with each link's admitted-token count as it was at the pair's second read.
+A pair that was read before a link last went down leaves that link without waiting for
+the count, because the purge takes unsent tokens back from it. The walk reads the next pair when
 every link that is UP has sent the current one. A link sends the pair in its
 refresh slot, one message in eight, so each partner's shadows are rewritten within
 512 x 8 messages x 2 ns = 8.2 us of any change, whatever the load.
@@ -436,9 +451,12 @@ token for a queue that this die does not own is a protocol error and is answered
 reject). Each link has a result store with one entry a token id, so taking a TOKEN
 from the receive FIFO never waits for a transmit credit. The check's result is
 written into its id's entry. The CONFIRM builder collects pending results in id
-order from a rotating pointer, up to six a message, and sends the partner's epoch
-of the TOKENs that asked. A result is stored only when the link is still in the UP
-period in which its TOKEN arrived. A TOKEN for an id whose result is still pending
+order from a rotating pointer, one a cycle and up to six a message, and sends the
+partner's epoch. A result is stored only when the link is still in the UP period in
+which its TOKEN arrived: the check carries the link's own epoch through the ledger, and
+a result with another epoch is not stored. A link stays down for at least the 128-cycle
+purge, far longer than a check takes, so an epoch two restarts old never meets a
+result. A TOKEN for an id whose result is still pending
 is a protocol error, and the new check replaces the old.
 
 A DEPTH from the partner gives one depth write a report.
@@ -514,7 +532,11 @@ Every reset input is asserted asynchronously and released through a two-flop
 reset synchronizer in its own domain. Flops use synchronous resets from the
 synchronizer's output. A reset never reaches another running domain directly: the
 other domain sees it only through a two-flop synchronizer of its own, so its
-assertion is synchronous there too.
+assertion is synchronous there too. Within its own domain, the synchronizer's output
+asserts at once, which could fall inside the setup window of a flop that another domain
+reads. The crossing FIFOs and the lanes therefore take each side's reset through one more
+flop of that side, so their Gray pointers, handshake flops and launch flops change only
+just after their own clock edge and are never left half cleared.
 
 Each crossing FIFO is reset as one unit. When either side's own reset asserts,
 that side stops and raises a request; the other side stops as soon as it sees the
