@@ -99,6 +99,4 @@ ci-signoff:
 
 ci-flow: place equiv early check-floorplan check-floorplan-cases
 
-# The flow half (ci-flow) needs the whole RTL, and the link adapter and the refresh walk are not written yet,
-# so ci runs the sign-off half alone for now; signoff/pending lists ci-flow as not run, with that reason.
-ci: ci-signoff
+ci: ci-signoff ci-flow

@@ -525,6 +525,23 @@ fields, the ring handshake and its held data, and the reset handshakes. The
 receive FIFO is the bounded-offset FIFO crossing of "Self-Stabilizing Byzantine
 Fault-Tolerant Clock Distribution in Grids", Section 1.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every crossing between two asynchronous clocks keeps a bound of one period of the
+faster clock (``set_max_delay -ignore_clock_latency``) and has no hold check, because
+only synchronized or held values cross. The reset pins keep the same bound into
+their synchronizers. No path inside one clock is false.
+
+The one multicycle setting is on the transmit lanes, from tx_clk to each forwarded
+clock txK_fclk, with 0 for setup and -1 for hold. It does not give a path more time.
+The launch row and the forwarded clock port are driven by the same tx_clk edge, and
+the partner captures that beat with the forwarded edge of that same cycle, so the
+output delays of -50 and +50 ps must be compared against that edge and not, as the
+default would do, against the next one. With it the setup and hold checks together
+hold each data and valid pin within 50 ps of its forwarded clock at the pins, which is
+the specification's limit.
+
 Resets
 ------
 

@@ -15,6 +15,9 @@ global_connect
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 repair_design
+
+# Setup repair by sizing and buffering, judged with ideal clocks before the tree
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 

@@ -22,8 +22,8 @@ sdc = ["constraints/gypsum_qm_shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = ["enq_*", "deq_*", "rx*_data", "rx*_valid", "tx*_data", "tx*_valid", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
