@@ -584,13 +584,19 @@ module qm_slice #(
     end
   end
 
-  // A bad refill word loses the rest of the list, so the head is left as it was.
+  // A bad refill word loses the rest of the list, so the head is left as it was. The head is
+  // reset because the first spill writes it as the next pointer of the list's last word.
   always_ff @(posedge clk) begin
-    if (spill_go) begin
+    if (rst) begin
+      free_head <= '0;
+    end else if (spill_go) begin
       free_head <= oldest_row;
     end else if (refill_inflight && !refill_bad) begin
       free_head <= read_data[31:21];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (refill_go) begin
       refill_hold_row <= free_head;
     end
