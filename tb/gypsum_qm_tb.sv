@@ -12,12 +12,12 @@ module gypsum_qm_tb;
   logic rx_clk0;
   logic rx_clk1;
   logic rx_clk2;
-  logic core_rst_n = 0;
-  logic tx_rst_n = 0;
-  logic rx_rst0_n = 0;
-  logic rx_rst1_n = 0;
-  logic rx_rst2_n = 0;
-  logic ring_rst_n = 0;
+  logic core_rst_n = 1;
+  logic tx_rst_n = 1;
+  logic rx_rst0_n = 1;
+  logic rx_rst1_n = 1;
+  logic rx_rst2_n = 1;
+  logic ring_rst_n = 1;
 
   // Ports
   logic        enq_valid = 0;
@@ -190,6 +190,7 @@ module gypsum_qm_tb;
   int deq_taken_count = 0;
   int free_taken_count = 0;
   int last_deq_answer[4];
+  int last_free_take[4];
   bit window_on = 0;
   int window_enq = 0;
   int window_deq = 0;
@@ -199,6 +200,18 @@ module gypsum_qm_tb;
   int figure_lane = -1;
   int tx_reset_edges = 0;
   int tx_valid_in_reset = 0;
+
+  // Resets fall before the first clock edge. A two-state simulator sees no edge in a
+  // reset that starts low, and the synchronizers would then run a cycle unreset.
+  initial begin
+    #0.05;
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    rx_rst0_n = 0;
+    rx_rst1_n = 0;
+    rx_rst2_n = 0;
+    ring_rst_n = 0;
+  end
 
   // Clocks
   initial begin
@@ -384,7 +397,8 @@ module gypsum_qm_tb;
         dr = deq_current;
         dr.t_take = cycle + 1;
         dr.uncontended = model.deq_pending.size() == 0 && !enq_slice_busy(queue_slice(dr.queue)) &&
-                         last_deq_answer[queue_slice(dr.queue)] + 3 < dr.t_take;
+                         last_deq_answer[queue_slice(dr.queue)] + 3 < dr.t_take &&
+                         last_free_take[queue_slice(dr.queue)] + 4 < dr.t_take;
         model.deq_taken(dr);
         deq_have = 0;
         deq_taken_count++;
@@ -412,6 +426,7 @@ module gypsum_qm_tb;
         deq_free_ptr <= free_current.ptr[12:0];
         if (deq_free_ready === 1'b1 && core_live) begin
           model.free_taken(free_current.ptr, cycle + 1);
+          last_free_take[free_current.ptr & 3] = cycle + 1;
           free_have = 0;
           free_taken_count++;
         end
@@ -954,7 +969,9 @@ module gypsum_qm_tb;
         enqueue(random_queue(round));
       if (!deq_have)
         dequeue(random_queue(round + 2));
-      wait_cycles(260);
+      // The sweep plus the reset synchronizer, with a few cycles to spare
+      while (free_probe && cycle < release_cycle + 256 + 16)
+        @(negedge core_clk);
       if (!passed(!free_probe))
         fail("deq_free_ready stayed low after the sweep");
       wait_links(7, 3000);
@@ -1882,8 +1899,10 @@ module gypsum_qm_tb;
     model = new();
     for (int s = 0; s < 4; s++)
       queue_set[s] = new();
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
       last_deq_answer[s] = -100;
+      last_free_take[s] = -100;
+    end
     $display("bench: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload",

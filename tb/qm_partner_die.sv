@@ -40,7 +40,7 @@ module qm_partner_die #(
   bit refresh_on = 1;
   bit stale_mode = 0;
   bit release_stale = 0;
-  int frame_grace_until = 0;
+  int frame_grace_until = 20;
   int die_grace_until = 0;
 
   // Link end
@@ -526,11 +526,14 @@ module qm_partner_die #(
     m = '0;
     case (state)
       S_SYNC: begin
-        if (send_ack1 || init_timer == 0) begin
+        // The acknowledging INIT leaves at least 8 core cycles after the last one, so that the
+        // block's toggle synchronizer sees both. 12 lane cycles give a little margin.
+        if ((send_ack1 && init_timer <= 28) || init_timer == 0) begin
           bit ack;
           ack = seen;
           if (ack && !acked) begin
             acked = 1;
+            model.link_acked(LINK);
             if (model.link_cert[LINK] != L_UP)
               model.link_set(LINK, L_UNKNOWN, 0);
           end

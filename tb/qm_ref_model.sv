@@ -596,6 +596,14 @@ package qm_tb_pkg;
       session[k]++;
     endfunction
 
+    // The partner acknowledges the block's INIT for the first time since the link went down.
+    // The block comes up only after that INIT arrives, so every later admission for the link
+    // belongs to the new session even when the down window was set wider.
+    function void link_acked(int k);
+      if (now < down_l1[k])
+        down_l1[k] = now;
+    endfunction
+
     function void purge_cell(qm_cell c, int l0, int l1);
       if (c.state == C_PENDING) begin
         c.state = C_PURGED;
@@ -744,7 +752,8 @@ package qm_tb_pkg;
       foreach (free_events[i]) begin
         if (free_events[i].slice != s)
           continue;
-        if (free_events[i].t_early >= r.t_take)
+        // A pointer returned with the enqueue, or while it waits, may reach the pool in time.
+        if (free_events[i].t_early > now - 2)
           free_hi--;
         if (free_events[i].t_late + 8 >= r.t_take)
           free_lo--;
@@ -926,7 +935,7 @@ package qm_tb_pkg;
       cell_of[ptr] = c;
       n_cells[s]++;
       queue_changed(q);
-      add_op(r.queue, F_LOCAL, OP_DELTA, 1, t_answer - 6, t_answer - 1, 1, SRC_ADMIT, admit_seq);
+      void'(add_op(r.queue, F_LOCAL, OP_DELTA, 1, t_answer - 6, t_answer - 1, 1, SRC_ADMIT, admit_seq));
       admit_seq++;
 
       if (c.remote) begin
@@ -1133,7 +1142,7 @@ package qm_tb_pkg;
             c.purge_op.happen = 0;
           c.state = C_LOCAL;
           c.t_depth_end = ad + SETTLE_DEC;
-          add_op(r.queue, F_LOCAL, OP_DELTA, -1, ad - 4, ad + SETTLE_DEC, 1, SRC_OTHER, 0);
+          void'(add_op(r.queue, F_LOCAL, OP_DELTA, -1, ad - 4, ad + SETTLE_DEC, 1, SRC_OTHER, 0));
           remove_cell(q, 0, 1, td);
           if (q.cells.size() == 0)
             note_free(s, td, ad);
@@ -1295,7 +1304,7 @@ package qm_tb_pkg;
             c.purge_op.happen = 2;
             c.t_result = now;
           end else if (!accept) begin
-            add_op(c.queue, 1 + k, OP_SET, 16'hFFFF, now + 4, down_l1[k] + SETTLE_MSG, 2, SRC_OTHER, 0);
+            void'(add_op(c.queue, 1 + k, OP_SET, 16'hFFFF, now + 4, down_l1[k] + SETTLE_MSG, 2, SRC_OTHER, 0));
           end
         end
         return;
@@ -1309,7 +1318,7 @@ package qm_tb_pkg;
         if (first_reject[c.queue] == 0)
           first_reject[c.queue] = now;
         c.state = C_REJ;
-        add_op(c.queue, F_LOCAL, OP_DELTA, -1, now + 4, now + SETTLE_MSG, 1, SRC_OTHER, 0);
+        void'(add_op(c.queue, F_LOCAL, OP_DELTA, -1, now + 4, now + SETTLE_MSG, 1, SRC_OTHER, 0));
         c.shadow_op = add_op(c.queue, 1 + k, OP_SET, 16'hFFFF, now + 4, now + SETTLE_MSG, 1, SRC_OTHER, 0);
         c.t_depth_end = now + SETTLE_MSG;
       end
