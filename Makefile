@@ -10,7 +10,7 @@ KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place model equiv early check-floorplan check-floorplan-cases picture ci ci-signoff ci-flow FORCE
+.PHONY: all synth floorplan place model equiv early check-floorplan check-floorplan-cases picture signoff ci ci-signoff ci-flow FORCE
 all: place
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when their content changes,
@@ -93,9 +93,17 @@ include flow/backend.mk
 # The testbench's runs, in Verilator as sign-off builds them and in the simulator
 include tb/bench.mk
 
+# Sign-off: the level rebuilt from the RTL to GDS, the sign-off command on it, then the project's own
+# measurements and their bad-input cases. A failure of any part fails the target, after all have run.
+signoff: final
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) -k measure backend-cases || status=1; \
+	exit $$status
+
 # Continuous integration
 ci-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 
 ci-flow: place equiv early check-floorplan check-floorplan-cases
 
