@@ -32,7 +32,7 @@ module qm_lane_rx (
   logic [31:0] capture_data;
   logic        first_held;
   logic [30:0] first_beat;
-  logic [30:0] second_beat;
+  logic [56:0] message;
   logic [2:0]  message_type;
   logic [5:0]  message_credit;
   logic        complete;
@@ -86,14 +86,18 @@ module qm_lane_rx (
     if (capture_valid && capture_data[31]) begin
       first_beat <= capture_data[30:0];
     end
+  end
+
+  // The whole FIFO word is registered when its message completes and stays until the next one
+  // completes, two cycles later at the earliest. The FIFO writes it on a gated clock in the cycle
+  // after, so the word never changes at the edge that writes it.
+  always_ff @(posedge rx_clk) begin
     if (complete) begin
-      second_beat <= capture_data[30:0];
+      message <= {phase, first_beat[30:28], first_beat[21:0], capture_data[30:0]};
     end
   end
 
-  // The FIFO word takes its type and upper body straight from first_beat. The next first beat
-  // reaches first_beat at the same edge as the FIFO write at the earliest, so the word is steady.
-  assign fifo_data = {phase, first_beat[30:28], first_beat[21:0], second_beat};
+  assign fifo_data = message;
 
   // Restart phase
   always_ff @(posedge rx_clk) begin
