@@ -5,7 +5,7 @@ const
   OWNER: 1;
 
   FIFO_DEPTH: 2;        -- receive FIFO entries, also the credit grant
-  LANE_DEPTH: 2;        -- messages in a transmit FIFO and on the wire together
+  LANE_DEPTH: 1;        -- messages in a transmit FIFO and on the wire, plus one acknowledging INIT
   CELLS: 3;             -- two cells and the placeholder
   IDS: 2;
   THRESH: 2;
@@ -17,6 +17,12 @@ const
   -- written, and the checker finds the stale-message trace.
   DISCARD_IN_SYNC: true;
 
+  -- The run is cut down to this many admissions and mid-traffic resets, since
+  -- unbounded traffic and resets run far past five minutes. Two resets let an
+  -- epoch return to its first value.
+  ADMITS: 2;
+  RESETS: 2;
+
 type
   die_t: 0..1;
   ptr_t: scalarset(CELLS);
@@ -26,7 +32,7 @@ type
   depth_t: 0..DEPTH_MAX;
   wait_t: 0..IDS;
   fifo_fill_t: 0..FIFO_DEPTH;
-  lane_fill_t: 0..LANE_DEPTH;
+  lane_fill_t: 0..LANE_DEPTH+1;
   list_fill_t: 0..CELLS-1;
   queue_fill_t: 0..IDS;
   mask_t: array [ptr_t] of boolean;
@@ -53,7 +59,7 @@ type
   lane_t: record
     fill: lane_fill_t;
     old: lane_fill_t;
-    slot: array [0..LANE_DEPTH-1] of message_t;
+    slot: array [0..LANE_DEPTH] of message_t;
   end;
 
   fifo_t: record
@@ -131,6 +137,8 @@ var
   req: requester_t;
   own: owner_t;
   calm: boolean;                          -- no more resets from here on
+  admits_left: 0..ADMITS;
+  resets_left: 0..RESETS;
 
 -- Helpers
 
@@ -192,7 +200,7 @@ end;
 
 function lane_has_init(d: die_t): boolean;
 begin
-  for i: 0..LANE_DEPTH-1 do
+  for i: 0..LANE_DEPTH do
     if i < lane[d].fill & lane[d].slot[i].kind = INIT then
       return true;
     end;
@@ -224,11 +232,35 @@ begin
   return m;
 end;
 
+-- Only differences of the credit counts matter while both links are UP and
+-- no INIT is on a lane, so the counts of each direction are then shifted to
+-- make the reader's count 0. This keeps one state for each set of
+-- differences and changes no behaviour.
+procedure normalize();
+var
+  shift: credit_t;
+begin
+  if link[REQUESTER].state = UP & link[OWNER].state = UP
+     & !lane_has_init(REQUESTER) & !lane_has_init(OWNER) then
+    for d: die_t do
+      shift := link[1 - d].taken;
+      link[1 - d].taken := 0;
+      link[d].sent := (link[d].sent + CREDIT_MOD - shift) % CREDIT_MOD;
+      link[d].peer_count := (link[d].peer_count + CREDIT_MOD - shift) % CREDIT_MOD;
+      for i: lane_fill_t do
+        if i < lane[1 - d].fill then
+          lane[1 - d].slot[i].credit := (lane[1 - d].slot[i].credit + CREDIT_MOD - shift) % CREDIT_MOD;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- Lanes and FIFOs
 
 procedure send(d: die_t; m: message_t);
 begin
-  assert lane[d].fill < LANE_DEPTH "lane overflow";
+  assert lane[d].fill <= LANE_DEPTH "lane overflow";
   lane[d].slot[lane[d].fill] := m;
   lane[d].fill := lane[d].fill + 1;
 end;
@@ -241,10 +273,10 @@ end;
 
 procedure lane_pop(d: die_t);
 begin
-  for i: 0..LANE_DEPTH-2 do
+  for i: 0..LANE_DEPTH-1 do
     lane[d].slot[i] := lane[d].slot[i + 1];
   end;
-  undefine lane[d].slot[LANE_DEPTH - 1];
+  undefine lane[d].slot[LANE_DEPTH];
   lane[d].fill := lane[d].fill - 1;
   if lane[d].old > 0 then
     lane[d].old := lane[d].old - 1;
@@ -254,7 +286,7 @@ end;
 -- A transmit FIFO reset loses what has not yet left the die.
 procedure lane_keep(d: die_t; keep: lane_fill_t);
 begin
-  for i: 0..LANE_DEPTH-1 do
+  for i: 0..LANE_DEPTH do
     if i >= keep then
       undefine lane[d].slot[i];
     end;
@@ -324,12 +356,13 @@ end;
 
 procedure queue_pop();
 begin
-  if req.queue_fill > 1 then
-    req.queue[0] := req.queue[1];
-  else
-    undefine req.queue[0];
+  for i: 0..IDS-1 do
+    if i + 1 < req.queue_fill then
+      req.queue[i] := req.queue[i + 1];
+    else
+      undefine req.queue[i];
+    end;
   end;
-  undefine req.queue[1];
   req.queue_fill := req.queue_fill - 1;
 end;
 
@@ -367,7 +400,7 @@ begin
     -- The owner sends no tokens here, so only the requester's epoch is kept.
     if d = REQUESTER then
       for e: epoch_t do
-        if e != link[d].epoch then
+        if isundefined(link[d].epoch) | e != link[d].epoch then
           next_epoch := e;
         end;
       end;
@@ -444,6 +477,8 @@ begin
     reset_core(d);
   end;
   calm := false;
+  admits_left := ADMITS;
+  resets_left := RESETS;
 end;
 
 -- Resets of each domain. After start-up one reset at a time is asserted, at
@@ -452,10 +487,11 @@ end;
 ruleset d: die_t do
 
   rule "receive reset asserted"
-    !calm & !any_reset() & d = REQUESTER
+    !calm & !any_reset() & resets_left > 0 & d = REQUESTER
   ==>
   begin
     link[d].rx_reset := true;
+    resets_left := resets_left - 1;
     reset_receive(d);
     if !link[d].core_reset then
       enter_down(d);
@@ -464,10 +500,11 @@ ruleset d: die_t do
 
   ruleset keep: lane_fill_t do
     rule "transmit reset asserted"
-      !calm & !any_reset() & d = REQUESTER & keep <= lane[d].fill
+      !calm & !any_reset() & resets_left > 0 & d = REQUESTER & keep <= lane[d].fill
     ==>
     begin
       link[d].tx_reset := true;
+      resets_left := resets_left - 1;
       lane_keep(d, keep);
       if !link[d].core_reset then
         enter_down(d);
@@ -475,10 +512,11 @@ ruleset d: die_t do
     end;
 
     rule "core reset asserted"
-      !calm & !any_reset() & keep <= lane[d].fill
+      !calm & !any_reset() & resets_left > 0 & keep <= lane[d].fill
     ==>
     begin
       link[d].core_reset := true;
+      resets_left := resets_left - 1;
       lane_keep(d, keep);
       reset_receive(d);
       reset_core(d);
@@ -532,6 +570,11 @@ ruleset d: die_t do
   var
     m: message_t;
   begin
+    if d = REQUESTER & isundefined(link[d].epoch) then
+      for e: epoch_t do
+        link[d].epoch := e;
+      end;
+    end;
     link[d].state := SYNC;
     m := message(INIT, 0);
     m.flag := false;
@@ -571,6 +614,7 @@ begin
       m.flag := true;
       send(d, m);
       link[d].state := UP;
+      link[d].seen := false;
       link[d].sent := 0;
       link[d].peer_count := 0;
     end;
@@ -587,9 +631,6 @@ ruleset source: die_t do
 
   rule "receive a message"
     lane[source].fill > 0
-    & !(lane[source].old = 0 & rx_running(1 - source)
-        & lane[source].slot[0].kind = INIT & lane[source].slot[0].flag
-        & link[1 - source].state = SYNC & lane[1 - source].fill = LANE_DEPTH)
   ==>
   var
     m: message_t;
@@ -618,10 +659,12 @@ ruleset source: die_t do
           return;
         end;
         assert link[d].fifo.fill < FIFO_DEPTH "receive FIFO overflow";
+        undefine m.credit;
         link[d].fifo.slot[link[d].fifo.fill] := m;
         link[d].fifo.fill := link[d].fifo.fill + 1;
       endswitch;
     end;
+    normalize();
   end;
 
 end;
@@ -659,6 +702,7 @@ begin
   else
     error "unexpected message at the requester";
   endswitch;
+  normalize();
 end;
 
 rule "owner takes a message"
@@ -685,6 +729,7 @@ begin
   else
     error "unexpected message at the owner";
   endswitch;
+  normalize();
 end;
 
 -- Owner ledger: a token check or depth write, in arrival order
@@ -739,6 +784,7 @@ ruleset i: id_t do
     m.cell := own.result[i].cell;
     send_counted(OWNER, m);
     undefine own.result[i];
+    normalize();
   end;
 end;
 
@@ -760,6 +806,7 @@ begin
   else
     send(OWNER, message(CREDIT, link[OWNER].taken));
   end;
+  normalize();
 end;
 
 -- Requester cells
@@ -770,7 +817,7 @@ ruleset first: ptr_t; next: ptr_t; id: id_t do
     & isundefined(req.token[id].state)
     & req.pool[next]
     & (req.list_fill = 0 ? (req.pool[first] & first != next) : first = req.place)
-    & req.local + req.owner_shadow + 1 <= THRESH
+    & req.local + req.owner_shadow + 1 <= THRESH & admits_left > 0
   ==>
   begin
     req.pool[first] := false;
@@ -785,6 +832,7 @@ ruleset first: ptr_t; next: ptr_t; id: id_t do
     req.queue[req.queue_fill] := id;
     req.queue_fill := req.queue_fill + 1;
     req.local := req.local + 1;
+    admits_left := admits_left - 1;
   end;
 end;
 
@@ -855,6 +903,7 @@ begin
   m.depth := req.refresh.depth;
   send_counted(REQUESTER, m);
   undefine req.refresh;
+  normalize();
 end;
 
 rule "requester sends TOKEN or CREDIT"
@@ -881,6 +930,7 @@ begin
   else
     send(REQUESTER, message(CREDIT, link[REQUESTER].taken));
   end;
+  normalize();
 end;
 
 -- Cell ownership
@@ -933,10 +983,10 @@ begin
     & link[REQUESTER].fifo.fill = 0 & link[OWNER].fifo.fill = 0
     & isundefined(own.op.kind)
     & (forall i: id_t do isundefined(own.result[i].state) end)
-    & (forall i: 0..LANE_DEPTH-1 do
+    & (forall i: 0..LANE_DEPTH do
          i >= lane[REQUESTER].fill | lane[REQUESTER].slot[i].kind = CREDIT
        end)
-    & (forall i: 0..LANE_DEPTH-1 do
+    & (forall i: 0..LANE_DEPTH do
          i >= lane[OWNER].fill | lane[OWNER].slot[i].kind = CREDIT
        end)
     & own.shadow = req.local & req.owner_shadow = 0;
