@@ -386,9 +386,11 @@ module qm_engine (
     arriving = '0;
     arriving_data = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      if (slice_answer_valid[slice]) begin
-        arriving[slice_answer_tag[slice]] = 1'b1;
-        arriving_data[slice_answer_tag[slice]] = slice_answer_data[slice];
+      for (int tag = 0; tag < 4; tag++) begin
+        if (slice_answer_valid[slice] && slice_answer_tag[slice] == 2'(tag)) begin
+          arriving[tag] = 1'b1;
+          arriving_data[tag] = slice_answer_data[slice];
+        end
       end
     end
   end

@@ -272,7 +272,11 @@ module qm_ledger
           chk_pick[link] = chk_last[link] + 3'(step);
         end
       end
-      bank_chk_take[chk_pick[link]][link] = chk_any[link];
+      for (int bank = 0; bank < 8; bank++) begin
+        if (chk_pick[link] == 3'(bank)) begin
+          bank_chk_take[bank][link] = chk_any[link];
+        end
+      end
     end
   end
 

@@ -404,17 +404,27 @@ module qm_ledger_bank (
   assign fits = sum < 18'(s1_thresh);
   assign adm_fits = s1_valid && s1_kind == KIND_ADMIT && fits;
 
+  // Fields are picked by comparison in a loop: an indexed part-select with a variable offset as a
+  // target is read wrongly by the mutation tool's front end, which leaves the field unchanged.
   always_comb begin
     value = forward;
     case (s1_kind)
       KIND_DECREMENT: value[15:0] = saturating_decrement(forward[15:0]);
       KIND_BACKOUT: begin
         value[15:0] = saturating_decrement(forward[15:0]);
-        if (s1_reject) begin
-          value[(int'(s1_link) + 1) * 16 +: 16] = 16'hFFFF;
+        for (int field = 1; field < 4; field++) begin
+          if (s1_reject && field == int'(s1_link) + 1) begin
+            value[field * 16 +: 16] = 16'hFFFF;
+          end
         end
       end
-      KIND_WRITE: value[(int'(s1_link) + 1) * 16 +: 16] = s1_depth;
+      KIND_WRITE: begin
+        for (int field = 1; field < 4; field++) begin
+          if (field == int'(s1_link) + 1) begin
+            value[field * 16 +: 16] = s1_depth;
+          end
+        end
+      end
       default: ;
     endcase
   end
@@ -462,8 +472,10 @@ module qm_ledger_bank (
   // s+2: write
   always_comb begin
     s2_written = s2_value;
-    if (s2_decision) begin
-      s2_written[s2_field * 16 +: 16] = s2_plus;
+    for (int field = 0; field < 4; field++) begin
+      if (s2_decision && s2_field == 2'(field)) begin
+        s2_written[field * 16 +: 16] = s2_plus;
+      end
     end
   end
 

@@ -439,7 +439,9 @@ module qm_link
   always_comb begin
     msg_done = '0;
     if (msg_type == MSG_CONFIRM) begin
-      msg_done[result_index] = res_ready;
+      for (int index = 0; index < 6; index++) begin
+        msg_done[index] = res_ready && result_index == 3'(index);
+      end
     end else begin
       for (int item = 0; item < 2; item++) begin
         msg_done[item] = item_reject[item] || (op_valid[item] && op_ready[ledger_bank(item_queue[item])]);

@@ -122,8 +122,10 @@ module qm_link_results (
   end
 
   always_ff @(posedge clk) begin
-    if (move) begin
-      confirm_results[slot] <= {move_id, accept[move_id]};
+    for (int place = 0; place < 6; place++) begin
+      if (move && slot == 3'(place)) begin
+        confirm_results[place] <= {move_id, accept[move_id]};
+      end
     end
   end
 

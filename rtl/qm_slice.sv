@@ -357,7 +357,9 @@ module qm_slice #(
       for (int offset = 3; offset >= 0; offset--) begin
         if (request[2'(turn + 2'(offset))]) begin
           grant = 4'd0;
-          grant[2'(turn + 2'(offset))] = 1'b1;
+          for (int source = 0; source < 4; source++) begin
+            grant[source] = 2'(turn + 2'(offset)) == 2'(source);
+          end
         end
       end
     end
