@@ -1271,11 +1271,19 @@ module gypsum_qm_tb;
     partners_traffic(0, 0, 0);
     wait_links(7, 4000);
 
+    // One cell each for 64 queues not used before, one a cycle. Their TOKENs keep link 0 busy,
+    // so the windows overflow and some of these last depths reach the partners only by refresh.
+    for (int i = 0; i < 64; i++)
+      enqueue(remote_queue(0, i & 3, (i >> 2) & 7, 2 + (i >> 5)));
+    drain();
+
     reg_read(R_LINK_ERRORS + 0, value);
     drops = value[31:16];
     $display("bench: window drops on link 0: %0d", drops);
     if (!passed(drops > 0))
       fail("the coalescing window of link 0 never overflowed, so the refresh was not tested");
+    reg_write(R_LINK_ERRORS + 0, 32'h0000_0001);
+    reg_expect(R_LINK_ERRORS + 0, 0, "LINK_ERRORS 0 after a write");
 
     // 512 pairs, one message in eight, 2 ns a message
     deadline = model.last_local_change + 6554 + 400;
@@ -1337,6 +1345,9 @@ module gypsum_qm_tb;
       enqueue(queue);
       dequeue(queue);
       drain();
+
+      // The bad word was never a VALID dequeue, so the local depth keeps it
+      ledger_check(queue, "double error");
     end
     drain_frees();
   endtask
@@ -1515,6 +1526,36 @@ module gypsum_qm_tb;
   // Owner-side checks at the threshold, discard-eligible cells, protocol errors and rejects
   int flood_first_reject = 0;
 
+  // A token of partner k for one of our queues, outside its own traffic and its own depth
+  function automatic void partner_token(int k, int queue);
+    qm_own_token t;
+    t = new();
+    t.queue = queue;
+    case (k)
+      0: begin
+        t.id = u_partner0.lowest_free_id();
+        t.epoch = u_partner0.epoch;
+        u_partner0.own_by_id[t.id] = t;
+        u_partner0.own_outstanding++;
+        u_partner0.own_unsent.push_back(t);
+      end
+      1: begin
+        t.id = u_partner1.lowest_free_id();
+        t.epoch = u_partner1.epoch;
+        u_partner1.own_by_id[t.id] = t;
+        u_partner1.own_outstanding++;
+        u_partner1.own_unsent.push_back(t);
+      end
+      default: begin
+        t.id = u_partner2.lowest_free_id();
+        t.epoch = u_partner2.epoch;
+        u_partner2.own_by_id[t.id] = t;
+        u_partner2.own_outstanding++;
+        u_partner2.own_unsent.push_back(t);
+      end
+    endcase
+  endfunction
+
   task automatic test_reject();
     int queue, accepts_before, answered_before, count0, count1;
     logic [52:0] body;
@@ -1554,6 +1595,14 @@ module gypsum_qm_tb;
     enqueue(queue);
     drain();
     ledger_check(queue, "two tokens");
+
+    // One token in every bank. The partner leaves its own depth alone, so the shadow can only
+    // come from the check's increment.
+    for (int b = 0; b < 8; b++)
+      partner_token(b % 3, queue_number(model.die_id, b, 4));
+    wait_cycles(200);
+    for (int b = 0; b < 8; b++)
+      ledger_check(queue_number(model.die_id, b, 4), "one token in each bank");
 
     // One token each from two partners at once
     queue = local_queue(2, 4, 5);
@@ -1619,6 +1668,22 @@ module gypsum_qm_tb;
     if (!passed(count1 - count0 == 1))
       fail($sformatf("a token for a queue of another die counted %0d protocol errors", count1 - count0));
 
+    // A TOKEN that carries the wrong epoch for partner 2 is dropped and counted. A CONFIRM for
+    // its id would fail at the partner, which never sent it.
+    protocol_errors(2, count0);
+    body = '0;
+    body[52] = !u_partner2.epoch;
+    body[51] = 1;
+    body[50:44] = 7'd127;
+    body[43:34] = local_queue(0, 6, 1);
+    m = make_msg(M_TOKEN, u_partner2.read_count[5:0], body);
+    u_partner2.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+    u_partner2.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+    wait_cycles(200);
+    protocol_errors(2, count1);
+    if (!passed(count1 - count0 == 1))
+      fail($sformatf("a TOKEN with a stale epoch counted %0d protocol errors", count1 - count0));
+
     // Broken framing, an unknown type and an INIT naming the wrong die
     protocol_errors(0, count0);
     wait_cycles(20);
@@ -1643,8 +1708,8 @@ module gypsum_qm_tb;
     model.partner_depth_sent(0, 10'h2aa, 5);
     wait_cycles(300);
     protocol_errors(0, count1);
-    if (!passed(count1 - count0 >= 2))
-      fail($sformatf("an unknown message type and a wrong-die INIT counted %0d protocol errors",
+    if (!passed(count1 - count0 == 2))
+      fail($sformatf("an unknown message type and a wrong-die INIT counted %0d protocol errors, not 2",
                                           count1 - count0));
     ledger_check(10'h155, "orphan beat");
     ledger_check(10'h2aa, "first beat after first beat");
@@ -1792,6 +1857,11 @@ module gypsum_qm_tb;
       end
     end
     partners_traffic(1000, 250, 100);
+
+    // Partners 1 and 2 grant only a few credits, which the block takes from their INITs, so
+    // that results wait in the block's result store for credits. Partner 2 also reads slowly.
+    u_partner1.grant = 8;
+    u_partner2.grant = 6;
     startup(0);
     for (int s = 0; s < 4; s++) begin
       set_clear(s);

@@ -33,6 +33,7 @@ module qm_partner_die #(
   int reject_permille = 0;
   int reject_queue = -1;
   int partner_thresh = 16'hFFFF;
+  int grant = 32;
   bit hold_results = 0;
   bit hold_tokens = 0;
   int check_delay = 6;
@@ -318,8 +319,8 @@ module qm_partner_die #(
           return;
         end
         take_credit(m[58:53]);
-        if (fifo.size() >= 32)
-          fail($sformatf("link %0d: receive FIFO overflow, the block sent beyond its 32 credits", LINK));
+        if (fifo.size() >= grant)
+          fail($sformatf("link %0d: receive FIFO overflow, the block sent beyond the %0d credits granted", LINK, grant));
         else
           fifo.push_back(m);
       end
@@ -537,7 +538,7 @@ module qm_partner_die #(
             if (model.link_cert[LINK] != L_UP)
               model.link_set(LINK, L_UNKNOWN, 0);
           end
-          m = make_msg(M_INIT, 6'd0, init_body(die, epoch, ack));
+          m = make_msg(M_INIT, 6'd0, init_body(die, epoch, ack, grant));
           init_timer = 40;
           if (send_ack1) begin
             send_ack1 = 0;
@@ -686,7 +687,8 @@ module qm_partner_die #(
     end else if (rate_tx_left > 0) begin
       rate_tx_left--;
     end
-    if (!enabled) begin
+    // Nothing is judged until the transmit reset has acted, since a netlist starts from any state
+    if (!enabled || now <= 20) begin
       holding = 0;
     end else if (tx_valid === 1'b1) begin
       if (tx_data[31]) begin

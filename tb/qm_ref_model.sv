@@ -120,13 +120,13 @@ package qm_tb_pkg;
     return {kind, credit, body};
   endfunction
 
-  function automatic logic [52:0] init_body(int die, bit epoch, bit ack);
+  function automatic logic [52:0] init_body(int die, bit epoch, bit ack, int grant = 32);
     logic [52:0] body;
     body = '0;
     body[52:51] = die[1:0];
     body[50] = epoch;
     body[49] = ack;
-    body[48:43] = 6'd32;
+    body[48:43] = grant[5:0];
     return body;
   endfunction
 
