@@ -69,7 +69,10 @@ foreach slice {0 1 2 3} {
 }
 set tables_east $x
 
-# Link regions along the notch, sized from their own cells, with the token memory at the back of each
+# Link bands along the notch, sized from their own registers, with the token memory at the back of each.
+# Only the lane rows below are placement regions. With each whole adapter in a region of its own, the
+# routes overflowed along the region edges, where the adapter's registers piled up against the side
+# nearest the ledger and the engine; free of regions, the adapters still stay at their lanes and tokens.
 set token_height [master_height [unit_macros u_token0 fakeregfile_128x64]]
 set token_width [master_width [unit_macros u_token0 fakeregfile_128x64]]
 set token_area [expr {$token_width * $token_height}]
@@ -86,9 +89,6 @@ set link1_box [list [expr {$inner_x - $m}] $arm_south [expr {$east - $band_width
 set link2_width [snap_site [expr {([unit_area u_link2] / $region_density + $token_area) / $notch_height}]]
 set link2_width [expr {max($link2_width, $token_width + 2 * $macro_channel)}]
 set link2_box [list [expr {$inner_x - $m - $link2_width}] $south [expr {$inner_x - $m}] $arm_south]
-foreach link {0 1 2} box [list $link0_box $link1_box $link2_box] {
-  unit_region u_link$link $box
-}
 foreach link {0 1} box [list $link0_box $link1_box] {
   set inst [unit_macros u_token$link fakeregfile_128x64]
   set x [snap_site [expr {([lindex $box 0] + [lindex $box 2] - $token_width) / 2.0}]]
@@ -100,28 +100,29 @@ set x [snap_site [expr {[lindex $link2_box 0] + $macro_halo}]]
 set y [snap_row [expr {$south + ($notch_height - $token_height) / 2.0}]]
 place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
 
-# Ledger banks in the free part of the upper arm, in one row of eight where it fits, else two rows of four
+# Ledger banks in the free part of the upper arm, in one row of eight where it fits, else two rows of four,
+# against the north edge, so that the ledger's logic has the whole band between them and the link bands
 set banks [unit_macros u_ledger fakeregfile_128x64]
 set bank_width [master_width [lindex $banks 0]]
 set bank_height [master_height [lindex $banks 0]]
 set free_box [list [expr {$tables_east + $macro_channel}] [expr {$band_top + $macro_channel}] $east $north]
 lassign $free_box free_x0 free_y0 free_x1 free_y1
-set per_row [expr {8 * $bank_width + 7 * $macro_channel <= $free_x1 - $free_x0 ? 8 : 4}]
+set per_row [expr {8 * $bank_width + 7 * $ledger_channel <= $free_x1 - $free_x0 ? 8 : 4}]
 set rows [expr {8 / $per_row}]
-set ledger_width [expr {$per_row * $bank_width + ($per_row - 1) * $macro_channel}]
-set ledger_height [expr {$rows * $bank_height + ($rows - 1) * $macro_channel}]
+set ledger_width [expr {$per_row * $bank_width + ($per_row - 1) * $ledger_channel}]
+set ledger_height [expr {$rows * $bank_height + ($rows - 1) * $ledger_channel}]
 if {$ledger_height > $free_y1 - $free_y0 || $ledger_width > $free_x1 - $free_x0} {
   error [format "ledger banks (%.1f x %.1f um) do not fit the upper arm's free %.1f x %.1f um" \
     $ledger_width $ledger_height [expr {$free_x1 - $free_x0}] [expr {$free_y1 - $free_y0}]]
 }
 set ledger_x [expr {($free_x0 + $free_x1 - $ledger_width) / 2.0}]
-set ledger_y [expr {($free_y0 + $free_y1 - $ledger_height) / 2.0}]
+set ledger_y [snap_row_down [expr {$free_y1 - $ledger_height - 0.05}]]
 set arm_middle_x [expr {$ledger_x + $ledger_width / 2.0}]
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
   set column [expr {$index % $per_row}]
   set row [expr {$index / $per_row}]
-  set x [snap_site [expr {$ledger_x + $column * ($bank_width + $macro_channel)}]]
-  set y [snap_row [expr {$ledger_y + $row * ($bank_height + $macro_channel)}]]
+  set x [snap_site [expr {$ledger_x + $column * ($bank_width + $ledger_channel)}]]
+  set y [snap_row_down [expr {$ledger_y + $row * ($bank_height + $ledger_channel)}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 

@@ -70,20 +70,6 @@ proc unit_area {prefix} {
   return $area
 }
 
-# A placement region that holds every cell of one unit
-proc unit_region {prefix box} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $prefix]
-  $region setRegionType INCLUSIVE
-  lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $prefix]
-  foreach inst [unit_cells $prefix] {
-    $group addInst $inst
-  }
-  puts [format "region %s: %.1f %.1f %.1f %.1f, %d cells" $prefix {*}$box [llength [$group getInsts]]]
-}
-
 # Net seen through buffers and inverters: the nets a port reaches, or the nets that reach a port.
 # Flops keep only QN in this kit, so a launch flop reaches its port through an inverter.
 proc buffered_nets {net direction} {

@@ -111,9 +111,11 @@ write_verilog $out/5_2_route.v
 set report [open $out/5_2_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
+# A layout that does not close still goes on to the final stage, so that sign-off can judge all of it;
+# its DRC check then fails on what is left.
 puts "route: $violations router violations, $antenna_nets antenna nets"
 if {$violations || $antenna_nets} {
-  error "route: the detailed routes do not close"
+  puts "route: WARNING the detailed routes do not close"
 }
 
 # Timing on extracted wires

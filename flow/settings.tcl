@@ -49,7 +49,10 @@ set signal_layers M1-M7
 set clock_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set region_density 0.55
+# Density at which the link bands along the notch hold their adapters' registers, with room for their logic
+set region_density 0.45
+# Channel between ledger banks, whose pins all face west into it
+set ledger_channel 10.0
 set lane_row_depth 2.16
 set lane_row_margin 1.0
 set pin_pitch 0.96
