@@ -780,7 +780,8 @@ project's floorplan check, since the placer's own figure counts the box.
    * - upper arm, east of the strips
      - head/tail tables facing their slice logic; the enqueue front end under the
        west pins above the strips; the dequeue front end under the north pins; the
-       ledger banks facing the ledger pipeline in the middle
+       eight ledger banks in one row against the north edge, 10 um apart, their
+       pins facing west, with the ledger's pipelines in the band below them
    * - along the notch's top edge
      - links 0 and 1: lane logic at the pins, core side and token memory behind
    * - along the notch's left edge
@@ -794,6 +795,12 @@ tx_clk at the inner corner. Each lane's clock pin sits in the middle of its 33
 data and valid pins. Enqueue pins are on the west edge above the strips, dequeue
 pins on the north edge, core_clk on the north edge above the notch's inner corner,
 ring and scan pins on the south edge.
+
+Each lane's 33 capture or launch flops are held in a placement region two rows
+deep at its pins. The rest of each adapter is not fenced: it stays near its lane
+row and its token memory by its connections. Fencing whole adapters was tried
+first, and the routes overflowed along the fence edges, where the adapters'
+registers piled up against the side nearest the ledger and the engine.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps
 over cells and macros (M5 lands on the macros' M4 supply bars) and an M8 and M9
