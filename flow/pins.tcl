@@ -1,14 +1,42 @@
 # Pin placement, sourced by the floorplan after the macros
 
-# Places ports in a row from x y on an edge, one pitch apart along dx dy (a unit step).
-# Each pin is set half its length in from the edge, along the inward normal nx ny, so that it lies inside the die.
-proc place_pin_row {ports layer x y dx dy nx ny {pitch ""}} {
+# Nearest track of a layer to a coordinate across the layer's direction, in microns
+proc nearest_track {layer_name coordinate} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set target [ord::microns_to_dbu $coordinate]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [ord::dbu_to_microns $best]
+}
+
+# Places ports in a row from x y on an edge, one pitch apart along dx dy (a unit step), each on a track of its
+# layer. Each pin is set half its length in from the edge, along the inward normal nx ny, so that it lies inside
+# the die. On the notch's edges a gap is added, because the router takes the notch for an obstruction and
+# a pin that touches it breaks the spacing rules.
+proc place_pin_row {ports layer x y dx dy nx ny {pitch ""} {gap 0.0}} {
   if {$pitch eq ""} {
     set pitch $::pin_pitch
   }
-  set inset [expr {$::pin_length / 2.0}]
+  set inset [expr {$::pin_length / 2.0 + $gap}]
   foreach port $ports {
-    place_pin -pin_name $port -layer $layer -location [list [expr {$x + $nx * $inset}] [expr {$y + $ny * $inset}]]
+    set pin_x [expr {$x + $nx * $inset}]
+    set pin_y [expr {$y + $ny * $inset}]
+    if {$dx != 0} {
+      set pin_x [nearest_track $layer $pin_x]
+    } else {
+      set pin_y [nearest_track $layer $pin_y]
+    }
+    place_pin -pin_name $port -layer $layer -location [list $pin_x $pin_y]
     set x [expr {$x + $dx * $pitch}]
     set y [expr {$y + $dy * $pitch}]
   }
@@ -38,12 +66,12 @@ foreach {kind link} {rx 0 tx 0 rx 1 tx 1} {
   } else {
     set ports [lane_pins tx${link}_data tx${link}_valid tx${link}_fclk]
   }
-  lassign [place_pin_row $ports $pin_layer_vertical $lane_x $lane_y -1 0 0 1] lane_x
+  lassign [place_pin_row $ports $pin_layer_vertical $lane_x $lane_y -1 0 0 1 $pin_pitch $notch_pin_gap] lane_x
   set lane_x [expr {$lane_x - $lane_gap}]
 }
 
 # The transmit clock and reset at the inner corner
-place_pin_row {tx_rst_n tx_clk} $pin_layer_vertical [expr {$inner_x + 2 * $pin_pitch}] $lane_y -1 0 0 1
+place_pin_row {tx_rst_n tx_clk} $pin_layer_vertical [expr {$inner_x + 2 * $pin_pitch}] $lane_y -1 0 0 1 $pin_pitch $notch_pin_gap
 
 # Lanes on the notch's left edge, from the inner corner down
 set lane_x $inner_x
@@ -54,7 +82,7 @@ foreach {kind link} {rx 2 tx 2} {
   } else {
     set ports [lane_pins tx${link}_data tx${link}_valid tx${link}_fclk]
   }
-  lassign [place_pin_row $ports $pin_layer_horizontal $lane_x $lane_y 0 -1 -1 0] - lane_y
+  lassign [place_pin_row $ports $pin_layer_horizontal $lane_x $lane_y 0 -1 -1 0 $pin_pitch $notch_pin_gap] - lane_y
   set lane_y [expr {$lane_y - $lane_gap}]
 }
 

@@ -57,6 +57,8 @@ set lane_row_depth 2.16
 set lane_row_margin 1.0
 set pin_pitch 0.96
 set pin_length 0.084
+# Gap between a notch pin and the notch's edge, more than the end-of-line spacing of M4 and M5
+set notch_pin_gap 0.1
 set track_pitch 0.048
 set lane_gap 3.84
 
