@@ -38,8 +38,10 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 set_wire_rc -clock -layer M5
 
 # Placing and wiring
+# Each buffer is named after the net it drives, with _buf added, since a netlist may not give a cell and a
+# net one name.
 proc new_buffer {master name xy} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] ${name}_buf]
   lassign $xy x y
   $inst setLocation [ord::microns_to_dbu [snap_site $x]] [ord::microns_to_dbu [snap_row $y]]
   $inst setPlacementStatus PLACED
@@ -515,7 +517,7 @@ for {set round 0} {$round < 8} {incr round} {
   foreach group $early {
     set point [dict get $delay_points $group]
     set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list [$point getName]/A] \
-      -buffer_name ${group}_delay -net_name ${group}_delay]
+      -buffer_name ${group}_delay_buf -net_name ${group}_delay]
     lappend hand_built [$block findInst [get_full_name $delay]]
   }
   estimate_parasitics -placement
@@ -544,7 +546,7 @@ dict for {lane forward} $forward_drivers {
       break
     }
     set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list [$forward getName]/A] \
-      -buffer_name tx${lane}_fclk_delay -net_name tx${lane}_fclk_delay]
+      -buffer_name tx${lane}_fclk_delay_buf -net_name tx${lane}_fclk_delay]
     lappend hand_built [$block findInst [get_full_name $delay]]
     estimate_parasitics -placement
   }
