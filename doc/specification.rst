@@ -337,8 +337,8 @@ Link start
 INIT and CREDIT messages are never written into the receive FIFO, so they cost no
 credit and are sent whatever the credit count. The receive lane keeps the fields
 of the last INIT in a holding register and flips a toggle, which the core side
-synchronizes and then reads the held fields. INITs are at least 32 core cycles
-apart, far more than the synchronizer needs.
+synchronizes and then reads the held fields. INITs are at least 8 core cycles
+apart (32 but for the one acknowledging INIT), more than the synchronizer needs.
 
 In SYNC the link sends INIT every 32 core cycles. Its first INIT after entering SYNC
 carries ack 0, and later ones carry ack = seen, where seen is set when an INIT of the
