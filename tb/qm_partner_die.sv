@@ -38,6 +38,7 @@ module qm_partner_die #(
   bit hold_tokens = 0;
   int check_delay = 6;
   int read_gap = 0;
+  bit hold_reads = 0;
   bit refresh_on = 1;
   bit stale_mode = 0;
   bit release_stale = 0;
@@ -454,6 +455,16 @@ module qm_partner_die #(
     return make_msg(M_TOKEN, read_count[5:0], body);
   endfunction
 
+  // The tokens waiting in own_unsent, sent at once as raw beats, ahead of what build() would send
+  function automatic void send_tokens_now();
+    logic [61:0] m;
+    while (own_unsent.size() > 0) begin
+      m = token_message();
+      raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+      raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+    end
+  endfunction
+
   function automatic bit result_ready(qm_result r);
     if (r.stale)
       return state == S_UP && release_stale;
@@ -621,7 +632,7 @@ module qm_partner_die #(
         default: ;
       endcase
 
-      if (rx_up && fifo.size() > 0) begin
+      if (rx_up && fifo.size() > 0 && !hold_reads) begin
         if (read_wait > 0)
           read_wait--;
         else begin
