@@ -1289,10 +1289,9 @@ module gypsum_qm_tb;
     reg_write(R_LINK_ERRORS + 0, 32'h0000_0001);
     reg_expect(R_LINK_ERRORS + 0, 0, "LINK_ERRORS 0 after a write");
 
-    // The specification bounds this at 512 pairs x 8 messages x 2 ns = 8.2 us (6,554 cycles). We
-    // wait 10 us (8,000 cycles), because a round of the walk takes about 9.3 us in this design.
-    // That difference is still open.
-    deadline = model.last_local_change + 8000 + 400;
+    // The specification bounds this at 512 pairs x 8 messages x 2 ns = 8.2 us (6,554 cycles), and
+    // the last report may still be on its way for a few hundred cycles.
+    deadline = model.last_local_change + 6554 + 400;
     while (cycle < deadline)
       @(negedge core_clk);
     mismatches = 0;
