@@ -365,7 +365,7 @@ set group_sinks $tap_sinks
 dict for {branch gates} $gate_sinks {
   foreach iterm $gates {
     set gate [$iterm getInst]
-    set name [string map {. _ [ _ ] _} [$gate getName]]
+    set name [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
     set feeder [new_buffer $tap_cell ${name}_feed [iterm_xy $iterm]]
     buffer_loads $feeder [dict get $branch_nets $branch] [list $iterm] ${name}_feed
     lappend hand_built $feeder
@@ -468,7 +468,8 @@ foreach iterm $held_pins {
 dict for {macro pins} $macro_pins {
   set xy [iterm_xy [lindex $pins 0]]
   set leaf [$block findInst [nearest $xy $leaves]]
-  set name [string map {. _ [ _ ] _} $macro]_clock
+  # Escaped brackets in the instance name must not reach the net name, which parasitics files cannot carry.
+  set name [regsub -all {[^A-Za-z0-9_]+} $macro _]_clock
   set buffer [new_buffer BUFx24_ASAP7_75t_SL $name $xy]
   buffer_loads $buffer [[$leaf findITerm A] getNet] $pins $name
   lappend hand_built $buffer

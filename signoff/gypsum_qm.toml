@@ -65,3 +65,36 @@ scheme = "other"
 from = ["core_rst_n", "tx_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in shift mode the resets are held inactive by the tester and the chains pass through plain muxes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_lane_rx.credit_gray", "u_link*.u_lane_rx.init_toggle",
+        "u_link*.u_rx_fifo.read_gray", "u_link*.u_rx_fifo.write_gray",
+        "u_link*.u_rx_fifo.read_request", "u_link*.u_rx_fifo.read_acknowledge",
+        "u_link*.u_rx_fifo.write_request", "u_link*.u_rx_fifo.write_acknowledge",
+        "u_link*.u_tx_fifo.read_gray", "u_link*.u_tx_fifo.write_gray",
+        "u_link*.u_tx_fifo.read_request", "u_link*.u_tx_fifo.read_acknowledge",
+        "u_link*.u_tx_fifo.write_request", "u_link*.u_tx_fifo.write_acknowledge",
+        "u_ring.request_toggle", "u_ring.acknowledge_toggle", "u_ring.u_registers.die_id"]
+reason = "Gray-coded credit counts and FIFO pointers, the INIT toggle, the FIFO reset handshakes and the ring toggles cross through two-flop synchronizers; the die id is static while its links are down"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link*.u_lane_rx.awake[2]", "u_ring.ring_running"]
+reason = "a lane's and the ring node's running flags, low while their domain is in reset, cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link*.u_rx_fifo.g_word[*].word_data", "u_link*.u_tx_fifo.g_word[*].word_data"]
+reason = "FIFO words are read only behind the synchronized write pointer, after they were written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link*.u_lane_rx.init_die_id", "u_link*.u_lane_rx.init_epoch", "u_link*.u_lane_rx.init_ack",
+        "u_link*.u_lane_rx.init_grant", "u_link*.u_lane_rx.init_phase"]
+reason = "the last INIT's fields are held and read only when the synchronized toggle shows a new INIT, at least 8 core cycles apart"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame_buffer", "u_ring.response_word", "u_ring.response_applied"]
+reason = "the ring access and its response are held and read only after the request or acknowledge toggle has crossed"
