@@ -103,7 +103,7 @@ signoff: final
 
 # Continuous integration
 ci-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 
 ci-flow: place equiv early check-floorplan check-floorplan-cases
 
