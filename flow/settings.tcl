@@ -40,7 +40,9 @@ set aspect 1.5
 set notch_share 0.25
 set core_margin 1.08
 set macro_channel 8.0
-set macro_halo 1.0
+# Room between a macro and the cells around it. At 1 um the router could not reach every pin of a
+# register file's west edge, where 200 pins sit 0.144 um apart.
+set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
