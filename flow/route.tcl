@@ -119,10 +119,15 @@ if {$violations || $antenna_nets} {
 }
 
 # Timing on extracted wires
-# Extraction drops the router's patches from the database, so it runs after the database is written.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_2_route.spef
-read_spef $out/5_2_route.spef
+# Extraction drops the router's patches from the database, so it runs after the database is written. It
+# refuses a layout with shorts, and the reports then fall back to the global routes' estimate.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "route: WARNING no extraction ($message); timing below is estimated from the global routes"
+  estimate_parasitics -global_routing
+} else {
+  write_spef $out/5_2_route.spef
+  read_spef $out/5_2_route.spef
+}
 report_tns
 report_wns
 report_worst_slack -max
