@@ -64,5 +64,11 @@ set notch_pin_gap 0.1
 set track_pitch 0.048
 set lane_gap 3.84
 
+# Power grid: the M5 straps over cells and macros, one VDD and one VSS strap a pitch
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 10.8
+set m5_strap_offset 0.3
+
 # Placement
 set place_density 0.65
