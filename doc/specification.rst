@@ -457,7 +457,10 @@ which its TOKEN arrived: the check carries the link's own epoch through the ledg
 a result with another epoch is not stored. A link stays down for at least the 128-cycle
 purge, far longer than a check takes, so an epoch two restarts old never meets a
 result. A TOKEN for an id whose result is still pending
-is a protocol error, and the new check replaces the old.
+is a protocol error, and the new check replaces the old. A result that has already
+been taken into the CONFIRM being built is no longer pending: it leaves with that
+CONFIRM, and a TOKEN that reuses its id is checked as a new token, with no
+protocol error counted.
 
 A DEPTH from the partner gives one depth write a report.
 
