@@ -89,25 +89,14 @@ set link1_box [list [expr {$inner_x - $m}] $arm_south [expr {$east - $band_width
 set link2_width [snap_site [expr {([unit_area u_link2] / $region_density + $token_area) / $notch_height}]]
 set link2_width [expr {max($link2_width, $token_width + 2 * $macro_channel)}]
 set link2_box [list [expr {$inner_x - $m - $link2_width}] $south [expr {$inner_x - $m}] $arm_south]
-# A token memory's pin edge sits midway between two pairs of M5 straps. Where a strap ran beside the
-# edge, the router could not reach the pins under it.
-proc clear_of_straps {x width pins_east} {
-  global m m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
-  set edge [expr {$pins_east ? $x + $width : $x}]
-  set pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
-  set first_gap [expr {$m + $m5_strap_offset + $pair + ($m5_strap_pitch - $pair) / 2.0}]
-  set target [expr {$first_gap + $m5_strap_pitch * round(($edge - $first_gap) / $m5_strap_pitch)}]
-  return [snap_site [expr {$x + $target - $edge}]]
-}
-
 foreach link {0 1} box [list $link0_box $link1_box] {
   set inst [unit_macros u_token$link fakeregfile_128x64]
-  set x [clear_of_straps [expr {([lindex $box 0] + [lindex $box 2] - $token_width) / 2.0}] $token_width 0]
+  set x [snap_site [expr {([lindex $box 0] + [lindex $box 2] - $token_width) / 2.0}]]
   set y [snap_row_down [expr {[lindex $box 3] - $token_height - $macro_halo}]]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 set inst [unit_macros u_token2 fakeregfile_128x64]
-set x [clear_of_straps [expr {[lindex $link2_box 0] + $macro_halo}] $token_width 1]
+set x [snap_site [expr {[lindex $link2_box 0] + $macro_halo}]]
 set y [snap_row [expr {$south + ($notch_height - $token_height) / 2.0}]]
 place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
 

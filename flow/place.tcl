@@ -6,6 +6,12 @@ source [file dirname [info script]]/scan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set out $::env(FLOW_OUT)
 
+# Ties
+# Synthesis leaves one tie cell for each constant, whose net then reaches 200 macro pins across the die,
+# among them every write-mask pin of the token memories. Each constant input gets its own tie cell.
+repair_tie_fanout -separation 0.5 [join $tie_high /]
+repair_tie_fanout -separation 0.5 [join $tie_low /]
+
 # First placement, to order the chains
 global_placement -density $place_density -skip_io
 stitch_scan_chains $out/scan_chains.txt

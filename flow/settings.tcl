@@ -40,9 +40,7 @@ set aspect 1.5
 set notch_share 0.25
 set core_margin 1.08
 set macro_channel 8.0
-# Room between a macro and the cells around it. At 1 um the router could not reach every pin of a
-# register file's west edge, where 200 pins sit 0.144 um apart.
-set macro_halo 2.0
+set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -63,12 +61,6 @@ set pin_length 0.084
 set notch_pin_gap 0.1
 set track_pitch 0.048
 set lane_gap 3.84
-
-# Power grid: the M5 straps over cells and macros, one VDD and one VSS strap a pitch
-set m5_strap_width 0.12
-set m5_strap_spacing 0.072
-set m5_strap_pitch 10.8
-set m5_strap_offset 0.3
 
 # Placement
 set place_density 0.65
