@@ -536,16 +536,14 @@ faster clock (``set_max_delay -ignore_clock_latency``) and has no hold check, be
 only synchronized or held values cross. The reset pins keep the same bound into
 their synchronizers. No path inside one clock is false.
 
-The one multicycle setting, in both modes, is on the transmit lanes, from tx_clk to each forwarded
+The one multicycle setting is on the transmit lanes, from tx_clk to each forwarded
 clock txK_fclk, with 0 for setup and -1 for hold. It does not give a path more time.
 The launch row and the forwarded clock port are driven by the same tx_clk edge, and
 the partner captures that beat with the forwarded edge of that same cycle, so the
 output delays of -50 and +50 ps must be compared against that edge and not, as the
 default would do, against the next one. With it the setup and hold checks together
 hold each data and valid pin within 50 ps of its forwarded clock at the pins, which is
-the specification's limit. The shift mode keeps this window for the transmit lanes,
-where the half-period budget of the other ports has no meaning for a pin that leaves
-with its own clock.
+the specification's limit.
 
 Resets
 ------

@@ -26,16 +26,10 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
-name = ["enq_*", "deq_*", "rx*_data", "rx*_valid", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
+name = ["enq_*", "deq_*", "rx*_data", "rx*_valid", "tx*_data", "tx*_valid", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
-
-[[timing.port]]
-name = ["tx*_data", "tx*_valid"]    # data leaves with its forwarded clock in every mode
-modes = ["shift"]
-output_ns = [0.05, -0.05]
-against = "pin"
 
 [[timing.port]]
 name = ["*"]
