@@ -21,15 +21,29 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 6     none      global route  n/a       n/a       n/a       15,957 e   stopped   n/a
 7     none      global route  n/a       n/a       n/a       15,722 e   stopped   n/a
 8     542d5cd   routing       +2.35 **  0 **      -44.9 **  8 e        882 r     n/a
+9     c5f7fb4   routing       +17.4 **  0 **      -44.8 **  n/a        8 r       n/a
+10    1c1e289   sign-off      error     error     error     n/a        5 r, 4 d  n/a
+11    b2841b5   routing       n/a       n/a       n/a       n/a        35 r      n/a
+12    90fa266   routing       +2.38 *** 0 ***     -79.9 *** n/a        419 r     n/a
+13    b3ef904   routing       n/a       n/a       n/a       n/a        640 r     n/a
+14    5c27b0f   sign-off      met ****  0 ****    -94 ****  n/a        0 r       see record
+15    f5ddcb5   routing       n/a       n/a       n/a       n/a        1 r       n/a
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
 extracted wires, as the layout tool's timer sees them. ``e``: global-route gcell edges over the
-adjusted capacity. ``r``: the detailed router's own violation count. Runs 5 to 7 were trials of one
-change each on a copy of the tree; run 8's flow was then committed.
+adjusted capacity. ``r``: the detailed router's own violation count. ``d``: markers of the sign-off DRC
+check. \*\*\* on the global routes' estimate, since extraction refused the layout. Runs 5 to 7 were trials
+of one change each on a copy of the tree; run 8's flow was then committed. From run 10 on, each run is
+a clean clone of the commit named. \*\*\*\* by the sign-off command on extracted wires: func met at SS,
+TT and FF; the hold miss is the shift mode's transmit pins.
 
 Records:
 
 * ``first_synthesis.rst``: runs 1 and 2, the cell count, ``COALESCE_QUEUES`` and the outline.
 * ``placement_timing.rst``: runs 2 and 3, the long paths of the first placement and their fixes.
 * ``routing_congestion.rst``: runs 4 to 9, overflow along the link fences and at the notch pins.
+* ``signoff_first.rst``: runs 10 to 13, the first sign-off runs and the router's last violations.
+* ``signoff_run14.rst``: run 14, the first layout that routes clean, and its full sign-off; excerpts of
+  the project's own reports in ``run14/``. ``layout.png`` is the final stage's picture of run 14,
+  reduced to 720 pixels by ImageMagick.

@@ -98,3 +98,7 @@ reason = "the last INIT's fields are held and read only when the synchronized to
 scheme = "qualified"
 from = ["u_ring.frame_buffer", "u_ring.response_word", "u_ring.response_applied"]
 reason = "the ring access and its response are held and read only after the request or acknowledge toggle has crossed"
+
+[[timing.offset]]
+name = ["u_link*.u_lane_rx.capture_*"]
+reason = "each lane's 33 capture flops sit on a short local spine at their pins, apart from the rest of the lane clock's tree, so that the lane's data-to-clock spread at the pins stays within 60 ps; the rest of the domain is reached through the crossing FIFO"

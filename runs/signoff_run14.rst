@@ -1,0 +1,54 @@
+Run 14: a clean route and its full sign-off
+===========================================
+
+Runs 11 to 13 left 35, 419 and 640 router violations, always at the pin edges of the token memories.
+Listing the nets at those edges showed the cause: synthesis had left one tie-high and one tie-low
+cell for the whole design, so two nets reached 279 pins, 192 of them the write-mask pins of the
+three token memories, spread along each memory's pin edge between its data pins. The 2 um macro
+halo (run 12) and the strap-aligned token memories (run 13) had aimed at the wrong cause and are
+taken back. With a tie cell for each load (``repair_tie_fanout`` in the placement stage), run 14
+routes with none left::
+
+  [INFO RSZ-0042] Inserted 204 tie TIEHIx1_ASAP7_75t_R instances.
+  [INFO RSZ-0042] Inserted 75 tie TIELOx1_ASAP7_75t_R instances.
+  route: 0 router violations, 0 antenna nets
+
+Run 14 is commit 5c27b0f built in a copy of the tree, then ``signoff run signoff/gypsum_qm.toml
+-j 4 --record`` and ``make -k measure backend-cases`` on it. The sign-off command's groups::
+
+  PASS  placement, size, structure, grid, design, crossings (9 of 9), lvs, equiv, parasitics,
+        corners, macros, coverage, bench, power, constrained, exceptions, sdc, rtl, routing (5 of 5),
+        gatesim (24 of 24)
+  FAIL  slack 39 of 42: output_hold/shift/SS -0.094277 ns, u_link1.u_lane_tx.tx_data[2] to
+        tx1_data[2]; 99 of 166 endpoints miss (also TT -0.086, FF -0.082)
+  FAIL  electrical 12 of 13: port_buffers, 114 ports meet logic with no buffer or pad between
+  FAIL  ir: drop/VDD 7.1714 % (at most 3), 50.2 mV at u_token1.u_tokens.u_macro;
+        drop/VSS 5.7196 % (at most 3), 40 mV at u_ledger.g_bank[4].u_bank.u_rf.u_macro
+  FAIL  clocks 31 of 40: port_skew/func/SS/rx_clk0 0.16991 ns (at most 0.05), ... for each lane
+        clock at SS, TT and FF
+
+Setup and hold in the functional mode are met at SS, TT and FF on extracted wires. The open items:
+
+* Shift-mode hold at the transmit pins. The shift constraints give these pins a hold budget of 0 ps
+  against their forwarded clock, which is matched to the data and leaves on the same edge, so the
+  check cannot be met by design. Timing them on the launching edge with the +-50 ps window of the
+  functional mode is the fix; with it (commit f5ddcb5, run 15) the same flow left one open net on
+  which extraction stopped, so the change was taken back (commit c754655) to keep the committed
+  flow on the layout of run 14.
+* Port buffers. The flow buffers no input port yet.
+* Static IR drop of 7.2% and 5.7% at register files in the upper arm. The grid's M5 straps
+  (0.12 um every 10.8 um) and M6 straps over the macro field are too sparse for the specification's
+  macro power; a denser grid over the upper arm is the next step.
+* Port-register skew of the receive lanes. The capture flops sit on their own short spine at the
+  pins by design, 0.10 to 0.19 ns ahead of the mean of the lane clock's other registers. They are now
+  listed under ``[[timing.offset]]`` with that reason; the clocks check has not been run again.
+
+The project's own measurements on run 14 (excerpts in ``run14/``), all passing: core_clk insertion
+307.9 ps at SS and 202.8 ps at FF (limit 350), skew 50.0 and 27.9 ps (limit 80), in both modes;
+receive-lane spread at most 4.4 ps (limit 60); transmit data from -20.5 to +2.9 ps of its
+forwarded clock at SS and from -14.7 to -1.5 ps at FF (limit +-50); SLVT 8.8% of 94,263 instances;
+scan shift through all ten chains; no control output unknown after reset in the four-state run.
+Each script failed on its bad inputs in ``tests/cases/``.
+
+Not checked in this run: the receive lanes' port skew with the new offset entry, and the clean
+rebuild of the current head (run 15 rebuilt the previous commit's constraints change only).
