@@ -26,6 +26,10 @@ Run 14 is commit 5c27b0f built in a copy of the tree, then ``signoff run signoff
         drop/VSS 5.7196 % (at most 3), 40 mV at u_ledger.g_bank[4].u_bank.u_rf.u_macro
   FAIL  clocks 31 of 40: port_skew/func/SS/rx_clk0 0.16991 ns (at most 0.05), ... for each lane
         clock at SS, TT and FF
+  FAIL  drc 3 of 4: rule/V0.M1.AUX.3, 4 markers in the 157 of 782 windows that the deck ran on
+  PASS  mutants (survivors 0, 14 and 26 over all modules), goals 4 of 4
+  figures: synth_cells=76188 die_area_um2=76735 core_area_um2=75519 cell_area_um2=14423
+           power_mw=153.08 setup_slack_ns=0.006009 hold_slack_ns=-0.094277
 
 Setup and hold in the functional mode are met at SS, TT and FF on extracted wires. The open items:
 
@@ -36,6 +40,9 @@ Setup and hold in the functional mode are met at SS, TT and FF on extracted wire
   which extraction stopped, so the change was taken back (commit c754655) to keep the committed
   flow on the layout of run 14.
 * Port buffers. The flow buffers no input port yet.
+* Four DRC markers of rule V0.M1.AUX.3 (a V0 cut narrower or wider than its M1) in the sampled
+  windows. Earlier runs left M1 corner-spacing faults at AOI221x1 cells; this run's router reports
+  none, but the deck still marks four places. Not yet looked at cell by cell.
 * Static IR drop of 7.2% and 5.7% at register files in the upper arm. The grid's M5 straps
   (0.12 um every 10.8 um) and M6 straps over the macro field are too sparse for the specification's
   macro power; a denser grid over the upper arm is the next step.
@@ -49,6 +56,9 @@ receive-lane spread at most 4.4 ps (limit 60); transmit data from -20.5 to +2.9 
 forwarded clock at SS and from -14.7 to -1.5 ps at FF (limit +-50); SLVT 8.8% of 94,263 instances;
 scan shift through all ten chains; no control output unknown after reset in the four-state run.
 Each script failed on its bad inputs in ``tests/cases/``.
+
+``runs/signoff.csv`` holds the run's main figures as the sign-off command wrote them with
+``--record``.
 
 Not checked in this run: the receive lanes' port skew with the new offset entry, and the clean
 rebuild of the current head (run 15 rebuilt the previous commit's constraints change only).

@@ -35,7 +35,8 @@ constraints and RTL are those of the current head). Runs are recorded in `runs/`
 | transmit data to forwarded clock, SS / FF | +-50 ps | -20.5 to +2.9 / -14.7 to -1.5 ps |
 | SLVT share | <= 35% | 8.8% |
 | static IR drop | 3% per rail | 7.17% VDD, 5.72% VSS (open) |
-| router violations, LVS | none | 0, LVS pass |
+| router violations, DRC, LVS | none | 0 router violations; DRC 4 markers of V0.M1.AUX.3 (open); LVS pass |
+| power, workload activity | (no limit) | 153.1 mW, estimate |
 | coverage, lines / branches | 90% | 99.3% / 98.7% (commit f2683e5) |
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 (commit f2683e5) |
 
@@ -47,7 +48,9 @@ instances, within the ceiling of 100,000 cells.
 
 Open items stand in `signoff/pending`, one row each with its figure and cause: the
 shift-mode hold of the transmit pins, port buffers on the inputs, static IR drop,
-and the receive lanes' port-register skew. Run 15 showed that the layout is not
+four DRC markers, and the receive lanes' port-register skew. Sign-off passed 22
+groups, among them crossings, equivalence, RTL against netlist, gate-level
+simulation, routing, LVS and the goals. Run 15 showed that the layout is not
 yet robust: with the shift-mode constraint fix, the same flow left one open net,
 and extraction stopped on it.
 
