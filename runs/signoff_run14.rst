@@ -48,7 +48,9 @@ Setup and hold in the functional mode are met at SS, TT and FF on extracted wire
   macro power; a denser grid over the upper arm is the next step.
 * Port-register skew of the receive lanes. The capture flops sit on their own short spine at the
   pins by design, 0.10 to 0.19 ns ahead of the mean of the lane clock's other registers. They are now
-  listed under ``[[timing.offset]]`` with that reason; the clocks check has not been run again.
+  listed under ``[[timing.offset]]`` with that reason. The clocks check, run again on run 14 with that
+  entry, passes 37 of 40 items; the three left are one register of rx_clk1 (``credit_gray[5]``, which
+  drives scan_out[6]) at 0.114 ns from the clock's mean at SS.
 
 The project's own measurements on run 14 (excerpts in ``run14/``), all passing: core_clk insertion
 307.9 ps at SS and 202.8 ps at FF (limit 350), skew 50.0 and 27.9 ps (limit 80), in both modes;
@@ -60,5 +62,4 @@ Each script failed on its bad inputs in ``tests/cases/``.
 ``runs/signoff.csv`` holds the run's main figures as the sign-off command wrote them with
 ``--record``.
 
-Not checked in this run: the receive lanes' port skew with the new offset entry, and the clean
-rebuild of the current head (run 15 rebuilt the previous commit's constraints change only).
+Not checked in this run: the clean rebuild of the current head (run 15 rebuilt the previous commit's constraints change only).

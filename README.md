@@ -48,7 +48,7 @@ instances, within the ceiling of 100,000 cells.
 
 Open items stand in `signoff/pending`, one row each with its figure and cause: the
 shift-mode hold of the transmit pins, port buffers on the inputs, static IR drop,
-four DRC markers, and the receive lanes' port-register skew. Sign-off passed 22
+four DRC markers, and the port-register skew of one receive-lane register. Sign-off passed 22
 groups, among them crossings, equivalence, RTL against netlist, gate-level
 simulation, routing, LVS and the goals. Run 15 showed that the layout is not
 yet robust: with the shift-mode constraint fix, the same flow left one open net,
