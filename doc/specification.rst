@@ -772,6 +772,15 @@ of 50,300 um2 and a box of about 317 by 211 um, with a notch of 158 by 106 um.
 Utilization is counted as cells and macros over the L's core area by the
 project's floorplan check, since the placer's own figure counts the box.
 
+The outline was derived once, from the synthesis at the RTL freeze (11,321 um2 of
+cells), and is fixed since: the L core of 56,652 um2 that this asks for gives,
+rounded to the site grid, a core box of 6,233 sites by 831 rows (336.582 x
+224.370 um) with a notch of 3,117 sites by 416 rows (168.318 x 112.320 um), an L
+of 56,613 um2. With the 1.08 um margin around the core the die's
+bounding box is 338.742 x 226.530 um, 76,735 um2, the limit of the die area. The
+floorplan settings hold these numbers in sites and rows; the floorplan reports
+the utilization that a netlist then gets over the L, and stops above 60%.
+
 .. list-table::
    :header-rows: 1
 

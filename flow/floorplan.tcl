@@ -18,15 +18,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The L holds cells and macros at the target utilization, and the notch takes a quarter of the bounding box.
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set box_area [expr {$l_area / (1.0 - $notch_share)}]
-set core_height [expr {$row_height * round(sqrt($box_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
-set notch_width [expr {$site_width * round($core_width / 2.0 / $site_width)}]
-set notch_height [expr {$row_height * round($core_height / 2.0 / $row_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, L core %.0f um2, box %.2f x %.2f um, notch %.2f x %.2f um" \
-  $cell_area $macro_area $l_area $core_width $core_height $notch_width $notch_height]
+# The outline is fixed (settings); the utilization that the netlist gets in it is reported.
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set notch_width [expr {$notch_sites * $site_width}]
+set notch_height [expr {$notch_rows * $row_height}]
+set l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
+set l_utilization [expr {($cell_area + $macro_area) / $l_area}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, L core %.0f um2, utilization %.1f%% (derived at %.0f%%), box %.2f x %.2f um, notch %.2f x %.2f um" \
+  $cell_area $macro_area $l_area [expr {100 * $l_utilization}] [expr {100 * $utilization}] $core_width $core_height $notch_width $notch_height]
+if {$l_utilization > $utilization_ceiling} {
+  error [format "floorplan: utilization %.1f%% over the L is above the ceiling of %.0f%%" [expr {100 * $l_utilization}] [expr {100 * $utilization_ceiling}]]
+}
 
 # Die and core polygons, counter-clockwise from the south-west corner
 set m $core_margin

@@ -33,11 +33,17 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+# The outline is fixed at its size of the RTL freeze: the specification's 52% of cells and macros over the
+# L's core area with the synthesis of that commit, a box 1.5 times as wide as high and a notch of a quarter
+# of it (specification, Floorplan). In sites and rows, so that it stays on the grid.
+set core_sites 6233
+set core_rows 831
+set notch_sites 3117
+set notch_rows 416
+# Starting utilization the outline was derived at; the floorplan reports the one it gets
 set utilization 0.52
 # Scan, taps and repair may raise it to this before the clock tree
 set utilization_ceiling 0.60
-set aspect 1.5
-set notch_share 0.25
 set core_margin 1.08
 set macro_channel 8.0
 set macro_halo 1.0

@@ -67,9 +67,15 @@ foreach x $xs y $ys {
   }
 }
 set notch_share [expr {($die_width - $inner_x) * $inner_y / ($die_width * $die_height)}]
-verdict outline [expr {[llength $xs] == 7 && abs($notch_share - 0.25) < 0.05 && abs($die_width / $die_height - $aspect) < 0.15}] \
-  [format "box %.1f x %.1f um, notch %.1f x %.1f um (%.0f%% of the box)" $die_width $die_height \
-  [expr {$die_width - $inner_x}] $inner_y [expr {100 * $notch_share}]]
+# The outline is the one fixed in the settings, to the nanometre
+set want_width [expr {$core_sites * $site_width + 2 * $core_margin}]
+set want_height [expr {$core_rows * $row_height + 2 * $core_margin}]
+set want_notch_width [expr {$notch_sites * $site_width}]
+set want_notch_height [expr {$notch_rows * $row_height + $core_margin}]
+verdict outline [expr {[llength $xs] == 7 && abs($die_width - $want_width) < 0.001 && abs($die_height - $want_height) < 0.001 \
+  && abs($die_width - $inner_x - $core_margin - $want_notch_width) < 0.001 && abs($inner_y - $want_notch_height) < 0.001}] \
+  [format "box %.3f x %.3f um (settings %.3f x %.3f), notch %.1f x %.1f um (%.0f%% of the box)" $die_width $die_height \
+  $want_width $want_height [expr {$die_width - $inner_x}] $inner_y [expr {100 * $notch_share}]]
 
 # Utilization over the L's core, cells and macros
 set m $core_margin

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed instances
+cells = 100000                 # ceiling on synthesized cells; the first synthesis gave 76,188
 
 [[corner]]
 name = "SS"                    # 0.63 V, 100 C: core_clk is closed here
@@ -98,3 +98,9 @@ max = 5
 [[goal]]
 figure = "bench_lane_msgs_per_kcycle"   # lowest lane, messages in 1,000 lane clock cycles
 min = 500
+
+# Outline, set at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"             # bounding box of the L die at 52% starting utilization
+max = 76736
