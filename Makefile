@@ -89,6 +89,7 @@ model:
 # Clock trees, routing, the final layout and the project's own measurements
 include tools/backend.mk
 include flow/backend.mk
+include flow/views.mk
 
 # The testbench's runs, in Verilator as sign-off builds them and in the simulator
 include tb/bench.mk
