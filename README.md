@@ -72,6 +72,8 @@ design off), the synthesis, layout, simulation and equivalence tools named in
                      # and the floorplan check
     make place       # synthesis, floorplan and placement
     make final       # clock trees, routing and the final layout with its GDS
+    make views       # the hand-off views of the final layout in build/views (abstract, Liberty, SPEF, ...)
+    make views-check # the Liberty models against flat timing at SS and FF; views-cases shows it failing on bad models
     make signoff     # the level from the RTL, the sign-off command, own measurements and their bad-input cases
     make model       # the Murphi models, outside CI
 
@@ -81,7 +83,7 @@ CI (`.ci/run`) runs `make ci`.
 
 - `doc/specification.rst`: the plan, with floorplan and clocking
 - `doc/interface.rst`: ports, registers and message formats
-- `doc/integration.rst`: what the chip must provide
+- `doc/integration.rst`: what the chip must provide, with the pin table and the views
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/model_link.rst`, `doc/model_ledger.rst`: the Murphi models
 - `tools/README.rst`: which tool runs each step, with versions
