@@ -65,14 +65,10 @@ set_input_delay {*}$lane_outside -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$lane_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$lane_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$lane_outside -min 0 [get_ports {scan_out[8]}]
-# Data leaves with its forwarded clock, so as in the functional mode it may lead that clock at the pins by up
-# to 50 ps; the hold check compares the edge that launches both.
-set_output_delay -clock tx0_fclk -max 5000 [get_ports {tx0_valid tx0_data[*]}]
-set_output_delay -clock tx0_fclk -min -50 [get_ports {tx0_valid tx0_data[*]}]
-set_output_delay -clock tx1_fclk -max 5000 [get_ports {tx1_valid tx1_data[*]}]
-set_output_delay -clock tx1_fclk -min -50 [get_ports {tx1_valid tx1_data[*]}]
-set_output_delay -clock tx2_fclk -max 5000 [get_ports {tx2_valid tx2_data[*]}]
-set_output_delay -clock tx2_fclk -min -50 [get_ports {tx2_valid tx2_data[*]}]
+# The transmit lanes shift like every other chain, and only the tester sees their pins (through the scan
+# outputs), since no partner captures in this mode. So they get half the period against tx_clk.
+set_output_delay {*}$lane_outside -max 5000 [get_ports {tx0_valid tx0_data[*] tx1_valid tx1_data[*] tx2_valid tx2_data[*]}]
+set_output_delay {*}$lane_outside -min 0 [get_ports {tx0_valid tx0_data[*] tx1_valid tx1_data[*] tx2_valid tx2_data[*]}]
 # Each forwarded clock port is also the source of its own generated clock, so it is timed as data from tx_clk with room to spare on both edges, which keeps it from being an unconstrained endpoint.
 set_output_delay -clock tx_clk -max 0 [get_ports {tx0_fclk tx1_fclk tx2_fclk}]
 set_output_delay -clock tx_clk -min 500 [get_ports {tx0_fclk tx1_fclk tx2_fclk}]

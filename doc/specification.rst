@@ -597,6 +597,15 @@ Modes
 synchronizer is a mux-D scan flop in one chain of its own clock domain. Clock gates
 take test_mode on their test enable.
 
+In ``shift`` every port is timed against its own domain's clock with half the
+10 ns period outside the block, the transmit lanes included. Their data and valid
+pins are timed against tx_clk and not against the forwarded clocks, because no
+partner captures them in this mode. The tester sees the lanes' flops only through
+the scan outputs, and the PHY ignores the lanes while the die is in test. The
+functional 50 ps window to the forwarded clock would ask a same-edge hold that
+matched paths cannot meet at 10 ns with a 0 ps budget, and it would check nothing
+that the shift mode uses.
+
 Unit interfaces
 ---------------
 
