@@ -77,6 +77,9 @@ check-floorplan-cases: place
 	CHECK_DEF=$(BUILD)/place/3_place.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt CHECK_SETTINGS=tests/cases/floorplan/settings_top_m8.tcl \
 	  CHECK_LIMITS=signoff/$(TOP).limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/case_layers.txt; test $$? -eq 1
 	grep "^FAIL  routing_layers" $(BUILD)/case_layers.txt
+	CHECK_DEF=$(BUILD)/place/3_place.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt CHECK_SETTINGS=tests/cases/floorplan/settings_bottom_m1.tcl \
+	  CHECK_LIMITS=signoff/$(TOP).limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/case_bottom.txt; test $$? -eq 1
+	grep "^FAIL  routing_layers" $(BUILD)/case_bottom.txt
 
 picture: place
 	PICTURE_DEF=$(BUILD)/place/3_place.def PICTURE_PNG=runs/placement.png QT_QPA_PLATFORM=offscreen \

@@ -823,9 +823,11 @@ row and its token memory by its connections. Fencing whole adapters was tried
 first, and the routes overflowed along the fence edges, where the adapters'
 registers piled up against the side nearest the ledger and the engine.
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps
-over cells and macros (M5 lands on the macros' M4 supply bars) and an M8 and M9
-mesh fed from a bump pattern on M9.
+Signals route on M2 to M7. M1 is left to the cells' own pins, because signal
+wire there jogs through pins, which walls in their neighbours and leaves V0 cuts
+that M1 overhangs on every side (rule V0.M1.AUX.3, run 14). The power grid has M1
+and M2 rails, M5 and M6 straps over cells and macros (M5 lands on the macros' M4
+supply bars) and an M8 and M9 mesh fed from a bump pattern on M9.
 
 Clocking
 --------

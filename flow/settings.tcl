@@ -51,7 +51,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Routing
-set signal_layers M1-M7
+# M1 is the cells' own pin layer: routed signal wire there jogs through pins, which walls in their neighbours
+# and leaves V0 cuts that M1 overhangs on every side.
+set signal_layers M2-M7
 set clock_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

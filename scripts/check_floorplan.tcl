@@ -464,7 +464,8 @@ foreach {chain domain} $chain_domains {
 verdict chain_report [expr {![llength $unparsed] && ![llength $mismatched]}] \
   "unparsed lines [lrange $unparsed 0 4], chains that differ from the netlist [lrange $mismatched 0 4]"
 
-# Routing layers: signals and pins stay at M7 and below
+# Routing layers: signals and pins stay at M7 and below, and signals start at M2, above the cells' pins
+set bottom_signal [lindex [split $signal_layers -] 0]
 set top_signal [lindex [split $signal_layers -] end]
 set top_level [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]
 set high_pins {}
@@ -480,7 +481,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict routing_layers [expr {$top_signal eq $limit_top_layer && ![llength $high_pins]}] \
-  "signals $signal_layers against the limit $limit_top_layer, [llength $high_pins] pins above it"
+verdict routing_layers [expr {$bottom_signal eq "M2" && $top_signal eq $limit_top_layer && ![llength $high_pins]}] \
+  "signals $signal_layers against M2 and the limit $limit_top_layer, [llength $high_pins] pins above it"
 
 finish
