@@ -12,13 +12,67 @@ set out $::env(FLOW_OUT)
 repair_tie_fanout -separation 0.5 [join $tie_high /]
 repair_tie_fanout -separation 0.5 [join $tie_low /]
 
+# Port buffers
+# Every port that switches gets a buffer of one type at its pin, which keeps each lane's 33 paths matched.
+# buffer_ports leaves out the ports held by case analysis and the scan inputs, which the chains reach only
+# once they are stitched, so those get theirs by hand.
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # First placement, to order the chains
 global_placement -density $place_density -skip_io
 stitch_scan_chains $out/scan_chains.txt
 global_connect
 
+set held_ports {scan_en test_mode}
+for {set chain 0} {$chain < 10} {incr chain} {
+  lappend held_ports "scan_in\[$chain\]"
+}
+foreach port $held_ports {
+  set name [string map {[ _ ] {}} $port]
+  insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match *_fclk [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} {
+      dict set port_buffers [$bterm getName] $inst
+    }
+  }
+}
+puts "place: [dict size $port_buffers] port buffers"
+
+# Each lane's buffers join its row, and none of them is resized later.
+foreach lane {rx0 tx0 rx1 tx1 rx2 tx2} {
+  set group [$block findGroup lane_$lane]
+  for {set bit 0} {$bit <= 32} {incr bit} {
+    set port [expr {$bit < 32 ? "${lane}_data\[$bit\]" : "${lane}_valid"}]
+    if {![dict exists $port_buffers $port]} {
+      error "place: lane port $port has no buffer"
+    }
+    $group addInst [dict get $port_buffers $port]
+  }
+}
+set_dont_touch [get_cells [lmap buffer [dict values $port_buffers] { $buffer getName }]]
+
 # Timing-driven placement with the chains in
 global_placement -density $place_density -timing_driven -incremental
+
+# Port buffers go to their pins, inside the core's edge, and are legalized from there.
+set core [$block getCoreArea]
+foreach {port buffer} $port_buffers {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+}
+detailed_placement
 estimate_parasitics -placement
 repair_design
 

@@ -128,7 +128,7 @@ proc drive_port {block port net buffer_name} {
       }
     }
   }
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster $::port_buffer]
   set buffer [odb::dbInst_create $block $master $buffer_name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net

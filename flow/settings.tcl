@@ -72,3 +72,5 @@ set lane_gap 3.84
 
 # Placement
 set place_density 0.65
+# Buffer at every port that switches
+set port_buffer BUFx4_ASAP7_75t_L
