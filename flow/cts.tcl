@@ -474,6 +474,56 @@ dict for {macro pins} $macro_pins {
   buffer_loads $buffer [[$leaf findITerm A] getNet] $pins $name
   lappend hand_built $buffer
 }
+
+# Scan port registers
+# The tree leaves a lane domain's leaves up to 200 ps apart, so the two port registers of each chain, which
+# the stitching put side by side behind one clock gate or none, are clocked from one leaf: the last flop joins
+# the first one's leaf net.
+proc clock_origin {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+for {set chain 0} {$chain < 10} {incr chain} {
+  set first ""
+  foreach net [buffered_nets [[$block findBTerm "scan_in\[$chain\]"] getNet] down] {
+    foreach iterm [$net getITerms] {
+      if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
+        set first [$iterm getInst]
+      }
+    }
+  }
+  set last ""
+  foreach net [buffered_nets [[$block findBTerm "scan_out\[$chain\]"] getNet] up] {
+    foreach iterm [$net getITerms] {
+      if {[is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] in {Q QN}} {
+        set last [$iterm getInst]
+      }
+    }
+  }
+  if {$first eq "" || $last eq ""} {
+    error "cts: scan chain $chain has no port register at one of its ends"
+  }
+  set leaf [[$first findITerm CLK] getNet]
+  if {[clock_origin $first] ne [clock_origin $last]} {
+    error "cts: the port registers of scan chain $chain are behind different clock gates"
+  }
+  if {[[$last findITerm CLK] getNet] ne $leaf} {
+    [$last findITerm CLK] disconnect
+    [$last findITerm CLK] connect $leaf
+  }
+  puts "cts: scan chain $chain port registers [$first getName] and [$last getName] on [$leaf getName]"
+}
 detailed_placement
 
 # Constraints again, now that the tree stands, so that port budgets follow the registers' mean arrival

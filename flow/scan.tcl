@@ -135,6 +135,22 @@ proc drive_port {block port net buffer_name} {
   return $buffer
 }
 
+# A flop may end a chain unless it belongs to a lane row, whose capture and launch flops are clocked apart,
+# or it is a synchronizer's first stage.
+proc chain_end_ok {inst} {
+  expr {[$inst getGroup] eq "NULL" && ![string match *sync_stage1* [$inst getName]]}
+}
+
+# The clock gate that drives a flop's clock pin, or "" where the clock comes straight from its port
+proc clock_gate_of {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc stitch_scan_chains {report_file} {
   global scan_domains
   set block [ord::get_db_block]
@@ -163,16 +179,45 @@ proc stitch_scan_chains {report_file} {
       set last [expr {($index + 1) * $total / $count - 1}]
       set flops [lrange $ordered $first $last]
 
-      # A chain must not end on a synchronizer's first stage, so such a flop trades places with the nearest other one.
-      for {set tail [expr {[llength $flops] - 1}]} {$tail > 0} {incr tail -1} {
-        if {![string match *sync_stage1* [[lindex $flops $tail] getName]]} {
-          break
+      # The first and last flops are the chain's port registers, timed against the mean clock arrival of
+      # the domain's port registers. The first is an ungated flop where the chain has one, and the last is
+      # the nearest flop to it behind the same clock gate or none, so that the tree stage can clock both
+      # from one leaf.
+      set candidates [lsearch -all [lmap flop $flops { chain_end_ok $flop }] 1]
+      set ungated {}
+      foreach position $candidates {
+        if {[clock_gate_of [lindex $flops $position]] eq ""} {
+          lappend ungated $position
         }
       }
-      if {$tail != [llength $flops] - 1} {
-        set moved [lindex $flops $tail]
-        set flops [concat [lreplace $flops $tail $tail] [list $moved]]
+      set head [lindex [expr {[llength $ungated] ? $ungated : $candidates}] 0]
+      if {$head eq ""} {
+        error "scan: chain $chain has no flop that can end it"
       }
+      set head_flop [lindex $flops $head]
+      set head_gate [clock_gate_of $head_flop]
+      lassign [$head_flop getLocation] head_x head_y
+      set tail ""
+      set best ""
+      foreach position $candidates {
+        set flop [lindex $flops $position]
+        if {$position == $head || [clock_gate_of $flop] ne $head_gate} {
+          continue
+        }
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set tail $position
+        }
+      }
+      if {$tail eq ""} {
+        error "scan: chain $chain has no second flop on the clock of [$head_flop getName]"
+      }
+      set tail_flop [lindex $flops $tail]
+      set flops [lreplace $flops [expr {max($head, $tail)}] [expr {max($head, $tail)}]]
+      set flops [lreplace $flops [expr {min($head, $tail)}] [expr {min($head, $tail)}]]
+      set flops [concat [list $head_flop] $flops [list $tail_flop]]
 
       set net [port_net $block "scan_in\[$chain\]"]
       foreach flop $flops {
