@@ -827,7 +827,94 @@ Signals route on M2 to M7. M1 is left to the cells' own pins, because signal
 wire there jogs through pins, which walls in their neighbours and leaves V0 cuts
 that M1 overhangs on every side (rule V0.M1.AUX.3, run 14). The power grid has M1
 and M2 rails, M5 and M6 straps over cells and macros (M5 lands on the macros' M4
-supply bars) and an M8 and M9 mesh fed from a bump pattern on M9.
+supply bars), M7 straps, and an M8 and M9 mesh. The block's supply pins are the M9
+straps, and the chip feeds it there.
+
+Power grid
+~~~~~~~~~~
+
+The grid is sized from the current of the densest load, the 128x64 register file.
+At the workload each one draws its 2.5 mW for IR plus about 4.4 mW of its own
+view's power, 6.9 mW or 9.9 mA at 0.7 V, on 8.36 x 33.6 um. That is 35 mA per
+1,000 um2, against 16 for a head/tail table, 3.5 for a link memory and about 0.7
+for the standard cells (some 26 mW of the 153 mW over 56,000 um2). The whole block
+draws about 220 mA on each rail.
+
+The limit is 3% of 0.7 V, 21 mV, on each rail, and the grid is designed for 2.5%
+(17.5 mV) from the M9 pins down to a register file's supply bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - share (mV)
+     - what sets it
+   * - M8 under the M9 straps
+     - 1
+     - the ledger row's 80 mA over three M8 straps a rail, fed every 10.8 um
+   * - M7 and its vias
+     - 5
+     - 10 mA on one M7 strap between M8 straps 10.8 um apart
+   * - M6, M5 and their vias
+     - 7
+     - six M6 straps a rail over each register file, each crossing its three M5
+       straps
+   * - V4 and the supply bars
+     - 2
+     - 44 bars a rail, each fed by every M5 strap that crosses it
+   * - margin
+     - 2.5
+     -
+
+Every strap is a VDD and VSS pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - M5
+     - 0.12
+     - 10.8
+     - everywhere, with via stacks to the rails
+   * - M5
+     - 0.12
+     - 2.7
+     - over each register file and head/tail table, from 1.5 um inside its
+       edge, joined to its supply bars and to M6
+   * - M6
+     - 0.288
+     - 5.4
+     - everywhere
+   * - M7
+     - 0.544
+     - 10.8
+     - everywhere
+   * - M8, M9
+     - 1.6
+     - 10.8
+     - everywhere; M9 is the block's supply pins
+
+M5 keeps the pitch of 10.8 um outside the small macros, because each M5 strap
+brings a via stack down to the cell rails at every row. At 4.32 um these stacks
+walled in 32 cell pins and left eight pins of a token memory with router
+violations (run 16). A register file is 8.36 um wide, so at 10.8 um it is crossed
+by a core strap of each rail only where it happens to lie, and one of them was not
+(u_token1). The small macros therefore carry M5 straps of their own, and the
+floorplan stops if any macro has no M5 strap of a rail across it. M6 is twice as
+dense as before to spread the macros' current to M7, and M7 to M9 are twice as
+dense to shorten the M7 runs between M8 straps.
+
+At the earlier grid (M5 and M6 every 10.8 um, M7 to M9 every 21.6 um) sign-off
+measured 7.17% on VDD and 5.72% on VSS (run 14), at token 1's register file and
+ledger bank 4. With this grid it measured 1.94% and 1.96% (run 17), the worst at
+the strong clock buffers beside the token memories. M7 carries about 5% of the
+signal wiring, so the denser M7 costs little. The grid is judged at placement with
+an estimate (make ir-estimate), which reads a sign-off power report for the
+instances' power and feeds each rail at points along its M9 pins; it read 1.66% on
+run 17's placement.
 
 Clocking
 --------

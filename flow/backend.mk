@@ -7,7 +7,7 @@ PLACED_DB := $(BUILD)/place/3_place.odb
 SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
 STAGE_MODES := FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: cts route final backend measure clock-report lane-report vt-share scan-shift xprop backend-cases
+.PHONY: cts route final backend ir-estimate measure clock-report lane-report vt-share scan-shift xprop backend-cases
 
 # Clock trees: core_clk trunk and leaves, lane spines, forwarded clocks, repair
 CTS_INPUTS := $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/query.tcl flow/cts.tcl
@@ -69,6 +69,14 @@ $(REPORTS)/lane_%.txt: FORCE
 	cat $@
 
 lane-report: $(REPORTS)/lane_SS.txt $(REPORTS)/lane_FF.txt
+
+# Static IR drop estimate of the placed design, with the instances' power from an earlier sign-off run
+IR_POWER ?= build/signoff/$(TOP)/power/instances.tsv
+ir-estimate: $(PLACED_DB)
+	@mkdir -p $(REPORTS)/ir
+	$(call measure,scripts/ir_estimate.tcl,$(REPORTS)/ir/ir_estimate.log,FLOW_DB=$(PLACED_DB) FLOW_SDC=$(FUNC_SDC) \
+	  IR_POWER=$(IR_POWER) IR_OUT=$(REPORTS)/ir) || { tail -5 $(REPORTS)/ir/ir_estimate.log; exit 1; }
+	grep "^ir_estimate:" $(REPORTS)/ir/ir_estimate.log
 
 vt-share:
 	@mkdir -p $(REPORTS)
