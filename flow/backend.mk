@@ -7,7 +7,7 @@ PLACED_DB := $(BUILD)/place/3_place.odb
 SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
 STAGE_MODES := FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: cts route final backend ir-estimate measure clock-report lane-report vt-share scan-shift xprop backend-cases
+.PHONY: cts route eco final backend ir-estimate measure clock-report lane-report vt-share scan-shift xprop backend-cases
 
 # Clock trees: core_clk trunk and leaves, lane spines, forwarded clocks, repair
 CTS_INPUTS := $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/query.tcl flow/cts.tcl
@@ -33,14 +33,27 @@ $(BACKEND)/route/5_2_route.odb: $(BACKEND)/route.stamp
 
 route: $(BACKEND)/route/5_2_route.odb
 
+# ECO on the routed database: the last setup, hold, slew and capacitance misses, by incremental placement and
+# routing. It runs every time; with nothing to repair it keeps the routed database as it is.
+ECO_INPUTS := $(BACKEND)/route/5_2_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl
+$(BACKEND)/eco.stamp: $(BACKEND)/route/5_2_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BACKEND)/eco/5_3_eco.odb: $(BACKEND)/eco.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call layout,flow/eco.tcl,$(@D)/eco.log,FLOW_DB=$(BACKEND)/route/5_2_route.odb $(STAGE_MODES) FLOW_OUT=$(@D))
+	grep -E "^(eco:|tns|wns|worst slack)" $(@D)/eco.log
+
+eco: $(BACKEND)/eco/5_3_eco.odb
+
 # Final database, DEF, netlist, GDS and picture
-FINAL_INPUTS := $(BACKEND)/route/5_2_route.odb flow/settings.tcl flow/query.tcl flow/finish.tcl
-$(BACKEND)/final.stamp: $(BACKEND)/route/5_2_route.odb FORCE
+FINAL_INPUTS := $(BACKEND)/eco/5_3_eco.odb flow/settings.tcl flow/query.tcl flow/finish.tcl
+$(BACKEND)/final.stamp: $(BACKEND)/eco/5_3_eco.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(BACKEND)/final/6_final.gds: $(BACKEND)/final.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call layout,flow/finish.tcl,$(@D)/finish.log,FLOW_DB=$(BACKEND)/route/5_2_route.odb FLOW_OUT=$(@D))
+	$(call layout,flow/finish.tcl,$(@D)/finish.log,FLOW_DB=$(BACKEND)/eco/5_3_eco.odb FLOW_OUT=$(@D))
 	grep "^finish:" $(@D)/finish.log
 
 final: $(BACKEND)/final/6_final.gds
