@@ -518,11 +518,19 @@ for {set chain 0} {$chain < 10} {incr chain} {
   if {[clock_origin $first] ne [clock_origin $last]} {
     error "cts: the port registers of scan chain $chain are behind different clock gates"
   }
+  lassign [$first getLocation] first_x first_y
+  lassign [$last getLocation] last_x last_y
+  set apart [expr {(abs($first_x - $last_x) + abs($first_y - $last_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$apart > 20.0} {
+    puts [format "cts: WARNING the port registers of scan chain %d are %.1f um apart and keep their own leaves" $chain $apart]
+    continue
+  }
   if {[[$last findITerm CLK] getNet] ne $leaf} {
     [$last findITerm CLK] disconnect
     [$last findITerm CLK] connect $leaf
   }
-  puts "cts: scan chain $chain port registers [$first getName] and [$last getName] on [$leaf getName]"
+  puts [format "cts: scan chain %d port registers %s and %s, %.1f um apart, on %s" $chain [$first getName] [$last getName] \
+    $apart [$leaf getName]]
 }
 detailed_placement
 

@@ -28,10 +28,24 @@ set held_ports {scan_en test_mode}
 for {set chain 0} {$chain < 10} {incr chain} {
   lappend held_ports "scan_in\[$chain\]"
 }
+# Each starts at its loads, as the scan outputs' buffers do, so that the placement below does not pull the
+# chains' first flops to the pins and away from their last ones.
 foreach port $held_ports {
   set name [string map {[ _ ] {}} $port]
-  insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
-    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  set buffer [insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
 }
 set port_buffers {}
 foreach bterm [$block getBTerms] {
@@ -74,7 +88,12 @@ foreach {port buffer} $port_buffers {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The scan enable and test mode are constants to the timer in both modes, which hides the slew of their long
+# nets, so their trees are repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair by sizing and buffering, judged with ideal clocks before the tree
 repair_timing -setup -setup_margin 0
