@@ -25,6 +25,7 @@ stitch_scan_chains $out/scan_chains.txt
 global_connect
 
 set held_ports {scan_en test_mode}
+set scan_buffers {}
 for {set chain 0} {$chain < 10} {incr chain} {
   lappend held_ports "scan_in\[$chain\]"
 }
@@ -46,7 +47,24 @@ foreach port $held_ports {
   }
   $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $buffer setPlacementStatus PLACED
+  if {[string match scan_in* $port]} {
+    lappend scan_buffers $buffer
+  }
 }
+
+# The scan ports' buffers stay put at their chains' ends while the cells are placed again, since a buffer free
+# to move would drag its flop towards the pins on the south edge.
+for {set chain 0} {$chain < 10} {incr chain} {
+  set buffer [$block findInst scan_out${chain}_buffer]
+  if {$buffer eq "NULL"} {
+    error "place: scan_out\[$chain\] has no buffer"
+  }
+  lappend scan_buffers $buffer
+}
+foreach buffer $scan_buffers {
+  $buffer setPlacementStatus FIRM
+}
+
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -79,6 +97,9 @@ set_dont_touch [get_cells [lmap buffer [dict values $port_buffers] { $buffer get
 global_placement -density $place_density -timing_driven -incremental
 
 # Port buffers go to their pins, inside the core's edge, and are legalized from there.
+foreach buffer $scan_buffers {
+  $buffer setPlacementStatus PLACED
+}
 set core [$block getCoreArea]
 foreach {port buffer} $port_buffers {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]

@@ -217,7 +217,18 @@ proc stitch_scan_chains {report_file} {
       set tail_flop [lindex $flops $tail]
       set flops [lreplace $flops [expr {max($head, $tail)}] [expr {max($head, $tail)}]]
       set flops [lreplace $flops [expr {min($head, $tail)}] [expr {min($head, $tail)}]]
-      set flops [concat [list $head_flop] $flops [list $tail_flop]]
+
+      # The chain runs out over every other flop and back over the rest, so that it ends where it began
+      # without a long last hop, which would pull the last flop away from the first.
+      set out {}
+      set back {}
+      foreach {even odd} $flops {
+        lappend out $even
+        if {$odd ne ""} {
+          set back [linsert $back 0 $odd]
+        }
+      }
+      set flops [concat [list $head_flop] $out $back [list $tail_flop]]
 
       set net [port_net $block "scan_in\[$chain\]"]
       foreach flop $flops {
