@@ -6,6 +6,9 @@ SIM := poppy
 EQUIV := eqcheck
 THREADS := 4
 
+# Layout tool settings read by the model stage after its constraints
+MODEL_SETTINGS := tools/timing_model.tcl
+
 # Synthesis, with the reference and job file for the equivalence check: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
 define synthesize
 	$(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
