@@ -20,6 +20,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Layout tool settings
+# The models must time the block as sign-off's timer does, and a tool whose defaults differ gets its
+# settings from the file named here.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $out/${design_name}_$corner.lib

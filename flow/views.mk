@@ -43,9 +43,11 @@ $(VIEW_WORK)/func_model.sdc: $(FUNC_SDC)
 	grep -v "^set_driving_cell" $< > $@
 	! grep -q "set_driving_cell" $@
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/func_model.sdc flow/timing_model.tcl flow/settings.tcl
+# MODEL_SETTINGS, from tools/, holds the layout tool's own settings for the models, if it needs any.
+$(VIEWS)/$(TOP)_%.lib: $(FINAL).odb $(VIEWS)/$(TOP)_%.spef $(VIEW_WORK)/func_model.sdc flow/timing_model.tcl flow/settings.tcl \
+  $(MODEL_SETTINGS)
 	$(call layout,flow/timing_model.tcl,$(VIEW_WORK)/model_$*.log,FLOW_CORNER=$* FLOW_DB=$(FINAL).odb \
-	  FLOW_SPEF=$(VIEWS)/$(TOP)_$*.spef FLOW_SDC=$(VIEW_WORK)/func_model.sdc FLOW_OUT=$(VIEWS))
+	  FLOW_SPEF=$(VIEWS)/$(TOP)_$*.spef FLOW_SDC=$(VIEW_WORK)/func_model.sdc FLOW_SETTINGS=$(MODEL_SETTINGS) FLOW_OUT=$(VIEWS))
 
 views: $(VIEWS)/$(TOP).gds $(ABSTRACT) $(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib)
