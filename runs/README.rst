@@ -47,5 +47,5 @@ Records:
 * ``signoff_run14.rst``: run 14, the first layout that routes clean, and its full sign-off; excerpts of
   the project's own reports in ``run14/``. ``layout.png`` is the final stage's picture of run 14,
   reduced to 720 pixels by ImageMagick.
-* ``views_check.rst``: the hand-off views of run 14 and the check of their Liberty models against flat
-  timing.
+* ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
+  timing, with the result of run 14.

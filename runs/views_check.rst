@@ -1,10 +1,14 @@
-Views of run 14 and the check of their Liberty models
+Views of run 18 and the check of their Liberty models
 =====================================================
 
-The views were written by ``make views`` from the routed database of run 14 (commit 5c27b0f), copied
-unchanged into this tree's build folder, and ``make views-check views-cases`` ran on them. The
-parasitics were extracted again from the final DEF by OpenROAD with the platform's rules and via
-resistances, and the result equals sign-off's ``parasitics/SS.spef`` of run 14 but for its date line.
+The views were written by ``make views`` from the routed database of run 18 (commit e6e21ae on main,
+with nothing added), copied unchanged into this tree's build folder, and ``make views-check views-cases``
+ran on them with the flow of commit 30c18af. Both flat tables were timed again in that run, and they equal
+the ones made with the views of run 18 port for port. The parasitics are extracted from the final DEF by
+OpenROAD with the platform's rules and via resistances, as sign-off extracts them.
+
+Method
+------
 
 The check times each port's worst setup and hold slack twice per corner: flat, from the DEF and its
 SPEF, and with the block as one instance of its Liberty model and abstract in a wrapper. Both read
@@ -17,43 +21,86 @@ arcs, its clock-to-output arc or, for a clock pin, its insertion.
 We accept 10 ps because it equals the hold uncertainty that the block's constraints keep, so an error
 beyond it could hide a whole hold miss at the top, and it is 1% of the lane period.
 
+The layout tool's model carries no derates on its delay arcs, but does on its setup and hold arcs. With
+the SDC's derates left off the model in a first try, every output read 20 ps better than flat. The wrapper
+therefore reads the same SDC as the block, and its derates apply to the model's delay arcs only.
+
+Run 14
+------
+
+Run 14 failed the check at 29 port checks, up to 37.27 ps at SS deq_free_ptr[7] setup. Every one was an
+input with a long wire to its first cell and no port buffer, and run 17 put a buffer at every port that
+switches.
+
+Run 18
+------
+
+With the port buffers in place the check still failed at SS, on 17 checks between 10.29 and 19.04 ps, all
+on the pessimistic side::
+
+  FAIL  SS deq_free_ptr[4] setup: model 482.92 ps, flat 497.07 ps, -14.15 ps is beyond 10 ps
+  FAIL  SS deq_free_ptr[3] hold: model -113.24 ps, flat -96.06 ps, -17.18 ps is beyond 10 ps
+  FAIL  SS ring_in_frame setup: model 5124.95 ps, flat 5143.99 ps, -19.04 ps is beyond 10 ps
+  FAIL: 17 failures, tolerance 10 ps
+
+We timed deq_free_ptr[4] on both sides with ``report_checks -format full_clock_expanded``. The delays at
+the data and clock pins agree within 0.3 ps, and the whole 14 ps of setup lies in the model's setup arc
+(107.42 ps against 93.42 ps for the flat path's data delay less its capture latency plus the flop's setup).
+The same flat path timed in the layout tool, which writes the models, gave 482.86 ps, within 0.06 ps of the
+model. The difference therefore lies in how the layout tool times the block, not in the model format,
+the derates or the slews.
+
+The path runs through ``_128362_`` (AO331x1_ASAP7_75t_R), whose A2 and A3 are both driven by ``net3660``.
+The layout tool counts two inputs of one gate on the same net as switching together, and OpenROAD, which
+sign-off uses, does not. ``report_dcalc`` on the arc A2 rising to Y at SS reads 69.11 ps from the table in
+both tools, and the layout tool adds 13.51 ps for the joint inputs (the excerpt is in ``tools/README.rst``).
+With the 5% late derate that is 86.76 ps against 72.59 ps in OpenROAD. On the early side the same gate is
+faster, so the model read setup and hold both worse. The fix below also closes ring_in_frame and the
+other deq_free_ptr bits, whose paths hold such gates too.
+
+=================================== ========== =========
+deq_free_ptr[4] at SS, slack (ps)   Before fix After fix
+=================================== ========== =========
+Setup, flat in OpenROAD             497.07     497.07
+Setup, flat in the layout tool      482.86     not timed
+Setup, model in the wrapper         482.92     497.14
+Hold, flat in OpenROAD              -38.40     -38.40
+Hold, flat in the layout tool       -50.60     not timed
+Hold, model in the wrapper          -50.73     -38.48
+=================================== ========== =========
+
+The models are now written with joint inputs off, by a settings file of the layout tool that the model
+stage reads after the constraints (see ``tools/README.rst``). The layout stages keep the tool's default,
+which is the more pessimistic on both edges.
+
 Result
 ------
 
-The check fails on run 14 (``model_check.txt``)::
+The check passes on run 18 (``model_check.txt``)::
 
-  FAIL  SS deq_free_ptr[7] setup: model 438.89 ps, flat 476.16 ps, -37.27 ps is beyond 10 ps
-  FAIL  SS deq_free_ptr[1] hold: model -37.58 ps, flat -56.59 ps, +19.01 ps is beyond 10 ps
-  FAIL  SS ring_in_frame setup: model 4927.06 ps, flat 4951.53 ps, -24.47 ps is beyond 10 ps
-  largest difference: -37.27 ps at SS deq_free_ptr[7] setup (model minus flat, both without reconvergence credit)
-  FAIL: 29 failures, tolerance 10 ps
+  largest difference: -1.82 ps at FF ring_out_data[3] setup (model minus flat, both without reconvergence credit)
+  largest difference against the full flat timing: -25.29 ps at SS tx0_data[14] hold
+  PASS: 0 failures, tolerance 10 ps
 
-====== ===== ============ ============ ================ ===============
-Corner Pairs Within 1 ps  Beyond 10 ps Most pessimistic Most optimistic
-====== ===== ============ ============ ================ ===============
-SS     722   581          17           -37.27 ps        +19.01 ps
-FF     722   598          12           -18.35 ps        +10.27 ps
-====== ===== ============ ============ ================ ===============
+====== ========== ===== ============ ============ ================ ===============
+Corner Models     Pairs Within 1 ps  Beyond 10 ps Most pessimistic Most optimistic
+====== ========== ===== ============ ============ ================ ===============
+SS     before fix 722   672          17           -19.04 ps        +1.03 ps
+SS     after fix  722   703          0            -1.74 ps         +1.03 ps
+FF     before fix 722   667          0            -9.33 ps         +1.12 ps
+FF     after fix  722   688          0            -1.82 ps         +1.12 ps
+====== ========== ===== ============ ============ ================ ===============
 
-Every port beyond the tolerance is an input with a long wire to its first cell: twelve bits of
-deq_free_ptr, deq_queue[4] and ring_in_frame, whose pin capacitance is 11 to 25 fF against a median
-of 1.7 fF over all inputs. These are among the 114 ports that sign-off lists without a port buffer.
-The model holds such a wire as its pin capacitance and a setup or hold table, and the flat timing sees
-the driver into the real RC tree. The fix is the port buffers, after which the check is run again.
-Outputs and receive lanes agree within 1 ps.
+The largest difference after the fix is -1.74 ps at SS (ring_out_data[7] setup) and -1.82 ps at FF
+(ring_out_data[3] setup), both from run 18. The models' clock tree paths did not change with the fix.
 
 Two differences are known and kept out of the tolerance:
 
-* The transmit data against their forwarded clocks. The full flat timing gives them clock
-  reconvergence credit on the shared part of the tx_clk tree (18.7 ps at SS for tx0_data[0]), so
-  the model reads them up to 19.05 ps (SS) and 11.44 ps (FF) worse, on setup and hold alike. The
-  window is signed off inside the block.
+* The transmit data against their forwarded clocks. The full flat timing gives them clock reconvergence
+  credit on the shared part of the tx_clk tree, so the model reads them up to 25.29 ps (SS, tx0_data[14]
+  hold) and 15.84 ps (FF, tx0_data[26] setup) worse. The window is signed off inside the block.
 * The six reset pins, whose 1 ns bound ignores clock latency. A setup arc holds the insertion, so the
-  model reads them 59 to 242 ps looser. They are listed, not compared.
-
-The layout tool's model carries no derates on its delay arcs, but does on its setup and hold arcs: with the SDC's derates
-left off the model in a first try, every output read 20 ps better than flat. The notes for the chip
-say so.
+  model reads them 96 to 230 ps (SS) and 63 to 156 ps (FF) looser. They are listed, not compared.
 
 Bad models
 ----------
@@ -61,15 +108,15 @@ Bad models
 ``make views-cases`` edits the SS model as ``tests/cases/views`` says, times it in the wrapper and
 compares it with the same flat table. Both edits failed at their port::
 
-  FAIL  SS enq_ready setup: model 87.42 ps, flat 119.13 ps, -31.71 ps is beyond 10 ps
+  FAIL  SS enq_ready setup: model 67.00 ps, flat 99.11 ps, -32.11 ps is beyond 10 ps
+  FAIL  SS enq_ready hold: model 433.83 ps, flat 405.25 ps, +28.58 ps is beyond 10 ps
   FAIL  SS rx1_data[7]: timed flat, but the model has no setup_rising arc
-  FAIL  SS rx1_data[7] setup: timed on one side only (flat 171.47, model None)
+  FAIL  SS rx1_data[7] setup: timed on one side only (flat 146.6, model None)
 
 Not checked
 -----------
 
-The TT model is written but not compared. The abstract was read by OpenROAD in every model run and
-checked once by a script outside the project: no obstruction overlaps the notch, M1 to M8 are blocked
-over the whole L but for the pin channels, and all 375 signal pins equal the DEF's in layer and shape.
-That check is not a make target. Sign-off's IR figures are quoted, not rerun. Every timing figure that
-crosses an SRAM rests on its typical-only view and is an estimate.
+The TT model is written but not compared. The abstract of run 18 was not checked against the DEF, as
+that of run 14 was once by a script outside the project, and that check is not a make target. Sign-off
+times the block flat and never reads these models, so the check against OpenROAD's flat timing stands in
+for it. Every timing figure that crosses an SRAM rests on its typical-only view and is an estimate.
