@@ -45,10 +45,11 @@ Insertion
 The port budgets of core_clk, ring_clk and the scan ports count from the mean
 arrival of their clock at the block's registers, so the chip balances the registers
 on the other side of those ports against that mean. The table gives it for the
-routed block of run 14, timed flat with its extracted wires, 5% on-chip variation and
-the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models give the
-earliest and the latest register (min_clock_tree_path and max_clock_tree_path),
-here at an input transition of 20 ps and without on-chip variation.
+routed block of run 18, timed flat with its extracted wires, 5% on-chip variation and
+the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 18
+give the earliest and the latest register (min_clock_tree_path and
+max_clock_tree_path), here at a rising input transition of 20 ps and without
+on-chip variation.
 
 .. list-table::
    :header-rows: 1
@@ -59,35 +60,35 @@ here at an input transition of 20 ps and without on-chip variation.
      - Liberty range, SS
      - Liberty range, FF
    * - core_clk
-     - 264.5 ps
-     - 175.3 ps
-     - 231 to 288 ps
-     - 160 to 193 ps
+     - 255.6 ps
+     - 169.7 ps
+     - 226 to 283 ps
+     - 150 to 200 ps
    * - rx_clk0
-     - 209.0 ps
-     - 130.2 ps
-     - 29 to 254 ps
-     - 20 to 162 ps
+     - 264.9 ps
+     - 166.1 ps
+     - 28 to 279 ps
+     - 19 to 176 ps
    * - rx_clk1
-     - 227.8 ps
-     - 141.5 ps
-     - 29 to 248 ps
-     - 20 to 157 ps
+     - 212.9 ps
+     - 133.2 ps
+     - 30 to 231 ps
+     - 21 to 147 ps
    * - rx_clk2
-     - 197.7 ps
-     - 120.6 ps
-     - 29 to 219 ps
-     - 20 to 135 ps
+     - 207.2 ps
+     - 130.2 ps
+     - 29 to 224 ps
+     - 19 to 141 ps
    * - tx_clk
-     - 137.6 ps
-     - 89.1 ps
-     - 129 to 137 ps
-     - 84 to 91 ps
+     - 188.0 ps
+     - 124.4 ps
+     - 173 to 196 ps
+     - 111 to 129 ps
    * - ring_clk
-     - 137.4 ps
-     - 91.6 ps
-     - 133 to 139 ps
-     - 90 to 95 ps
+     - 150.6 ps
+     - 94.0 ps
+     - 125 to 160 ps
+     - 85 to 113 ps
 
 The early end of each receive lane clock is its row of 33 capture flops, which sit
 on a short spine at the pins. The receive data is timed against rx_clkK at the pin,
@@ -106,9 +107,9 @@ to the PHY as one matched group, and any skew it adds comes out of the partner's
 capture window.
 
 This window is signed off inside the block. A top that times txK_data against
-txK_fclk through the Liberty model reads it about 17 ps (SS) and 10 ps (FF) worse
-than it is, on setup and hold alike, because the model cannot hold the part of the
-tx_clk tree that the launch flops and the forwarded clock share.
+txK_fclk through the Liberty model reads it up to 25 ps (SS) and 16 ps (FF) worse
+than it is in run 18, on setup and hold alike, because the model cannot hold the
+part of the tx_clk tree that the launch flops and the forwarded clock share.
 
 Resets
 ------
@@ -651,12 +652,12 @@ The Liberty models hold these ports for the chip's own timing. Their delay arcs
 on-chip variation, so the chip times the model with the block's derates (0.95 early
 and 1.05 late on cell delays), as for any cell. Their setup and hold arcs already
 include it. The models were written without driving cells, so the chip's own
-drivers and wires count as they are. Compared with the flat timing of run 14, the
-models are within 1 ps at the outputs and the receive lanes, but up to 37 ps
-pessimistic on setup and 19 ps optimistic on hold at the inputs with long wires to
-their first cell (deq_free_ptr, deq_queue[4] and ring_in_frame), which carry no
-port buffer yet. A reset pin's bound ignores clock latency, which a setup arc
-cannot express, so the model shows it about one insertion delay looser.
+drivers and wires count as they are, and they time two inputs of one gate on the
+same net one at a time, as sign-off does. Every port that switches has a buffer
+at its pin. Compared with the flat timing of run 18, the models are within 1.8 ps
+at every port but the resets, at SS and FF and without clock reconvergence credit
+on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
+express, so the model shows it about one insertion delay looser.
 
 Register ring
 -------------
