@@ -85,7 +85,7 @@ picture: place
 	PICTURE_DEF=$(BUILD)/place/3_place.def PICTURE_PNG=runs/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl
 
-# Other members' parts
+# Murphi models of the link and ledger protocols, outside CI
 model:
 	$(MAKE) -C model
 
@@ -98,11 +98,12 @@ include flow/views.mk
 include tb/bench.mk
 
 # Sign-off: the level rebuilt from the RTL to GDS, the sign-off command on it, then the project's own
-# measurements and their bad-input cases. A failure of any part fails the target, after all have run.
+# measurements, the hand-off views with their model check, and the bad-input cases. A failure of any part
+# fails the target, after all have run.
 signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k measure backend-cases || status=1; \
+	$(MAKE) -k measure backend-cases views views-check views-cases || status=1; \
 	exit $$status
 
 # Continuous integration
