@@ -48,17 +48,32 @@ proc worst {kind} {
   return $slack
 }
 
+# The scan enable and test mode are constants to the timer in both modes, so the slew and load of their nets
+# are judged and repaired with the case analysis lifted in the functional mode.
+proc lift_case {} {
+  set_mode func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc restore_case {} {
+  set_mode func
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 proc misses {when} {
   set setup [worst max]
   set hold [worst min]
+  lift_case
   sta::with_output_to_variable text [list report_check_types -max_slew -max_capacitance -violators]
+  restore_case
   set slew [regexp -all -line {\(VIOLATED\)} $text]
   puts [format "eco: %s: worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violators" $when $setup $hold $slew]
-  expr {$setup < 0 || $hold < 0 || $slew > 0}
+  list [expr {$setup < 0 || $hold < 0}] [expr {$slew > 0}]
 }
 
 wires $out/5_3_before.spef
-set needed [misses before]
+lassign [misses before] timing_misses electrical_misses
+set needed [expr {$timing_misses || $electrical_misses}]
 
 # Cells as routed
 set before {}
@@ -71,8 +86,16 @@ if {!$needed} {
 } else {
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -skip_cell_moves
+  # Only what misses is repaired. A hold margin just under zero keeps the repair from padding ends that
+  # meet hold narrowly, which it otherwise does by the hundred.
+  if {$electrical_misses} {
+    lift_case
+    repair_design
+    restore_case
+  }
+  if {$timing_misses} {
+    repair_timing -setup -hold -setup_margin 0 -hold_margin -0.01 -skip_cell_moves
+  }
 
   # Only new and resized cells move while they are legalized.
   set changed {}

@@ -111,9 +111,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # The scan enable and test mode are constants to the timer in both modes, which hides the slew of their long
-# nets, so their trees are repaired with the case analysis lifted.
+# nets, so their trees are repaired with the case analysis lifted. They keep 15% of the slew limit in hand for the moves and wires to come, which the later stages cannot see.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair by sizing and buffering, judged with ideal clocks before the tree
