@@ -10,7 +10,7 @@ STAGE_MODES := FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 .PHONY: cts route eco final backend ir-estimate measure clock-report lane-report vt-share scan-shift xprop backend-cases
 
 # Clock trees: core_clk trunk and leaves, lane spines, forwarded clocks, repair
-CTS_INPUTS := $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/query.tcl flow/cts.tcl
+CTS_INPUTS := $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/query.tcl flow/scan.tcl flow/cts.tcl
 $(BACKEND)/cts.stamp: $(PLACED_DB) FORCE
 	$(call stamp,$(CTS_INPUTS))
 

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/query.tcl
+source [file dirname [info script]]/scan.tcl
 set out $::env(FLOW_OUT)
 
 # Kit, with the cell libraries of both sign-off corners
@@ -494,6 +495,13 @@ proc clock_origin {inst} {
   }
 }
 
+set chain_clocks {}
+dict for {domain chains} $scan_domains {
+  foreach chain $chains {
+    dict set chain_clocks $chain $domain
+  }
+}
+set port_registers {}
 for {set chain 0} {$chain < 10} {incr chain} {
   set first ""
   foreach net [buffered_nets [[$block findBTerm "scan_in\[$chain\]"] getNet] down] {
@@ -531,6 +539,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
   }
   puts [format "cts: scan chain %d port registers %s and %s, %.1f um apart, on %s" $chain [$first getName] [$last getName] \
     $apart [$leaf getName]]
+  dict set port_registers $chain [list $first $last [dict get $chain_clocks $chain]]
 }
 detailed_placement
 
@@ -585,6 +594,64 @@ for {set round 0} {$round < 8} {incr round} {
 set values [dict values $latencies]
 puts [format "cts: %d taps and gates from %.1f to %.1f ps after %d rounds" \
   [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $round]
+
+# Scan port registers to the mean
+# Port budgets count from the mean clock arrival of all of a domain's registers. In a lane domain that mean
+# lies with the receive FIFO's words, a clock gate and a subtree behind the ungated flops that end the chain,
+# so delay cells go in front of the two port registers of each chain until they lie within 15 ps of it.
+proc clock_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+dict for {chain ends} $port_registers {
+  lassign $ends first last clock
+  set pins [list [$first getName]/CLK [$last getName]/CLK]
+  set arrivals [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] { clock_arrival $pin }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  for {set added 0} {$added < 16} {incr added} {
+    if {[clock_arrival [get_pins [lindex $pins 0]]] > $mean - 15.0} {
+      break
+    }
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name scan${chain}_port_delay_buf \
+      -net_name scan${chain}_port_delay]
+    lappend hand_built [$block findInst [get_full_name $delay]]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: scan chain %d port registers at %.1f ps, %d delay cells, domain mean %.1f ps" $chain \
+    [clock_arrival [get_pins [lindex $pins 0]]] $added $mean]
+}
+
+# Transmit lane balance
+# The window at the pins is 60 ps wide once uncertainty is taken off, and a bit whose data arrives well ahead of
+# its lane's latest bit takes the hold side of it. Each such bit gets a delay cell in front of its port buffer.
+proc port_arrival {port} {
+  set pin [get_ports $port]
+  expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+foreach lane {0 1 2} {
+  set ports [lane_ports tx $lane]
+  set latest [tcl::mathfunc::max {*}[lmap port $ports { port_arrival $port }]]
+  set delayed 0
+  foreach port $ports {
+    if {$latest - [port_arrival $port] <= 12.0} {
+      continue
+    }
+    # The port buffer is kept from repair, so it is released for the insertion and held again after it.
+    set buffer [[net_driver [[$block findBTerm $port] getNet]] getInst]
+    set name [string map {[ _ ] {}} $port]
+    $buffer setDoNotTouch 0
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list [$buffer getName]/A] -buffer_name ${name}_delay_buf \
+      -net_name ${name}_delay]
+    $buffer setDoNotTouch 1
+    lappend hand_built [$block findInst [get_full_name $delay]]
+    incr delayed
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap port $ports { port_arrival $port }]
+  puts [format "cts: tx lane %d, %d bits delayed, data spread %.1f ps at the pins" $lane $delayed \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
 
 # Forwarded clock delay
 # Delay cells go in front of each forwarded clock's driver until the middle of its lane's data arrivals at

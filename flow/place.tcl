@@ -93,6 +93,29 @@ foreach lane {rx0 tx0 rx1 tx1 rx2 tx2} {
 }
 set_dont_touch [get_cells [lmap buffer [dict values $port_buffers] { $buffer getName }]]
 
+# Placement repair times the lanes with ideal clocks, against which the transmit lanes miss by their flops'
+# clock-to-output, and it would buffer single bits. So the nets on either side of each lane buffer, and the
+# inverter before each transmit buffer, keep what they are until the tree stage, whose repair sees the clocks.
+set lane_nets {}
+set lane_cells {}
+foreach lane {rx0 tx0 rx1 tx1 rx2 tx2} {
+  for {set bit 0} {$bit <= 32} {incr bit} {
+    set port [expr {$bit < 32 ? "${lane}_data\[$bit\]" : "${lane}_valid"}]
+    set buffer [dict get $port_buffers $port]
+    set inner [[$buffer findITerm [expr {[string match rx* $lane] ? "Y" : "A"}]] getNet]
+    lappend lane_nets [[$block findBTerm $port] getNet] $inner
+    foreach iterm [$inner getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^INV} [[[$iterm getInst] getMaster] getName]]} {
+        lappend lane_cells [$iterm getInst]
+      }
+    }
+  }
+}
+foreach object [concat $lane_nets $lane_cells] {
+  $object setDoNotTouch 1
+}
+puts "place: [llength $lane_nets] lane nets and [llength $lane_cells] lane inverters kept as they are"
+
 # Timing-driven placement with the chains in
 global_placement -density $place_density -timing_driven -incremental
 
@@ -120,6 +143,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+foreach object [concat $lane_nets $lane_cells] {
+  $object setDoNotTouch 0
+}
 
 # Gates: every endpoint timed, every supply pin connected
 global_connect
