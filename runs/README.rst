@@ -28,6 +28,16 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 13    b3ef904   routing       n/a       n/a       n/a       n/a        640 r     n/a
 14    5c27b0f   sign-off      met ****  0 ****    -94 ****  n/a        0 r       see record
 15    f5ddcb5   routing       n/a       n/a       n/a       n/a        1 r       n/a
+14r   a5d3e63   sign-off      +6.0 s    0 s       -94 s     n/a        0 r, 4 d  32,561
+16    none      routing       n/a       n/a       n/a       n/a        38 r      n/a
+17    none      sign-off +    +9.5 s    0 s       +4.1 s    n/a        15 r      n/a
+18    e6e21ae   sign-off      +15.3 s   0 s       +4.9 s    n/a        0 r, 0 d  32,548
+19    72c7151   sign-off      +0.3 s    0 s       +6.0 s    n/a        3 r, 0 d  32,519
+20    f5ee682   ECO           -0.4 x    0 x       +5.7 x    n/a        0 r       n/a
+21    none      ECO           +5.9 x    0 x       -9.4 x    n/a        0 r       n/a
+22    none      ECO           +0.9 x    0 x       -4.6 x    n/a        0 r       n/a
+23    none      ECO           +3.6 x    0 x       +3.2 x    n/a        0 r       n/a
+24    d17c8d9   sign-off      +3.6 s    0 s       +3.3 s    n/a        0 r, 0 d  32,544
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -36,7 +46,15 @@ adjusted capacity. ``r``: the detailed router's own violation count. ``d``: mark
 check. \*\*\* on the global routes' estimate, since extraction refused the layout. Runs 5 to 7 were trials
 of one change each on a copy of the tree; run 8's flow was then committed. From run 10 on, each run is
 a clean clone of the commit named. \*\*\*\* by the sign-off command on extracted wires: func met at SS,
-TT and FF; the hold miss is the shift mode's transmit pins.
+TT and FF; the hold miss is the shift mode's transmit pins. Run 14r is run 14's flow on a clean clone,
+with the outline fixed, and repeats its figures exactly. Runs 16, 17, 21, 22 and 23 were built in a
+working tree or a copy of it and are not a commit's: 23 holds the content of 870bb64, and 24, its clean
+clone at the next commit, repeats it to the picosecond. ``s``: by the sign-off command over both modes at
+SS, TT and FF, all groups, the transmit lanes' window included, which sets both the worst setup and hold
+from run 20 on. ``x``: by the ECO stage's timer on its own extraction, over both modes at SS and FF.
+``+``: ``--only slack,electrical,clocks,ir,routing``. Run 19's three router violations were left by the
+routing stage and cleared by the ECO stage's router pass. Area is sign-off's cell area plus 18,138 um2 of
+macros.
 
 Records:
 
@@ -45,7 +63,12 @@ Records:
 * ``routing_congestion.rst``: runs 4 to 9, overflow along the link fences and at the notch pins.
 * ``signoff_first.rst``: runs 10 to 13, the first sign-off runs and the router's last violations.
 * ``signoff_run14.rst``: run 14, the first layout that routes clean, and its full sign-off; excerpts of
-  the project's own reports in ``run14/``. ``layout.png`` is the final stage's picture of run 14,
-  reduced to 720 pixels by ImageMagick.
+  the project's own reports in ``run14/``.
+* ``closure.rst``: runs 14r to 24, run 14's open items fixed at their causes, and the closing run.
+* ``route_robustness.rst``: the open net of run 15 and the V0.M1.AUX.3 markers of run 14, from one
+  cause: signals routed on M1.
+* ``power_grid.rst``: the grid trials at placement and the static drop from 7.2% to under 2%.
+* ``run24/``: excerpts of run 24's sign-off and own reports. ``layout.png`` is the final stage's picture
+  of run 24, reduced to 720 pixels by ImageMagick.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14.

@@ -120,3 +120,18 @@ The TT model is written but not compared. The abstract of run 18 was not checked
 that of run 14 was once by a script outside the project, and that check is not a make target. Sign-off
 times the block flat and never reads these models, so the check against OpenROAD's flat timing stands in
 for it. Every timing figure that crosses an SRAM rests on its typical-only view and is an estimate.
+
+Run 24
+------
+
+``make signoff`` on a fresh clone of d17c8d9 rebuilt the views from its final layout and ran the
+check and its bad cases. The check passed with no port beyond the tolerance::
+
+  largest difference: -2.47 ps at FF ring_out_data[3] setup (model minus flat, both without reconvergence credit)
+  largest difference against the full flat timing: -22.53 ps at SS tx2_data[1] hold
+  PASS: 0 failures, tolerance 10 ps
+
+Against the full flat timing, the transmit ports read up to 22.5 ps (SS) and 13.5 ps (FF) worse in the
+model, from the reconvergence credit that it cannot carry. ``make views-cases`` failed on both bad
+models, at the ports they edit.
+
