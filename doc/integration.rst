@@ -45,8 +45,8 @@ Insertion
 The port budgets of core_clk, ring_clk and the scan ports count from the mean
 arrival of their clock at the block's registers, so the chip balances the registers
 on the other side of those ports against that mean. The table gives it for the
-routed block of run 18, timed flat with its extracted wires, 5% on-chip variation and
-the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 18
+routed block of run 24, timed flat with its extracted wires, 5% on-chip variation and
+the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 24
 give the earliest and the latest register (min_clock_tree_path and
 max_clock_tree_path), here at a rising input transition of 20 ps and without
 on-chip variation.
@@ -60,35 +60,35 @@ on-chip variation.
      - Liberty range, SS
      - Liberty range, FF
    * - core_clk
-     - 255.6 ps
-     - 169.7 ps
-     - 226 to 283 ps
-     - 150 to 200 ps
+     - 257.1 ps
+     - 170.2 ps
+     - 233 to 279 ps
+     - 153 to 188 ps
    * - rx_clk0
-     - 264.9 ps
-     - 166.1 ps
-     - 28 to 279 ps
-     - 19 to 176 ps
+     - 193.5 ps
+     - 119.3 ps
+     - 28 to 204 ps
+     - 19 to 128 ps
    * - rx_clk1
-     - 212.9 ps
-     - 133.2 ps
-     - 30 to 231 ps
-     - 21 to 147 ps
+     - 213.3 ps
+     - 133.0 ps
+     - 30 to 232 ps
+     - 21 to 148 ps
    * - rx_clk2
-     - 207.2 ps
-     - 130.2 ps
-     - 29 to 224 ps
-     - 19 to 141 ps
+     - 208.6 ps
+     - 131.1 ps
+     - 28 to 224 ps
+     - 19 to 142 ps
    * - tx_clk
-     - 188.0 ps
-     - 124.4 ps
-     - 173 to 196 ps
-     - 111 to 129 ps
+     - 170.4 ps
+     - 109.8 ps
+     - 161 to 171 ps
+     - 105 to 112 ps
    * - ring_clk
-     - 150.6 ps
-     - 94.0 ps
-     - 125 to 160 ps
-     - 85 to 113 ps
+     - 139.3 ps
+     - 87.3 ps
+     - 112 to 117 ps
+     - 78 to 81 ps
 
 The early end of each receive lane clock is its row of 33 capture flops, which sit
 on a short spine at the pins. The receive data is timed against rx_clkK at the pin,
@@ -101,14 +101,14 @@ tx0_fclk to tx2_fclk are tx_clk passed through the block. The PHY takes txK_fclk
 the forwarded clock of transmit lane K, and the block launches the lane's data on
 the same edge, so clock and data leave aligned and the partner captures with its
 own input delay. At the block's pins the data and valid of each lane change within
-50 ps of txK_fclk. In run 14 they were between -20.5 and +2.9 ps of it at SS and
-between -14.7 and -1.5 ps at FF. The chip routes each lane and its forwarded clock
+50 ps of txK_fclk. In run 24 they were between -19.7 and +0.5 ps of it at SS and
+between -17.7 and -6.3 ps at FF. The chip routes each lane and its forwarded clock
 to the PHY as one matched group, and any skew it adds comes out of the partner's
 capture window.
 
 This window is signed off inside the block. A top that times txK_data against
-txK_fclk through the Liberty model reads it up to 25 ps (SS) and 16 ps (FF) worse
-than it is in run 18, on setup and hold alike, because the model cannot hold the
+txK_fclk through the Liberty model reads it up to 23 ps (SS) and 14 ps (FF) worse
+than it is in run 24, on setup and hold alike, because the model cannot hold the
 part of the tx_clk tree that the launch flops and the forwarded clock share.
 
 Resets
@@ -197,7 +197,7 @@ carry their lane, the lane's place in the PHY's order (1 for rx0 to 6 for tx2), 
 their order along the notch from the east end of its top edge. tx_clk and tx_rst_n
 serve all three transmit lanes and sit at the inner corner.
 
-.. Generated once by flow/abstract.tcl (make views) from the final layout of run 14, commit 5c27b0f. Do not edit by hand.
+.. Generated once by flow/abstract.tcl (make views) from the final layout of run 24, commit d17c8d9. Do not edit by hand.
 
 .. csv-table::
    :header: port, dir, side, layer, x (um), y (um), lane, PHY lane, notch order
@@ -577,17 +577,16 @@ serve all three transmit lanes and sit at the inner corner.
    ring_out_data[4], output, south, M5, 133.596, 0.042, , , 
    ring_out_data[5], output, south, M5, 134.556, 0.042, , , 
    ring_out_data[6], output, south, M5, 135.516, 0.042, , , 
-   ring_out_data[7], output, south, M5, 136.476, 0.042, , ,
+   ring_out_data[7], output, south, M5, 136.476, 0.042, , , 
 
 Supply
 ------
 
-VDD and VSS are pins on the block's M9 mesh, 16 straps each, 1.6 um wide, in
-VDD and VSS pairs 3.2 um apart on a 21.6 um pitch. The eight western pairs run the
-height of the block, from y = 1.07 to 225.46 um. The eight eastern pairs cover the
-upper arm only, from y = 114.40 um, since the notch has no mesh. The chip feeds every
-strap from its bumps through V9 along the strap's length, and no bump may fall in
-the notch.
+VDD and VSS are pins on the block's M9 mesh, 31 straps each, 1.6 um wide, in VDD
+and VSS pairs 3.2 um apart on a 10.8 um pitch. The western straps run the height of
+the block, from y = 1.07 to 225.46 um. The eastern straps cover the upper arm only,
+from y = 114.40 um, since the notch has no mesh. The chip feeds every strap from its
+bumps through V9 along the strap's length, and no bump may fall in the notch.
 
 The static drop budget is 3% of the supply on each rail, shared between the block's
 own grid, fed at nominal voltage on every M9 strap, and the chip's grid above it,
@@ -599,20 +598,19 @@ from the M9 pins with the specification's macro power.
 
    * - rail
      - budget
-     - block, from its M9 pins
+     - block, from its M9 pins (run 24)
      - left to the chip's grid
    * - VDD
      - 3%
-     - 7.17% (run 14, at u_token1)
-     - none until the block meets its share
+     - 1.63%, 11.4 mV, at the clock buffer of token memory 1
+     - 1.37%, 9.6 mV
    * - VSS
      - 3%
-     - 5.72% (run 14, at ledger bank 4)
-     - none until the block meets its share
+     - 1.67%, 11.7 mV, at the clock buffer of ledger bank 4
+     - 1.33%, 9.3 mV
 
-The run 14 figures are not within the budget, and the block's grid is being
-redesigned. The split then follows as the budget less the block's new figure, and
-only the middle column changes.
+The block's figure rests on the SRAMs' stated power and is an estimate. The grid and
+its derivation are in the specification (Power grid).
 
 Port timing
 -----------
@@ -654,7 +652,7 @@ and 1.05 late on cell delays), as for any cell. Their setup and hold arcs alread
 include it. The models were written without driving cells, so the chip's own
 drivers and wires count as they are, and they time two inputs of one gate on the
 same net one at a time, as sign-off does. Every port that switches has a buffer
-at its pin. Compared with the flat timing of run 18, the models are within 1.8 ps
+at its pin. Compared with the flat timing of run 24, the models are within 2.5 ps
 at every port but the resets, at SS and FF and without clock reconvergence credit
 on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
 express, so the model shows it about one insertion delay looser.
@@ -745,7 +743,7 @@ scan_en and test_mode are both low in the functional mode and both high in the
 shift mode. The ten chains are 0 to 4 on core_clk, 5 to 7 on rx_clk0 to rx_clk2, 8
 on tx_clk and 9 on ring_clk, each on scan_in[n] and scan_out[n]. The two flops of
 each reset synchronizer are on no chain. The resets may stay released during shift,
-because every flop on a chain takes its scan input whatever its reset. In run 14
+because every flop on a chain takes its scan input whatever its reset. In run 24
 the chains hold 2,528 or 2,529 flops (0 to 4), 2,016 (5 to 7), 171 (8) and 79 (9),
 so a load takes 2,529 shift cycles, 25.3 us at 10 ns.
 

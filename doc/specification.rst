@@ -931,6 +931,24 @@ delay over the row stays within 60 ps. tx_clk enters at the inner corner and fee
 the three transmit launch rows, and each forwarded clock leaves on a path matched
 to its lane's data so that data and clock are within 50 ps at the pins.
 
+Every port switches through one BUFx4 at its pin. For a transmit lane the 50 ps
+budget leaves a window from 40 ps before to 20 ps after txK_fclk at the pins, once
+the 30 ps setup and 10 ps hold uncertainty are taken off, and on-chip variation
+over the paths after the lane's spine takes some 15 ps of it. So the tree stage
+first gives a delay cell to each bit whose data reaches its pin more than 12 ps
+ahead of the lane's latest bit, and then adds delay cells in front of the
+forwarded clock's driver until the middle of the lane's data no longer trails the
+clock.
+
+The port budgets count from the mean clock arrival of all of a domain's
+registers. A scan chain's port registers are its first and last flops, so each
+chain runs out over every other flop of its part of the die and back over the
+rest, and ends beside the flop it began with. The tree stage clocks the two from
+one leaf. In a lane domain the mean lies with the receive FIFO's gated words, a
+clock gate and a subtree behind the ungated flops that end the chain, so the tree
+stage puts delay cells in front of the two until they lie within 15 ps of the
+mean.
+
 Budgets
 -------
 

@@ -9,56 +9,64 @@ macros and about 94,000 placed instances (fill and taps aside).
 
 ![Routed gypsum_qm](runs/layout.png)
 
-The routed layout of run 14: the four link-memory strips in the west, the
+The routed layout of run 24: the four link-memory strips in the west, the
 head/tail tables and the eight ledger banks along the north edge, and the link
 adapters along the notch that holds the die-to-die PHY.
 
 ## Status
 
-The design is **not signed off**. RTL freeze: commit 43e3dbd, the last RTL change;
-later commits touch the flow, constraints, tests and documents only. The figures
-below come from run 14, a full `signoff run` (with `--record`) and the project's
-own measurements on the layout that the flow builds at commit 5c27b0f (its flow,
-constraints and RTL are those of the current head). Runs are recorded in `runs/`.
+The design is **signed off**: run 24, `make signoff` on a fresh clone of commit
+d17c8d9, gave SIGNOFF PASS (29 checks passed, 5 not applicable), with
+`signoff/pending` empty, and every one of the project's own scripts passed at SS
+and FF. That commit is release 1.0 (`doc/release.rst`). The figures below come from
+run 24; later commits change documents only. RTL freeze: commit 43e3dbd, the last
+RTL change. The flow ran at six threads; at a fixed thread count it repeats exactly.
+Runs are recorded in `runs/`.
 
-| target | limit | measured (run 14 unless named) |
-|---|---|---|
-| enqueues per 1,000 cycles | >= 1000 | 1000 |
-| dequeues per 1,000 cycles | >= 1000 | 1000 |
-| admission answer, uncontended | <= 5 cycles | 4 |
-| lane messages per 1,000 lane cycles | >= 500 | 500 |
-| setup and hold, func, SS/TT/FF | met | met |
-| setup and hold, shift, SS/TT/FF | met | setup met; hold missed by 94 ps at the transmit pins (open) |
-| core_clk insertion / skew, SS | 350 / 80 ps | 307.9 / 50.0 ps |
-| core_clk insertion / skew, FF | 350 / 80 ps | 202.8 / 27.9 ps |
-| lane spread, receive, SS / FF | 60 ps | 4.4 / 2.6 ps worst lane |
-| transmit data to forwarded clock, SS / FF | +-50 ps | -20.5 to +2.9 / -14.7 to -1.5 ps |
-| SLVT share | <= 35% | 8.8% |
-| static IR drop | 3% per rail | 7.17% VDD, 5.72% VSS (open) |
-| router violations, DRC, LVS | none | 0 router violations; DRC 4 markers of V0.M1.AUX.3 (open); LVS pass |
-| power, workload activity | (no limit) | 153.1 mW, estimate |
-| coverage, lines / branches | 90% | 99.3% / 98.7% (commit f2683e5) |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 (commit f2683e5) |
+| target | limit | SS | FF |
+|---|---|---|---|
+| enqueues / dequeues per 1,000 cycles | >= 1000 | 1000 / 1000 (workload run) | |
+| admission answer, uncontended | <= 5 cycles | 4 | |
+| lane messages per 1,000 lane cycles | >= 500 | 500 | |
+| setup, func (TT in brackets) | met | +3.6 ps (+12.3) | +17.4 ps |
+| hold, func (TT in brackets) | met | +3.3 ps (+9.2) | +9.1 ps |
+| setup / hold, shift | met | +4.01 ns / +33.4 ps | +4.36 ns / +9.1 ps |
+| core_clk insertion / skew | 350 / 80 ps | 299.5 / 35.3 ps | 199.1 / 29.4 ps |
+| receive lane spread, worst lane | 60 ps | 7.8 ps | 4.8 ps |
+| transmit data to forwarded clock | +-50 ps | -19.7 to +0.5 ps | -17.7 to -6.3 ps |
+| port registers from their clock's mean | 50 ps | 10.7 ps worst | |
+| SLVT share | <= 35% | 8,663 of 94,357, 9.2% | |
+| static IR drop, VDD / VSS | 3% per rail | 1.63% / 1.67% | |
+| router violations, DRC, LVS | none | 0; DRC clean; LVS pass | |
+| power, workload activity | (no limit) | 153.1 mW | |
+| die area (bounding box) | <= 76,736 um2 | 76,735 um2 | |
+| coverage, lines / branches | 90% | 99.3% / 98.7% | |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | |
 
-Timing and IR figures that involve an SRAM rest on the kit's typical-only views
-(derated by 10% for timing) and on the specification's stated macro power, so they
-are estimates. The placed instance count is 83,148 before the clock tree (run 3);
-the plan's 50,000 is low, and the size to plan with is about 83,000 placed
-instances, within the ceiling of 100,000 cells.
-
-Open items stand in `signoff/pending`, one row each with its figure and cause: the
-shift-mode hold of the transmit pins, port buffers on the inputs, static IR drop,
-four DRC markers, and the port-register skew of one receive-lane register. Sign-off passed 22
-groups, among them crossings, equivalence, RTL against netlist, gate-level
-simulation, routing, LVS and the goals. Run 15 showed that the layout is not
-yet robust: with the shift-mode constraint fix, the same flow left one open net,
-and extraction stopped on it.
+The worst setup and hold at SS are both on the transmit lanes, whose window at the
+pins is 60 ps once uncertainty is taken off; the worst core_clk setup at SS is
++88 ps. Timing, power and IR figures that involve an SRAM rest on the kit's
+typical-only views (derated by 10% for timing) and on the specification's stated
+macro power, so they are estimates. Run 24 placed 94,357 instances, fill and taps
+aside; the plan's 50,000 is low, and the size to plan with is about 94,000, within
+the ceiling of 100,000 synthesized cells (76,188).
 
 The block is one flat level, so the sign-off command's timing is already flat and
 the project keeps no separate flat-timing script. The project's own scripts (clock
 tree, lanes, SLVT share, scan shift through all ten chains, four-state outputs after
-reset) all pass on run 14; each is seen to fail on its bad inputs in
-`tests/cases/` (`make backend-cases`).
+reset) and the hand-off views' model check (`make views-check`, within 2.5 ps of
+flat timing on run 24) all passed in run 24, and each is seen to fail on its bad
+inputs in `tests/cases/` (`make backend-cases`, `make views-cases`).
+
+What is left, with its reason:
+
+- The routing stage alone left three violations at a token-memory pin in run 19,
+  which the ECO stage's extra router pass cleared; runs 18, 20 and 24 routed clean
+  without it. The route is judged robust on these runs, not on a sweep of seeds.
+- The transmit lanes meet their window with 3 to 4 ps to spare at SS, the least
+  margin in the block.
+- The integration notes' pin table comes from the layout by its generator
+  (`make views`); pins are placed by the fixed outline and did not move.
 
 ## Building and testing
 
@@ -71,10 +79,12 @@ design off), the synthesis, layout, simulation and equivalence tools named in
                      # then the flow through placement with equivalence, the early sign-off
                      # and the floorplan check
     make place       # synthesis, floorplan and placement
-    make final       # clock trees, routing and the final layout with its GDS
+    make final       # clock trees, routing, the ECO stage and the final layout with its GDS
+    make ir-estimate # static IR drop of the placed design, from an earlier sign-off power report
     make views       # the hand-off views of the final layout in build/views (abstract, Liberty, SPEF, ...)
     make views-check # the Liberty models against flat timing at SS and FF; views-cases shows it failing on bad models
-    make signoff     # the level from the RTL, the sign-off command, own measurements and their bad-input cases
+    make signoff     # the level from the RTL, the sign-off command, own measurements, the views and their checks;
+                     # run 24 was make signoff THREADS=6
     make model       # the Murphi models, outside CI
 
 CI (`.ci/run`) runs `make ci`.
@@ -85,5 +95,6 @@ CI (`.ci/run`) runs `make ci`.
 - `doc/interface.rst`: ports, registers and message formats
 - `doc/integration.rst`: what the chip must provide, with the pin table and the views
 - `doc/design_review.rst`: review findings and what covers each
+- `doc/release.rst`: what release 1.0 holds, its figures and what stays open
 - `doc/model_link.rst`, `doc/model_ledger.rst`: the Murphi models
 - `tools/README.rst`: which tool runs each step, with versions
