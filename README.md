@@ -65,8 +65,6 @@ What is left, with its reason:
   without it. The route is judged robust on these runs, not on a sweep of seeds.
 - The transmit lanes meet their window with 3 to 4 ps to spare at SS, the least
   margin in the block.
-- The integration notes' pin table comes from the layout by its generator
-  (`make views`); pins are placed by the fixed outline and did not move.
 
 ## Building and testing
 
