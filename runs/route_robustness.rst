@@ -39,7 +39,7 @@ Cause and fix
 -------------
 
 With M1 open to signals the router drew about 41,000 M1 segments and 830 M1 patches,
-walled in pins (DRT-9911: 16 in run 14, 96 in run 15) and ended close to what it could
+walled in pins (the router warned of 16 in run 14 and 96 in run 15) and ended close to what it could
 close. The kit's stock flow routes signals from M2. Signals now route on M2 to M7, and
 the floorplan check fails a settings file that allows M1 (``tests/cases/floorplan``).
 
