@@ -4,7 +4,8 @@ Gypsum-QM release 1.0
 Release 1.0 is the block ``gypsum_qm`` as built by commit d17c8d9. Run 24, ``make
 signoff THREADS=6`` on a fresh clone of that commit, gave SIGNOFF PASS with nothing on
 the pending list, and the project's own scripts and the views' model check passed.
-Later commits change documents only.
+``signoff run --release`` on the same clone and layout then gave SIGNOFF PASS as
+well, 29 checks passed and 5 not applicable. Later commits change documents only.
 
 What it holds
 -------------

@@ -169,7 +169,8 @@ Run 24, ``make signoff THREADS=6`` on a fresh clone of d17c8d9, ended::
    SIGNOFF PASS gypsum_qm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with ``signoff/pending`` empty, and the project's own scripts all passed at SS and FF
-(excerpts in ``run24/``). The flow repeated run 23's layout exactly: the same
+(excerpts in ``run24/``). ``signoff run --release`` on the same clone and layout then
+passed too (``run24/signoff_release_summary.txt``). The flow repeated run 23's layout exactly: the same
 tree-stage figures, no router violation, and the ECO stage found nothing to repair.
 
 Before and after

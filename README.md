@@ -18,7 +18,8 @@ adapters along the notch that holds the die-to-die PHY.
 The design is **signed off**: run 24, `make signoff` on a fresh clone of commit
 d17c8d9, gave SIGNOFF PASS (29 checks passed, 5 not applicable), with
 `signoff/pending` empty, and every one of the project's own scripts passed at SS
-and FF. That commit is release 1.0 (`doc/release.rst`). The figures below come from
+and FF. That commit is release 1.0 (`doc/release.rst`): `signoff run --release` on
+the same clone and layout also gave SIGNOFF PASS. The figures below come from
 run 24; later commits change documents only. RTL freeze: commit 43e3dbd, the last
 RTL change. The flow ran at six threads; at a fixed thread count it repeats exactly.
 Runs are recorded in `runs/`.
