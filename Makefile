@@ -98,12 +98,13 @@ include flow/views.mk
 include tb/bench.mk
 
 # Sign-off: the level rebuilt from the RTL to GDS, the sign-off command on it, then the project's own
-# measurements, the hand-off views with their model check, and the bad-input cases. A failure of any part
-# fails the target, after all have run.
+# measurements, the hand-off views with the checks of their models, constraints and abstract, and the
+# bad-input cases. A failure of any part fails the target, after all have run.
+VIEW_CHECKS := views-check views-cases sdc-check sdc-cases abstract-check abstract-cases
 signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	$(MAKE) -k measure backend-cases views views-check views-cases || status=1; \
+	$(MAKE) -k measure backend-cases views $(VIEW_CHECKS) || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -1,9 +1,11 @@
 # Worst setup and hold slack at every port of gypsum_qm at one corner, timed flat from the routed layout or
 # from the block's abstract and Liberty model inside a wrapper
 #
-# Both sides read the functional SDC before the clock tree counts, so that port budgets are taken from the
-# clock pins. A black box has no registers whose mean clock arrival the budgets could count from, and the
-# flat side must see the same constraints.
+# For the model check both sides read the functional SDC before the clock tree counts, so that port budgets
+# are taken from the clock pins. A black box has no registers whose mean clock arrival the budgets could count
+# from, and the flat side must see the same constraints. For the check of the delivered constraints the flat
+# layout is timed twice: with the flow's SDC after the tree (TIMING_CLOCKS=tree), as sign-off times it, and
+# with the delivered SDC in a session where no file can be sourced (TIMING_SEALED=1).
 
 source [file dirname [info script]]/../../flow/settings.tcl
 set corner $::env(TIMING_CORNER)
@@ -39,7 +41,22 @@ if {$side eq "flat"} {
   read_verilog $::env(TIMING_WRAPPER)
   link_design ${design_name}_wrapper
 }
-read_sdc $::env(TIMING_SDC)
+set sealed [expr {[info exists ::env(TIMING_SEALED)] && $::env(TIMING_SEALED) eq "1"}]
+if {[info exists ::env(TIMING_CLOCKS)] && $::env(TIMING_CLOCKS) eq "tree"} {
+  set ::clock_tree_built 1
+}
+if {$sealed} {
+  rename ::source ::sealed_source
+  proc ::source {args} {
+    error "the constraints source [lindex $args end]"
+  }
+}
+if {[catch {read_sdc $::env(TIMING_SDC)} message]} {
+  fail "reading $::env(TIMING_SDC): $message"
+}
+if {$sealed && ([llength [info commands at_mean_arrival]] || [namespace exists ::clock_arrival])} {
+  fail "the delivered constraints reach the sign-off helper"
+}
 set_propagated_clock [all_clocks]
 
 # The model's cell must exist. Its delay arcs are written without the block's derates, so the SDC's derates,
@@ -89,7 +106,7 @@ foreach port $ports {
 close $table
 
 # Mean clock arrival at the registers, which the budgets count from in the delivered constraints
-if {$side eq "flat"} {
+if {$side eq "flat" && !$sealed} {
   set arrivals [open [file rootname $out]_clocks.csv w]
   puts $arrivals "clock,mean_arrival_ps"
   foreach clock [all_clocks] {

@@ -1,0 +1,3 @@
+# fails at source
+1a\
+source /opt/signoff/sdc.tcl
