@@ -653,8 +653,8 @@ include it. The models were written without driving cells, so the chip's own
 drivers and wires count as they are, and they time two inputs of one gate on the
 same net one at a time, as sign-off does. Every port that switches has a buffer
 at its pin. Compared with the flat timing of run 24, the models are within 2.5 ps
-at every port but the resets, at SS and FF and without clock reconvergence credit
-on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
+at every port but the resets, at SS, TT and FF (2.37, 2.33 and 2.47 ps on run 24's
+layout), without clock reconvergence credit on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
 express, so the model shows it about one insertion delay looser.
 
 Register ring
@@ -756,8 +756,11 @@ mode with the functional models and its own 10 ns clocks.
 Views
 -----
 
-``make views`` writes the block's views from the final layout into build/views,
-and ``make views-check`` compares the models with flat timing at SS and FF.
+``make views`` writes the block's views from the final layout into build/views.
+Three targets check them against that layout in every build, and make signoff runs
+each with its bad cases: ``make views-check`` compares the Liberty models with flat
+timing at SS, TT and FF, ``make sdc-check`` times the layout with the delivered
+constraints, and ``make abstract-check`` compares the abstract with the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -772,8 +775,9 @@ and ``make views-check`` compares the models with flat timing at SS and FF.
    * - gypsum_qm_SS.lib, _TT.lib, _FF.lib
      - Liberty models of the functional mode, one corner each, written from that
        corner's extracted wires
-   * - gypsum_qm_func.sdc, _shift.sdc
-     - the block's constraints of both modes as signed off
+   * - gypsum_qm_func_SS.sdc, _TT.sdc, _FF.sdc and gypsum_qm_shift_SS.sdc, _TT.sdc, _FF.sdc
+     - the block's constraints of each mode at each corner, which time the released
+       layout as sign-off does, with every port budget as a plain number
    * - gypsum_qm.v, gypsum_qm_pg.v
      - the netlist without and with supply pins
    * - gypsum_qm_SS.spef, _TT.spef, _FF.spef
@@ -781,3 +785,55 @@ and ``make views-check`` compares the models with flat timing at SS and FF.
        so the three files are equal
    * - gypsum_qm_pins.csv, .rst
      - the pin table above
+
+Delivered constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow's constraints count the budgets of the core_clk, ring_clk and scan ports
+from the mean arrival of the clock at the block's registers. They do so through a
+helper of the sign-off installation, which picks a register near that mean when the
+file is read against the layout. A chip's timer has neither the helper nor the
+layout, so the delivered files carry each such budget as a plain number for the
+released layout at one corner. flow/constraints_view.tcl reads the flow's
+constraints against the final layout and that corner's wires and writes them again.
+The register's late arrival is added to each -max input delay and taken from each
+-max output delay, and its early arrival likewise for -min, because these are the
+arrivals that the timer uses for a reference pin. In run 24 at SS, for example,
+core_clk reaches the chosen register 239.076 ps (early) and 275.279 ps (late) after
+its edge at the pin, so the enqueue and dequeue inputs get 900.279 ps (-max) and
+239.076 ps (-min), and their outputs 349.721 ps and -239.076 ps. Each file's header
+names the register and its two arrivals for every clock. The lane budgets are
+against the lane clocks at the pins and stay as they are.
+
+These numbers time the block's own netlist and SPEF as sign-off timed them, at the
+corner in the file's name. For the chip's timing with the Liberty models the budgets
+read as in Port timing, and the chip balances the far side of each core_clk and
+ring_clk port against the mean arrival under Insertion.
+
+``make sdc-check`` times the final layout at SS, TT and FF in both modes, once with
+the flow's constraints as sign-off reads them and once with the delivered file in a
+session that can source no file, and compares every port's worst setup and hold
+slack. It fails on a difference beyond 0.05 ps, which is rounding, or on a port timed
+on one side only. The files are written and checked in OpenROAD's timer, which picks
+the same reference registers as sign-off's. The layout tool picks others where a
+clock gate's test enable is held, and in the shift mode that moved the lane budgets
+by up to 104 ps. On run 24's layout every difference was 0.01 ps or less, over 740 slacks at
+each of the six corners and modes. ``make sdc-cases`` spoils the delivered functional
+file at SS in two ways, and the check fails on both. With the helper's source line
+left in, the sealed session refuses the file, and with the enqueue inputs' -max delay
+50 ps later, the comparison fails at enq_valid.
+
+Abstract
+~~~~~~~~
+
+``make abstract-check`` reads the final DEF and the abstract and fails unless every
+signal pin of the DEF is in the LEF with the same direction, layer and rectangle, and
+the SIZE is the die's bounding box and the header's notch is the DEF's. The
+obstructions and pins together must outline the die's L exactly. On every layer that
+the layout routes on, the obstructions must cover the L but within 1 um of a pin on
+that layer, and nothing may lie in the notch. VDD and VSS must be on M9 only, each
+shape one of the grid's M9 straps in the DEF. On run 24's layout all 375 signal pins and the
+31 straps of each rail matched, and M1 to M9 were covered with 2.7 um2 (M4) and
+5.0 um2 (M5) left open beside the lane pins. ``make abstract-cases`` fails the check
+on a copy with core_clk moved 0.5 um along its edge and on one with a 1 um square of
+M4 obstruction in the notch.
