@@ -81,7 +81,9 @@ design off), the synthesis, layout, simulation and equivalence tools named in
     make final       # clock trees, routing, the ECO stage and the final layout with its GDS
     make ir-estimate # static IR drop of the placed design, from an earlier sign-off power report
     make views       # the hand-off views of the final layout in build/views (abstract, Liberty, SPEF, ...)
-    make views-check # the Liberty models against flat timing at SS and FF; views-cases shows it failing on bad models
+    make views-check # the Liberty models against flat timing at SS, TT and FF; views-cases shows it failing on bad models
+    make sdc-check   # the delivered constraints against the flow's, timed on the final layout; sdc-cases for bad files
+    make abstract-check # the abstract LEF against the final DEF; abstract-cases for bad abstracts
     make signoff     # the level from the RTL, the sign-off command, own measurements, the views and their checks;
                      # run 24 was make signoff THREADS=6
     make model       # the Murphi models, outside CI
