@@ -38,6 +38,7 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 22    none      ECO           +0.9 x    0 x       -4.6 x    n/a        0 r       n/a
 23    none      ECO           +3.6 x    0 x       +3.2 x    n/a        0 r       n/a
 24    d17c8d9   sign-off      +3.6 s    0 s       +3.3 s    n/a        0 r, 0 d  32,544
+25    51f74aa   sign-off      +3.6 s    0 s       +3.3 s    n/a        0 r, 0 d  32,544
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -71,4 +72,5 @@ Records:
 * ``run24/``: excerpts of run 24's sign-off and own reports. ``layout.png`` is the final stage's picture
   of run 24, reduced to 720 pixels by ImageMagick.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
-  timing, with the result of run 14.
+  timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
+  checked; its excerpts are in ``run25/``.

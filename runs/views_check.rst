@@ -135,3 +135,41 @@ Against the full flat timing, the transmit ports read up to 22.5 ps (SS) and 13.
 model, from the reconvergence credit that it cannot carry. ``make views-cases`` failed on both bad
 models, at the ports they edit.
 
+
+Run 25: views that stand alone
+------------------------------
+
+Run 25 was ``make signoff THREADS=6`` on a fresh clone of 51f74aa (release 1.0.1). The layout is run
+24's: the final DEF is the same byte for byte, and the GDS differs only in its time stamps. The sign-off
+command gave SIGNOFF PASS, 29 passed and 5 not applicable, with the same figures as run 24.
+
+Until this run the delivered SDC files were copies of constraints/. They sourced the sign-off
+installation's helper by an absolute path and took the port budgets from the layout's clock arrivals when
+read, so a chip team's timer could use neither. ``make views`` now writes one file a mode and corner with
+each such budget resolved to a plain number. A first version wrote them in the layout tool, and ``make
+sdc-check`` failed at every shift-mode port of the lanes, by up to 104.26 ps at SS rx1_data[0] setup::
+
+  FAIL  shift_SS: 740 slacks at 375 ports, largest difference -104.26 ps (rx1_data[0] setup_ps), tolerance 0.5 ps
+
+In the shift mode the clock gates' test enable is held high. The timer that sign-off uses then takes no
+register behind a gate into a clock's mean, and the layout tool does, so the two picked different
+reference registers (rx_clk1 at about 106 ps against 213 ps). The files are now written in the timer
+that sign-off uses, and the check then agreed within 0.01 ps everywhere, so the tolerance became 0.05 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 25
+     - bad cases
+   * - delivered constraints against the flow's, SS, TT and FF, both modes
+     - 740 slacks at 375 ports each, largest difference 0.01 ps
+     - helper line left in: refused by the sealed session; enqueue budget 50 ps late: fails by 50.00 ps
+   * - abstract against the final DEF
+     - 375 of 375 pins, 31 straps a rail, M1 to M9 covered, notch free, outline exact
+     - core_clk moved 0.5 um: fails at core_clk; M4 square in the notch: fails at M4 and the outline
+   * - Liberty models against flat timing
+     - SS 2.37 ps, TT 2.33 ps, FF 2.47 ps (tolerance 10 ps)
+     - the two bad models of views-cases fail as before
+
+``signoff run --release`` was not repeated for this run, since its layout is that of release 1.0.

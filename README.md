@@ -15,14 +15,15 @@ adapters along the notch that holds the die-to-die PHY.
 
 ## Status
 
-The design is **signed off**: run 24, `make signoff` on a fresh clone of commit
-d17c8d9, gave SIGNOFF PASS (29 checks passed, 5 not applicable), with
-`signoff/pending` empty, and every one of the project's own scripts passed at SS
-and FF. That commit is release 1.0 (`doc/release.rst`): `signoff run --release` on
-the same clone and layout also gave SIGNOFF PASS. The figures below come from
-run 24; later commits change documents only. RTL freeze: commit 43e3dbd, the last
-RTL change. The flow ran at six threads; at a fixed thread count it repeats exactly.
-Runs are recorded in `runs/`.
+The design is **signed off**: run 25, `make signoff` on a fresh clone of commit
+51f74aa, gave SIGNOFF PASS (29 checks passed, 5 not applicable), with
+`signoff/pending` empty, and every one of the project's own scripts and view checks
+passed. That commit is release 1.0.1 (`doc/release.rst`). It changes only the
+hand-off views and their checks, and its layout is that of release 1.0 (commit
+d17c8d9, run 24) to the last digit: the final DEF is byte for byte the same. The
+figures below come from run 24 and were repeated by run 25; later commits change
+documents only. RTL freeze: commit 43e3dbd, the last RTL change. The flow ran at six
+threads; at a fixed thread count it repeats exactly. Runs are recorded in `runs/`.
 
 | target | limit | SS | FF |
 |---|---|---|---|
@@ -55,9 +56,12 @@ the ceiling of 100,000 synthesized cells (76,188).
 The block is one flat level, so the sign-off command's timing is already flat and
 the project keeps no separate flat-timing script. The project's own scripts (clock
 tree, lanes, SLVT share, scan shift through all ten chains, four-state outputs after
-reset) and the hand-off views' model check (`make views-check`, within 2.5 ps of
-flat timing on run 24) all passed in run 24, and each is seen to fail on its bad
-inputs in `tests/cases/` (`make backend-cases`, `make views-cases`).
+reset) and the checks of the hand-off views all passed in run 25: the Liberty models
+within 2.5 ps of flat timing at SS, TT and FF (`make views-check`), the delivered
+constraints within 0.01 ps of the flow's on every port (`make sdc-check`), and the
+abstract against the final DEF (`make abstract-check`). Each is seen to fail on its
+bad inputs in `tests/cases/` (`make backend-cases`, `views-cases`, `sdc-cases`,
+`abstract-cases`).
 
 What is left, with its reason:
 
@@ -96,6 +100,6 @@ CI (`.ci/run`) runs `make ci`.
 - `doc/interface.rst`: ports, registers and message formats
 - `doc/integration.rst`: what the chip must provide, with the pin table and the views
 - `doc/design_review.rst`: review findings and what covers each
-- `doc/release.rst`: what release 1.0 holds, its figures and what stays open
+- `doc/release.rst`: what releases 1.0 and 1.0.1 hold, their figures and what stays open
 - `doc/model_link.rst`, `doc/model_ledger.rst`: the Murphi models
 - `tools/README.rst`: which tool runs each step, with versions
