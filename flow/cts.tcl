@@ -622,41 +622,122 @@ dict for {chain ends} $port_registers {
 }
 
 # Transmit lane balance
-# The window at the pins is 60 ps wide once uncertainty is taken off, and a bit whose data arrives well ahead of
-# its lane's latest bit takes the hold side of it. Each such bit gets a delay cell in front of its port buffer.
+# The window at the pins is 60 ps wide once uncertainty is taken off, and on-chip variation takes most of the
+# rest, so each lane's bits must leave close together. Placement repair leaves the launch flops and their
+# inverters in mixed threshold flavours, which alone spread a lane by tens of picoseconds, so they are all put
+# in SLVT first. Delay cells in front of the port buffers then even out the rest. One cell's delay is measured
+# on the lane's earliest bit, and each bit gets the number of cells, up to three, that brings the lane's bits
+# closest together.
 proc port_arrival {port} {
   set pin [get_ports $port]
   expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
 }
 
+proc launch_cells {port} {
+  set cells {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set port_buffer [[net_driver $net] getInst]
+  set net [[$port_buffer findITerm A] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[is_flop $inst] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc to_slvt {inst} {
+  set name [[$inst getMaster] getName]
+  set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_SL]]
+  if {$master ne "NULL" && [$master getName] ne $name} {
+    $inst swapMaster $master
+  }
+}
+
+proc delay_port {port} {
+  global block delay_cell hand_built
+  # The port buffer is kept from repair, so it is released for the insertion and held again after it.
+  set buffer [[net_driver [[$block findBTerm $port] getNet]] getInst]
+  set name [string map {[ _ ] {}} $port]
+  $buffer setDoNotTouch 0
+  set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list [$buffer getName]/A] -buffer_name ${name}_delay_buf \
+    -net_name ${name}_delay]
+  $buffer setDoNotTouch 1
+  lappend hand_built [$block findInst [get_full_name $delay]]
+}
+
+proc spread {arrivals} {
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+# Cells for each bit that bring arrivals closest together, each bit with at least its given minimum
+proc delay_counts {arrivals step minimum} {
+  set best ""
+  foreach anchor $arrivals {
+    for {set shift 0} {$shift <= 3} {incr shift} {
+      set target [expr {$anchor + $shift * $step}]
+      set counts [lmap arrival $arrivals least $minimum {
+        expr {min(3, max($least, round(($target - $arrival) / $step)))}
+      }]
+      set moved [lmap arrival $arrivals count $counts { expr {$arrival + $count * $step} }]
+      set score [list [spread $moved] [tcl::mathop::+ {*}$counts]]
+      if {$best eq "" || [lindex $score 0] < [lindex $best 0] - 0.05 \
+          || (abs([lindex $score 0] - [lindex $best 0]) <= 0.05 && [lindex $score 1] < [lindex $best 1])} {
+        set best [concat $score [list $counts]]
+      }
+    }
+  }
+  lindex $best 2
+}
+
 foreach lane {0 1 2} {
   set ports [lane_ports tx $lane]
-  set latest [tcl::mathfunc::max {*}[lmap port $ports { port_arrival $port }]]
-  set delayed 0
   foreach port $ports {
-    if {$latest - [port_arrival $port] <= 12.0} {
-      continue
+    foreach inst [launch_cells $port] {
+      to_slvt $inst
     }
-    # The port buffer is kept from repair, so it is released for the insertion and held again after it.
-    set buffer [[net_driver [[$block findBTerm $port] getNet]] getInst]
-    set name [string map {[ _ ] {}} $port]
-    $buffer setDoNotTouch 0
-    set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list [$buffer getName]/A] -buffer_name ${name}_delay_buf \
-      -net_name ${name}_delay]
-    $buffer setDoNotTouch 1
-    lappend hand_built [$block findInst [get_full_name $delay]]
-    incr delayed
   }
   estimate_parasitics -placement
   set arrivals [lmap port $ports { port_arrival $port }]
-  puts [format "cts: tx lane %d, %d bits delayed, data spread %.1f ps at the pins" $lane $delayed \
-    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  set before [spread $arrivals]
+  set added 0
+  # A lane is left as it is unless cells of a typical delay would bring its bits 2 ps closer.
+  set guess [delay_counts $arrivals 15.0 [lmap port $ports { expr 0 }]]
+  set guessed [lmap arrival $arrivals count $guess { expr {$arrival + $count * 15.0} }]
+  if {[spread $guessed] < $before - 2.0} {
+    set first [lindex [lsort -real -indices $arrivals] 0]
+    delay_port [lindex $ports $first]
+    incr added
+    estimate_parasitics -placement
+    set step [expr {[port_arrival [lindex $ports $first]] - [lindex $arrivals $first]}]
+    set minimum [lmap port $ports { expr {$port eq [lindex $ports $first] ? 1 : 0} }]
+    foreach port $ports count [delay_counts $arrivals $step $minimum] {
+      for {set cell [expr {$port eq [lindex $ports $first] ? 1 : 0}]} {$cell < $count} {incr cell} {
+        delay_port $port
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set arrivals [lmap port $ports { port_arrival $port }]
+  puts [format "cts: tx lane %d, %d delay cells, data spread %.1f ps at the pins, %.1f ps before" $lane $added \
+    [spread $arrivals] $before]
 }
 
 # Forwarded clock delay
-# Delay cells go in front of each forwarded clock's driver until the middle of its lane's data arrivals at
-# the pins no longer trails the clock. That lands it near the middle of the window that the port budget
-# leaves once uncertainty is taken off, from 40 ps before the clock to 20 ps after it.
+# The port budget leaves a window from 40 ps before the forwarded clock to 20 ps after it once uncertainty is
+# taken off, and setup and hold keep the same margin when the middle of a lane's data lies at its middle,
+# 10 ps before the clock. Delay cells go in front of each forwarded clock's driver while the clock stays at
+# least 6 ps ahead of that point. Routing moved a lane's data 3 to 6 ps earlier against its clock (runs 27 and
+# 32), and the ECO stage then slows the clock to the window's middle by the delay cells' threshold flavour.
+set window_middle -10.0
 proc forward_offset {lane} {
   set data {}
   foreach port [lane_ports tx $lane] {
@@ -667,17 +748,44 @@ proc forward_offset {lane} {
 }
 
 dict for {lane forward} $forward_drivers {
+  set step 15.0
   for {set added 0} {$added < 16} {incr added} {
-    if {[forward_offset $lane] < 2.0} {
+    set offset [forward_offset $lane]
+    if {$offset - $step < $window_middle + 6.0} {
       break
     }
     set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list [$forward getName]/A] \
       -buffer_name tx${lane}_fclk_delay_buf -net_name tx${lane}_fclk_delay]
     lappend hand_built [$block findInst [get_full_name $delay]]
     estimate_parasitics -placement
+    set step [expr {$offset - [forward_offset $lane]}]
   }
   puts [format "cts: tx lane %d, %d delay cells, data %+.1f ps from the forwarded clock" $lane $added [forward_offset $lane]]
 }
+
+# Chain branches of the launch flops
+# A launch flop's output also feeds the next flop of its scan chain. That branch gets a buffer of its own, so
+# that hold repair on the chain never pads the lane's data path, which is kept below.
+foreach lane {0 1 2} {
+  foreach port [lane_ports tx $lane] {
+    set flop [lindex [launch_cells $port] end]
+    if {![is_flop $flop]} {
+      continue
+    }
+    set output [lindex [lmap iterm [$flop getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set chain_pins {}
+    foreach iterm [net_loads [$output getNet]] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend chain_pins "[[$iterm getInst] getName]/SI"
+      }
+    }
+    if {[llength $chain_pins]} {
+      set name [string map {[ _ ] {}} $port]
+      insert_buffer -buffer_cell $delay_cell -load_pins $chain_pins -buffer_name ${name}_chain_buf -net_name ${name}_chain
+    }
+  }
+}
+estimate_parasitics -placement
 
 # Hand-built cells
 # The trunk, taps, spines, macro buffers and delay cells keep their cells and places through repair. The
@@ -691,6 +799,26 @@ foreach lane {0 1 2} {
     set_dont_touch [get_nets [$net getName]]
     set net [[[net_driver $net] getInst] findITerm A]
     set net [$net getNet]
+  }
+}
+
+# The transmit data paths keep their cells from the launch flop to the pin, so that hold repair cannot pad
+# single bits of a balanced lane. Their hold is set by the forwarded clock's place in the window.
+foreach lane {0 1 2} {
+  foreach port [lane_ports tx $lane] {
+    set net [[$block findBTerm $port] getNet]
+    while {$net ne "NULL"} {
+      set_dont_touch [get_nets [$net getName]]
+      set driver [net_driver $net]
+      if {$driver eq "" || [is_flop [$driver getInst]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
   }
 }
 

@@ -40,6 +40,15 @@ proc wires {spef} {
   }
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc worst {kind} {
   sta::with_output_to_variable text [list report_worst_slack -$kind]
   if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
@@ -73,7 +82,6 @@ proc misses {when} {
 
 wires $out/5_3_before.spef
 lassign [misses before] timing_misses electrical_misses
-set needed [expr {$timing_misses || $electrical_misses}]
 
 # Cells as routed
 set before {}
@@ -81,81 +89,254 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-if {!$needed} {
-  puts "eco: nothing to repair; the cells stay as routed"
-} else {
-  remove_fillers
-  global_route -start_incremental
-  # Only what misses is repaired. A hold margin just under zero keeps the repair from padding ends that
-  # meet hold narrowly, which it otherwise does by the hundred.
-  if {$electrical_misses} {
-    lift_case
-    repair_design
-    restore_case
-  }
-  if {$timing_misses} {
-    repair_timing -setup -hold -setup_margin 0 -hold_margin -0.01 -skip_cell_moves
-  }
+# Transmit lane trims, used in the repair below
+proc port_arrival {port} {
+  expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall])}
+}
 
-  # Only new and resized cells move while they are legalized.
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc bit_cells {name} {
+  global block
+  set cells {}
+  set port_buffer [[net_driver [[$block findBTerm $name] getNet]] getInst]
+  set net [[$port_buffer findITerm A] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc slow_step {inst} {
+  set master [[$inst getMaster] getName]
+  set next [dict get {SL L L R R ""} [regsub {^.*_ASAP7_75t_} $master {}]]
+  if {$next eq ""} {
+    return ""
+  }
+  [ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$next]
+}
+
+proc delay_bit {name} {
+  global block
+  set buffer [[net_driver [[$block findBTerm $name] getNet]] getInst]
+  set label [string map {[ _ ] {}} $name]
+  $buffer setDoNotTouch 0
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list [$buffer getName]/A] \
+    -buffer_name ${label}_eco_delay_buf -net_name ${label}_eco_delay
+  $buffer setDoNotTouch 1
+  puts "eco: $name takes a delay cell"
+}
+
+proc forward_offset {lane} {
+  set data {}
+  foreach port [get_ports [list tx${lane}_data\[*\] tx${lane}_valid]] {
+    lappend data [get_property $port arrival_max_rise] [get_property $port arrival_max_fall]
+  }
+  set clock [get_property [get_ports tx${lane}_fclk] arrival_max_rise]
+  expr {([tcl::mathfunc::max {*}$data] + [tcl::mathfunc::min {*}$data]) / 2 - $clock}
+}
+
+# The lane trims run in every build, so the layout is always opened for repair.
+remove_fillers
+global_route -start_incremental
+
+# The tree stage keeps the transmit data nets from repair, so that hold repair with its margin cannot pad
+# single bits of a balanced lane. A bit that still misses after routing is repaired here like any end.
+foreach port [get_ports {tx*_data[*] tx*_valid}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$depth > 0} {
+      $net setDoNotTouch 0
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [regexp {^(SDFH|DFF)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+
+# Transmit bit trim
+# On the routed wires a lane's bits spread again by up to 30 ps. Each bit that leaves well ahead of its lane's
+# latest bit is slowed by moving the cells between its launch flop and its port buffer to slower threshold
+# flavours (SLVT to LVT to RVT), one step at a time, while it stays ahead of the latest bit.
+set bit_steps 0
+foreach lane {0 1 2} {
+  set ports [get_ports [list tx${lane}_data\[*\] tx${lane}_valid]]
+  set arrivals [lmap port $ports { port_arrival $port }]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set first_spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+  # A bit more than a delay cell ahead first takes one in front of its port buffer.
+  foreach port $ports arrival $arrivals {
+    if {$arrival < $latest - 12.0} {
+      delay_bit [get_full_name $port]
+      incr bit_steps
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Nets whose pins changed or moved lose their wires and are routed again.
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+  foreach port $ports {
+    foreach inst [bit_cells [get_full_name $port]] {
+      set stop 0
+      while {[port_arrival $port] < $latest - 2.0} {
+        set slower [slow_step $inst]
+        if {$slower eq ""} {
+          break
+        }
+        set master [$inst getMaster]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $slower
+        if {[port_arrival $port] > $latest} {
+          $inst swapMaster $master
+          set stop 1
+        } else {
+          incr bit_steps
+        }
+        $inst setDoNotTouch $held
+        if {$stop} {
+          break
+        }
+      }
+      if {$stop} {
+        break
       }
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts [format "eco: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $touched]]
-  foreach inst $changed {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      puts "eco: resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
-    } else {
-      puts "eco: added $name [[$inst getMaster] getName]"
-    }
-  }
-  global_route -end_incremental
-
-  # Fill goes back before the detailed routes, as in the routing stage.
-  set fill_cells {}
-  foreach flavour {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-  }
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
+  set arrivals [lmap port $ports { port_arrival $port }]
+  puts [format "eco: tx lane %d, data spread %.1f ps at the pins, %.1f ps before the bit trim" $lane \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $first_spread]
 }
+
+# Forwarded clock trim
+# The tree stage leaves each forwarded clock early by up to one delay cell. On the routed wires its delay
+# cells now move to slower threshold flavours (SLVT to LVT to RVT), one step at a time, while that brings the
+# middle of the lane's data nearer the middle of the window, 10 ps before the clock.
+set window_middle -10.0
+set trimmed 0
+foreach lane {0 1 2} {
+  set before_trim [forward_offset $lane]
+  set cells [lsort -dictionary [lmap inst [$block getInsts] {
+    if {![string match tx${lane}_fclk_delay_buf* [$inst getName]]} continue
+    set inst
+  }]]
+  set steps 0
+  foreach inst $cells {
+    set done 0
+    foreach flavour {L R} {
+      set master [[$inst getMaster] getName]
+      set slower [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavour]]
+      set offset [forward_offset $lane]
+      # The tree stage holds these cells, so the hold is lifted for the swap.
+      $inst setDoNotTouch 0
+      $inst swapMaster $slower
+      if {abs([forward_offset $lane] - $window_middle) < abs($offset - $window_middle)} {
+        $inst setDoNotTouch 1
+        incr steps
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch 1
+      set done 1
+      break
+    }
+    if {$done} {
+      break
+    }
+  }
+  incr trimmed $steps
+  puts [format "eco: tx lane %d, %d flavour steps on the forwarded clock, data %+.1f ps from it, %+.1f ps before" \
+    $lane $steps [forward_offset $lane] $before_trim]
+}
+
+# Only what misses is repaired. A hold margin just under zero keeps the repair from padding ends that
+# meet hold narrowly, which it otherwise does by the hundred.
+if {$electrical_misses} {
+  lift_case
+  repair_design
+  restore_case
+}
+# A transmit bit that misses hold takes a delay cell in front of its port buffer, as in the tree stage,
+# since repair cannot pad the port's own net.
+foreach port [get_ports {tx*_data[*] tx*_valid}] {
+  set slack [get_property $port slack_min]
+  if {$slack eq "" || [string is alpha $slack] || $slack >= 0} {
+    continue
+  }
+  puts [format "eco: %s missed hold by %.1f ps" [get_full_name $port] [expr {-$slack}]]
+  delay_bit [get_full_name $port]
+}
+if {$timing_misses} {
+  repair_timing -setup -hold -setup_margin 0 -hold_margin -0.01 -skip_cell_moves
+}
+
+# Only new and resized cells move while they are legalized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $touched]]
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    puts "eco: resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
+  } else {
+    puts "eco: added $name [[$inst getMaster] getName]"
+  }
+}
+global_route -end_incremental
+
+# Fill goes back before the detailed routes, as in the routing stage.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # The router goes over the whole layout once more, which routes what changed and takes another round at any
 # violation that the routing stage left.
