@@ -2,7 +2,8 @@
 
 TOP := gypsum_qm
 BUILD := build/flow
-FUNC_SDC := constraints/gypsum_qm_func.sdc
+# The layout is built for the 900 MHz grade and signed off at 900 and at 800 MHz.
+FUNC_SDC := constraints/gypsum_qm_900_func.sdc
 CLOCK_PORTS := core_clk rx_clk0 rx_clk1 rx_clk2 tx_clk ring_clk
 RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design.json]]] files]' | tclsh)
 KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS] $$macro_libs]' | tclsh)
@@ -64,6 +65,7 @@ equiv: place
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/3_place.def --out $(BUILD)/early -j $(THREADS)
+	signoff run signoff/$(TOP)_900.toml --early $(BUILD)/place/3_place.def --out $(BUILD)/early_900 -j $(THREADS)
 
 check-floorplan: place
 	CHECK_DEF=$(BUILD)/place/3_place.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt CHECK_SETTINGS=flow/settings.tcl \
@@ -97,19 +99,21 @@ include flow/views.mk
 # The testbench's runs, in Verilator as sign-off builds them and in the simulator
 include tb/bench.mk
 
-# Sign-off: the level rebuilt from the RTL to GDS, the sign-off command on it, then the project's own
+# Sign-off: the level rebuilt from the RTL to GDS, the sign-off command on it at 800 and at 900 MHz, then the project's own
 # measurements, the hand-off views with the checks of their models, constraints and abstract, and the
 # bad-input cases. A failure of any part fails the target, after all have run.
 VIEW_CHECKS := views-check views-cases sdc-check sdc-cases abstract-check abstract-cases
 signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP)_900.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k measure backend-cases views $(VIEW_CHECKS) || status=1; \
 	exit $$status
 
 # Continuous integration
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
+	signoff run signoff/$(TOP)_900.toml --only lock,design,bench --out $(BUILD)/signoff_ci_900 -j $(THREADS)
 
 ci-flow: place equiv early check-floorplan check-floorplan-cases
 

@@ -134,7 +134,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/gypsum_qm_func.sdc"
+      "constraints/gypsum_qm_900_func.sdc"
     ]
   },
   "goal": null,

@@ -934,11 +934,22 @@ to its lane's data so that data and clock are within 50 ps at the pins.
 Every port switches through one BUFx4 at its pin. For a transmit lane the 50 ps
 budget leaves a window from 40 ps before to 20 ps after txK_fclk at the pins, once
 the 30 ps setup and 10 ps hold uncertainty are taken off, and on-chip variation
-over the paths after the lane's spine takes some 15 ps of it. So the tree stage
-first gives a delay cell to each bit whose data reaches its pin more than 12 ps
-ahead of the lane's latest bit, and then adds delay cells in front of the
-forwarded clock's driver until the middle of the lane's data no longer trails the
-clock.
+over the paths after the lane's spine takes some 15 ps from each side. The lane's
+bits must therefore leave close together, with their middle 10 ps before the
+clock, where setup and hold keep the same margin. This is done in two steps.
+
+- The tree stage puts each lane's launch flops and their inverters in SLVT, gives
+  the lane's early bits one to three delay cells in front of their port buffers,
+  as many as bring the bits closest together, and adds delay cells in front of the
+  forwarded clock's driver while the clock stays at least 6 ps ahead of the
+  window's middle. The lane's data paths, and a buffer of its own for each launch
+  flop's scan chain branch, are then kept from repair, so that hold repair cannot
+  pad single bits.
+- On the routed wires the ECO stage gives a delay cell to a bit that leaves more
+  than 12 ps ahead of its lane's latest bit, slows the other early bits by moving
+  their cells to slower threshold flavours, and then slows the forwarded clock's
+  delay cells the same way until the middle of the data lies nearest 10 ps before
+  the clock.
 
 The port budgets count from the mean clock arrival of all of a domain's
 registers. A scan chain's port registers are its first and last flops, so each
@@ -982,3 +993,43 @@ Budgets
    * - IR drop
      - 3% of the supply on each rail, with 6 mW for each 2048x39, 2.5 for each
        128x64 and 2 for each 256x34 memory
+
+Speed grades
+------------
+
+The block is built once, for core_clk at 1.111 ns (900 MHz), and that one layout is
+signed off twice: at 800 MHz with the constraints above and at 900 MHz with
+constraints/gypsum_qm_900_func.sdc. A part that misses the faster screen still ships
+at 800 MHz. Every other clock, port rule and target stays as it is, and the 900 MHz
+constraints follow from the same rules with the shorter period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 800 MHz
+     - 900 MHz
+     - rule
+   * - core_clk period
+     - 1,250 ps
+     - 1,111 ps
+     - the grade
+   * - core_clk setup uncertainty
+     - 37.5 ps
+     - 33.3 ps
+     - 3% of the period
+   * - enqueue, dequeue and core_clk scan ports
+     - 625 ps
+     - 555.5 ps
+     - 50% of the period outside, from the mean clock arrival
+   * - ring handshake bound
+     - 1,250 ps
+     - 1,111 ps
+     - one core_clk period
+   * - lane FIFO and reset bounds
+     - 1,000 ps
+     - 1,000 ps
+     - one lane period, the faster clock of each crossing
+
+The shift mode runs every clock at 10 ns in both grades and keeps its one set of
+constraints. The 900 MHz grade adds no timing exception.

@@ -69,10 +69,12 @@ REPORTS := $(BACKEND)/reports
 $(REPORTS)/clock_%.txt: FORCE
 	@mkdir -p $(@D)
 	$(call measure,scripts/clock_report.tcl,$(@:.txt=.log),REPORT_DEF=$(MEASURE_DEF) \
-	  REPORT_SDC=constraints/gypsum_qm_$(word 1,$(subst _, ,$*)).sdc REPORT_MODE=$(word 1,$(subst _, ,$*)) \
+	  REPORT_SDC=$(MODE_SDC_$(word 1,$(subst _, ,$*))) REPORT_MODE=$(word 1,$(subst _, ,$*)) \
 	  REPORT_CORNER=$(word 2,$(subst _, ,$*)) REPORT_OUT=$@) || { cat $@; tail -5 $(@:.txt=.log); exit 1; }
 	cat $@
 
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 clock-report: $(foreach mode,func shift,$(foreach corner,SS FF,$(REPORTS)/clock_$(mode)_$(corner).txt))
 
 $(REPORTS)/lane_%.txt: FORCE
