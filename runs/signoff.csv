@@ -33,4 +33,5 @@ gypsum_qm_900,period_ns,1.111
 gypsum_qm_900,power_mw,163.562
 gypsum_qm_900,setup_slack_ns,0.007494
 gypsum_qm_900,synth_cells,76663
+gypsum_qm_900,timed_endpoints,79782
 gypsum_qm_900,wire_length_um,705447
