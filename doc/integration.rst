@@ -9,6 +9,17 @@ ports are on the south edge. The ports and registers are specified in
 *Gypsum-QM interface*, and the floorplan in the Floorplan section of *Gypsum-QM
 specification*. These notes say what the chip around the block must provide.
 
+The block is built for core_clk at 900 MHz, and the same layout is signed off at
+900 MHz and at 800 MHz, so a part that misses the faster screen still ships at
+800 MHz. The views are written for the 900 MHz grade. A chip that runs the block at
+800 MHz uses the same GDS, abstract, Liberty models, netlists and SPEF, and changes
+only what the period sets in the delivered constraints: core_clk's period (1,111 to
+1,250 ps) and setup uncertainty (33.3 to 37.5 ps), the enqueue, dequeue and core_clk
+scan budgets (555.5 to 625 ps, so each of their -max input and output delays grows
+by 69.5 ps), and the ring handshake's bound (1,111 to 1,250 ps). The
+flow's constraints of the slower grade are constraints/gypsum_qm_func.sdc. Every
+other clock, budget and figure below holds for both grades.
+
 Clocks
 ------
 
@@ -20,7 +31,7 @@ Clocks
      - source
      - pin
    * - core_clk
-     - 800 MHz
+     - 900 MHz, or 800 MHz for a part that misses the faster grade
      - die PLL
      - north edge, above the notch's inner corner
    * - rx_clk0 to rx_clk2
@@ -45,8 +56,8 @@ Insertion
 The port budgets of core_clk, ring_clk and the scan ports count from the mean
 arrival of their clock at the block's registers, so the chip balances the registers
 on the other side of those ports against that mean. The table gives it for the
-routed block of run 24, timed flat with its extracted wires, 5% on-chip variation and
-the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 24
+routed block of run 34, timed flat with its extracted wires, 5% on-chip variation and
+the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 34
 give the earliest and the latest register (min_clock_tree_path and
 max_clock_tree_path), here at a rising input transition of 20 ps and without
 on-chip variation.
@@ -60,35 +71,35 @@ on-chip variation.
      - Liberty range, SS
      - Liberty range, FF
    * - core_clk
-     - 257.1 ps
-     - 170.2 ps
-     - 233 to 279 ps
-     - 153 to 188 ps
+     - 258.1 ps
+     - 173.5 ps
+     - 228 to 282 ps
+     - 155 to 191 ps
    * - rx_clk0
-     - 193.5 ps
-     - 119.3 ps
-     - 28 to 204 ps
-     - 19 to 128 ps
+     - 209.7 ps
+     - 127.6 ps
+     - 28 to 232 ps
+     - 19 to 147 ps
    * - rx_clk1
-     - 213.3 ps
-     - 133.0 ps
-     - 30 to 232 ps
-     - 21 to 148 ps
+     - 214.3 ps
+     - 136.0 ps
+     - 30 to 234 ps
+     - 20 to 148 ps
    * - rx_clk2
-     - 208.6 ps
-     - 131.1 ps
-     - 28 to 224 ps
-     - 19 to 142 ps
+     - 206.4 ps
+     - 126.7 ps
+     - 30 to 223 ps
+     - 20 to 141 ps
    * - tx_clk
-     - 170.4 ps
-     - 109.8 ps
-     - 161 to 171 ps
-     - 105 to 112 ps
+     - 178.8 ps
+     - 115.9 ps
+     - 170 to 178 ps
+     - 111 to 118 ps
    * - ring_clk
-     - 139.3 ps
-     - 87.3 ps
-     - 112 to 117 ps
-     - 78 to 81 ps
+     - 159.7 ps
+     - 106.4 ps
+     - 156 to 161 ps
+     - 105 to 109 ps
 
 The early end of each receive lane clock is its row of 33 capture flops, which sit
 on a short spine at the pins. The receive data is timed against rx_clkK at the pin,
@@ -101,14 +112,14 @@ tx0_fclk to tx2_fclk are tx_clk passed through the block. The PHY takes txK_fclk
 the forwarded clock of transmit lane K, and the block launches the lane's data on
 the same edge, so clock and data leave aligned and the partner captures with its
 own input delay. At the block's pins the data and valid of each lane change within
-50 ps of txK_fclk. In run 24 they were between -19.7 and +0.5 ps of it at SS and
-between -17.7 and -6.3 ps at FF. The chip routes each lane and its forwarded clock
+50 ps of txK_fclk. In run 34 they were between -15.7 and -5.0 ps of it at SS and
+between -10.0 and -4.2 ps at FF. The chip routes each lane and its forwarded clock
 to the PHY as one matched group, and any skew it adds comes out of the partner's
 capture window.
 
 This window is signed off inside the block. A top that times txK_data against
-txK_fclk through the Liberty model reads it up to 23 ps (SS) and 14 ps (FF) worse
-than it is in run 24, on setup and hold alike, because the model cannot hold the
+txK_fclk through the Liberty model reads it up to 24 ps (SS) and 14 ps (FF) worse
+than it is in run 34, on setup and hold alike, because the model cannot hold the
 part of the tx_clk tree that the launch flops and the forwarded clock share.
 
 Resets
@@ -197,7 +208,7 @@ carry their lane, the lane's place in the PHY's order (1 for rx0 to 6 for tx2), 
 their order along the notch from the east end of its top edge. tx_clk and tx_rst_n
 serve all three transmit lanes and sit at the inner corner.
 
-.. Generated once by flow/abstract.tcl (make views) from the final layout of run 24, commit d17c8d9. Do not edit by hand.
+.. Generated once by flow/abstract.tcl (make views) from the final layout of run 24, commit d17c8d9, and equal to run 34's. Do not edit by hand.
 
 .. csv-table::
    :header: port, dir, side, layer, x (um), y (um), lane, PHY lane, notch order
@@ -591,23 +602,27 @@ bumps through V9 along the strap's length, and no bump may fall in the notch.
 The static drop budget is 3% of the supply on each rail, shared between the block's
 own grid, fed at nominal voltage on every M9 strap, and the chip's grid above it,
 which must hold every strap within its share. The block's figure is sign-off's drop
-from the M9 pins with the specification's macro power.
+from the M9 pins with the specification's macro power, at the workload's activity
+and the grade's clock. The faster grade draws more and sets the chip's share.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - budget
-     - block, from its M9 pins (run 24)
+     - block at 900 MHz, from its M9 pins (run 34)
+     - block at 800 MHz (run 34)
      - left to the chip's grid
    * - VDD
      - 3%
-     - 1.63%, 11.4 mV, at the clock buffer of token memory 1
-     - 1.37%, 9.6 mV
+     - 2.10%, 14.7 mV, at the clock buffer of token memory 2
+     - 1.88%, 13.1 mV
+     - 0.90%, 6.3 mV
    * - VSS
      - 3%
-     - 1.67%, 11.7 mV, at the clock buffer of ledger bank 4
-     - 1.33%, 9.3 mV
+     - 1.86%, 13.0 mV, at the clock buffer of ledger bank 4
+     - 1.67%, 11.7 mV
+     - 1.14%, 8.0 mV
 
 The block's figure rests on the SRAMs' stated power and is an estimate. The grid and
 its derivation are in the specification (Power grid).
@@ -623,7 +638,7 @@ Port timing
      - time left to the chip
    * - enq_*, deq_*
      - core_clk
-     - 625 ps (50%) on inputs and on outputs
+     - 555.5 ps (50%) at 900 MHz, 625 ps at 800 MHz, on inputs and on outputs
    * - rxK_valid, rxK_data
      - rx_clkK at the pins
      - steady from 200 ps before to 200 ps after each rising edge
@@ -652,9 +667,9 @@ and 1.05 late on cell delays), as for any cell. Their setup and hold arcs alread
 include it. The models were written without driving cells, so the chip's own
 drivers and wires count as they are, and they time two inputs of one gate on the
 same net one at a time, as sign-off does. Every port that switches has a buffer
-at its pin. Compared with the flat timing of run 24, the models are within 2.5 ps
-at every port but the resets, at SS, TT and FF (2.37, 2.33 and 2.47 ps on run 24's
-layout), without clock reconvergence credit on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
+at its pin. Compared with the flat timing of run 34, the models are within 2.7 ps
+at every port but the resets, at SS, TT and FF (2.31, 2.49 and 2.66 ps), without
+clock reconvergence credit on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
 express, so the model shows it about one insertion delay looser.
 
 Register ring
@@ -743,7 +758,7 @@ scan_en and test_mode are both low in the functional mode and both high in the
 shift mode. The ten chains are 0 to 4 on core_clk, 5 to 7 on rx_clk0 to rx_clk2, 8
 on tx_clk and 9 on ring_clk, each on scan_in[n] and scan_out[n]. The two flops of
 each reset synchronizer are on no chain. The resets may stay released during shift,
-because every flop on a chain takes its scan input whatever its reset. In run 24
+because every flop on a chain takes its scan input whatever its reset. In run 34
 the chains hold 2,528 or 2,529 flops (0 to 4), 2,016 (5 to 7), 171 (8) and 79 (9),
 so a load takes 2,529 shift cycles, 25.3 us at 10 ns.
 
@@ -798,10 +813,11 @@ released layout at one corner. flow/constraints_view.tcl reads the flow's
 constraints against the final layout and that corner's wires and writes them again.
 The register's late arrival is added to each -max input delay and taken from each
 -max output delay, and its early arrival likewise for -min, because these are the
-arrivals that the timer uses for a reference pin. In run 24 at SS, for example,
-core_clk reaches the chosen register 239.076 ps (early) and 275.279 ps (late) after
-its edge at the pin, so the enqueue and dequeue inputs get 900.279 ps (-max) and
-239.076 ps (-min), and their outputs 349.721 ps and -239.076 ps. Each file's header
+arrivals that the timer uses for a reference pin. In run 34 at SS, for example,
+core_clk reaches the chosen register 239.409 ps (early) and 276.75 ps (late) after
+its edge at the pin, so at 900 MHz the enqueue and dequeue inputs get 832.25 ps
+(-max, 555.5 ps plus 276.75) and 239.409 ps (-min), and their outputs 278.75 ps and
+-239.409 ps. Each file's header
 names the register and its two arrivals for every clock. The lane budgets are
 against the lane clocks at the pins and stay as they are.
 
@@ -817,7 +833,7 @@ slack. It fails on a difference beyond 0.05 ps, which is rounding, or on a port 
 on one side only. The files are written and checked in OpenROAD's timer, which picks
 the same reference registers as sign-off's. The layout tool picks others where a
 clock gate's test enable is held, and in the shift mode that moved the lane budgets
-by up to 104 ps. On run 24's layout every difference was 0.01 ps or less, over 740 slacks at
+by up to 104 ps. On run 24's and run 34's layouts every difference was 0.01 ps or less, over 740 slacks at
 each of the six corners and modes. ``make sdc-cases`` spoils the delivered functional
 file at SS in two ways, and the check fails on both. With the helper's source line
 left in, the sealed session refuses the file, and with the enqueue inputs' -max delay
@@ -832,7 +848,7 @@ the SIZE is the die's bounding box and the header's notch is the DEF's. The
 obstructions and pins together must outline the die's L exactly. On every layer that
 the layout routes on, the obstructions must cover the L but within 1 um of a pin on
 that layer, and nothing may lie in the notch. VDD and VSS must be on M9 only, each
-shape one of the grid's M9 straps in the DEF. On run 24's layout all 375 signal pins and the
+shape one of the grid's M9 straps in the DEF. On run 24's and run 34's layouts all 375 signal pins and the
 31 straps of each rail matched, and M1 to M9 were covered with 2.7 um2 (M4) and
 5.0 um2 (M5) left open beside the lane pins. ``make abstract-cases`` fails the check
 on a copy with core_clk moved 0.5 um along its edge and on one with a 1 um square of

@@ -1,6 +1,114 @@
 Gypsum-QM releases
 ==================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 404782c: the 900 MHz speed grade of the block on one layout,
+which is signed off at 800 MHz and meets every target at 900 MHz. Release 1.0 (d17c8d9) and 1.0.1 (51f74aa) stay
+buildable from their commits. Run 34 was ``make signoff THREADS=6`` on a fresh clone
+of 404782c. At 800 MHz it gave SIGNOFF PASS (29 checks passed, 5 not applicable). At
+900 MHz it gave SIGNOFF FAIL with 24 checks passed: every timing, layout, power and
+drop check passed, the bench, coverage, mutant and netlist-simulation checks stay open
+on one fault of the locked testbench (below), and the record check failed because
+runs/signoff.csv lacked the faster grade's count of timed endpoints. That figure was
+then recorded on run 34's clone (79,782) by ``--record --only constrained``. The
+project's own scripts and every view check passed.
+
+What changed
+~~~~~~~~~~~~
+
+- The flow builds the block with the 900 MHz constraints (constraints/
+  gypsum_qm_900_func.sdc, core_clk at 1.111 ns, derived in the specification's
+  Speed grades section), and make signoff runs the sign-off command at both grades.
+  The RTL did not change.
+- Run 26 timed release 1.0's layout at 900 MHz: 7 endpoints missed, by up to
+  46.6 ps (the ledger's admission decision, the ledger bank's accept check and the
+  link results' pointer). Built for 900 MHz, all three classes met with 55 to
+  113 ps to spare, by synthesis and repair at the faster clock.
+- The transmit lanes are now balanced in two steps, at the tree and again on the
+  routed wires in the ECO stage, and their worst margin at SS rose from +3.3 ps
+  (release 1.0) to +7.2 ps. The record is in runs/speed_grade.rst.
+- The views are written for the 900 MHz grade. *Gypsum-QM integration notes* say
+  what a chip changes to run the block at 800 MHz.
+
+Figures of run 34
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 800 MHz, SS
+     - 800 MHz, FF
+     - 900 MHz, SS
+     - 900 MHz, FF
+   * - worst setup / hold, functional mode
+     - +7.5 / +7.2 ps
+     - +14.8 / +8.7 ps
+     - +7.5 / +7.2 ps
+     - +14.8 / +8.7 ps
+   * - worst core_clk setup
+     - +96.5 ps
+     -
+     - +31.2 ps
+     -
+   * - worst setup / hold, shift mode
+     - +3.90 ns / +21.3 ps
+     - +4.31 ns / +8.7 ps
+     - as at 800
+     - as at 800
+   * - core_clk insertion / skew
+     - 301.3 / 43.0 ps
+     - 200.5 / 29.5 ps
+     - as at 800
+     - as at 800
+   * - transmit data to forwarded clock
+     - -15.7 to -5.0 ps
+     - -10.0 to -4.2 ps
+     - as at 800
+     - as at 800
+   * - receive lane spread, worst lane
+     - 7.2 ps
+     - 5.0 ps
+     - as at 800
+     - as at 800
+   * - static IR drop, VDD / VSS
+     - 1.88% / 1.67%
+     -
+     - 2.10% / 1.86%
+     -
+   * - power at the workload
+     - 153.1 mW (typical corner)
+     -
+     - 163.6 mW (typical corner)
+     -
+   * - SLVT share
+     - 10.9% of 93,737 instances
+     -
+     - as at 800
+     -
+
+The worst setup and hold of both grades are on the transmit lanes, which the core
+clock does not reach. The router left no violation, and DRC and LVS are clean. Timing,
+power and IR figures that involve an SRAM rest on the kit's typical-only views and on
+the specification's macro power, so they are estimates.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The 900 MHz grade is not signed off. The locked testbench waits a fixed 6,554 core
+cycles for the specification's 8.2 us refresh bound, which is right at 1.25 ns and
+only 7.3 us at 1.111 ns, so its window run fails at 900 MHz, and with it the coverage,
+mutant and netlist-simulation checks of that configuration, which need every run to
+pass. A copy of the bench that waits 8.2 us passes the run at both periods. The bench
+is locked, so the rows stand in signoff/pending until it counts the bound in time.
+
+Two weaknesses are known. The route is judged robust on runs 18 to 34, not on a sweep
+of seeds. The Liberty models cannot carry the clock path that the transmit lanes share
+with their forwarded clocks, so a top reads those ports up to 24 ps worse than the
+block's own sign-off.
+
 Release 1.0.1
 -------------
 

@@ -39,6 +39,15 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 23    none      ECO           +3.6 x    0 x       +3.2 x    n/a        0 r       n/a
 24    d17c8d9   sign-off      +3.6 s    0 s       +3.3 s    n/a        0 r, 0 d  32,544
 25    51f74aa   sign-off      +3.6 s    0 s       +3.3 s    n/a        0 r, 0 d  32,544
+26    d17c8d9   900 timing    -46.6 s   -0.105 s  +3.3 s    n/a        n/a       n/a
+27    none      900 timing    +0.7 s    0 s       +0.4 s    n/a        0 r       n/a
+28    none      routing       n/a       n/a       n/a       n/a        n/a       n/a
+29    none      clock tree    n/a       n/a       n/a       n/a        n/a       n/a
+30    none      ECO           +3.0 x    0 x       -4.3 x    n/a        3 r       n/a
+31    none      900 timing    +2.8 s    0 s       +4.0 s    n/a        0 r       n/a
+32    none      900 timing    +10.6 s   0 s       +1.9 s    n/a        0 r       n/a
+33    none      900 timing    +7.5 s    0 s       +7.2 s    n/a        0 r       n/a
+34    404782c   sign-off      +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,458
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -55,7 +64,10 @@ SS, TT and FF, all groups, the transmit lanes' window included, which sets both 
 from run 20 on. ``x``: by the ECO stage's timer on its own extraction, over both modes at SS and FF.
 ``+``: ``--only slack,electrical,clocks,ir,routing``. Run 19's three router violations were left by the
 routing stage and cleared by the ECO stage's router pass. Area is sign-off's cell area plus 18,138 um2 of
-macros.
+macros. From run 26 on, ``s`` is the sign-off command's figure for the 900 MHz configuration, and ``900
+timing`` is ``--only slack,clocks,electrical,routing`` (run 26 also sdc, constrained and exceptions) on
+that run's layout; run 26 timed run 24's layout. Runs 27 to 33 were built in a working tree with the 900
+MHz constraints, and their scripts are those of 615ffbf for run 33 and earlier states of them before.
 
 Records:
 
@@ -69,8 +81,10 @@ Records:
 * ``route_robustness.rst``: the open net of run 15 and the V0.M1.AUX.3 markers of run 14, from one
   cause: signals routed on M1.
 * ``power_grid.rst``: the grid trials at placement and the static drop from 7.2% to under 2%.
-* ``run24/``: excerpts of run 24's sign-off and own reports. ``layout.png`` is the final stage's picture
-  of run 24, reduced to 720 pixels by ImageMagick.
+* ``run24/``, ``run34/``: excerpts of those runs' sign-off and own reports. ``layout.png`` is the final
+  stage's picture of run 34, reduced to 720 pixels by ImageMagick.
+* ``speed_grade.rst``: runs 26 to 34, the 900 MHz speed grade: the paths that missed on release 1.0's
+  layout, the layout built for 900 MHz, and the transmit lanes' balance.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.
