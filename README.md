@@ -38,7 +38,7 @@ checked at 900 MHz. Run 34, `make signoff` on a fresh clone of commit 404782c
 Every one of the project's own scripts and view checks passed in run 34. Release
 1.0.1 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay buildable from their
 commits, for the 800 MHz layout of those releases. The figures below come from run
-34; later commits change documents only. RTL freeze: commit 43e3dbd, the last RTL
+34; later commits change documents and the record file only. RTL freeze: commit 43e3dbd, the last RTL
 change. The flow ran at six threads; at a fixed thread count it repeats exactly.
 Runs are recorded in `runs/`.
 
