@@ -144,7 +144,8 @@ gatesim open and the record failed::
 
 The renewing run for the 900 MHz configuration had left out the constrained check,
 which gives that figure. ``signoff run signoff/gypsum_qm_900.toml --record --only
-constrained`` on run 34's clone wrote it (79,782, as at 800 MHz).
+constrained`` on run 34's clone wrote it (79,782, as at 800 MHz), and ``--only
+constrained,record`` on the same clone then passed the record check (2 of 2 items).
 
 The testbench's window run fails at 1.111 ns in every configuration that runs it::
 

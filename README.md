@@ -26,7 +26,8 @@ checked at 900 MHz. Run 34, `make signoff` on a fresh clone of commit 404782c
   bench, coverage, mutants and gate simulation open and the record failed. The
   record file lacked one figure of this configuration (timed endpoints), which the
   run that renewed it had left out. It was recorded afterwards on run 34's clone
-  (79,782 endpoints, as at 800 MHz) by `--record --only constrained`. Timing, layout, power and drop
+  (79,782 endpoints, as at 800 MHz) by `--record --only constrained`, and
+  `--only constrained,record` then passed. Timing, layout, power and drop
   pass at 900 MHz. The open rows in `signoff/pending` are one run of the
   locked testbench, which counts the specification's 8.2 us refresh bound as
   6,554 core cycles and so waits only 7.3 us at 1.111 ns, and the coverage,
