@@ -1246,9 +1246,13 @@ module gypsum_qm_tb;
     status_check(7);
   endtask
 
+  // Refresh bound and the window run's deadline, in time
+  localparam real REFRESH_BOUND_NS = 8192.0;
+  localparam real REFRESH_DEADLINE_NS = 8692.5;
+
   // Window overflow under a busy lane, then refresh convergence within 8.2 us
   task automatic test_window();
-    int deadline, mismatches, checked, drops;
+    int refresh_cycles, flight_cycles, deadline, mismatches, checked, drops;
     logic [31:0] value;
     link_mask = 1;
     partners_token_queues(8);
@@ -1289,9 +1293,17 @@ module gypsum_qm_tb;
     reg_write(R_LINK_ERRORS + 0, 32'h0000_0001);
     reg_expect(R_LINK_ERRORS + 0, 0, "LINK_ERRORS 0 after a write");
 
-    // The specification bounds this at 512 pairs x 8 messages x 2 ns = 8.2 us (6,554 cycles), and
-    // the last report may still be on its way for a few hundred cycles.
-    deadline = model.last_local_change + 6554 + 400;
+    // The specification bounds this at 512 pairs x 8 messages x 2 ns = 8,192 ns, counted here in
+    // whole core cycles of the period given. The lanes do not run on core_clk, so a fixed count
+    // would judge too early at a shorter period. The last report may still be on its way: it gets
+    // the rest of 8,692.5 ns (6,554 + 400 cycles at 1.25 ns), so that no period judges later.
+    refresh_cycles = $rtoi(REFRESH_BOUND_NS / core_period);
+    if (refresh_cycles * core_period < REFRESH_BOUND_NS)
+      refresh_cycles++;
+    flight_cycles = $rtoi((REFRESH_DEADLINE_NS - refresh_cycles * core_period) / core_period);
+    deadline = model.last_local_change + refresh_cycles + flight_cycles;
+    $display("bench: refresh deadline %0d + %0d core cycles (%0.1f ns) after the last local change at cycle %0d",
+             refresh_cycles, flight_cycles, (refresh_cycles + flight_cycles) * core_period, model.last_local_change);
     while (cycle < deadline)
       @(negedge core_clk);
     mismatches = 0;
