@@ -1033,3 +1033,11 @@ constraints follow from the same rules with the shorter period.
 
 The shift mode runs every clock at 10 ns in both grades and keeps its one set of
 constraints. The 900 MHz grade adds no timing exception.
+
+The testbench is given the core_clk period (``+period_ns``) and counts every time
+bound of this specification from it. The refresh bound is the one that the lanes pace
+and not core_clk: the window run judges the partners' shadows 8,192 ns after the last
+local change, rounded up to whole core cycles, plus the rest of 8,692.5 ns for the last
+report in flight. That is 6,554 + 400 cycles at 1.25 ns and 7,374 + 450 at 1.111 ns.
+Every other bound in the bench is specified in core cycles, or is a time-out that a
+shorter period only makes stricter.

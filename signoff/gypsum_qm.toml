@@ -102,3 +102,8 @@ reason = "the ring access and its response are held and read only after the requ
 [[timing.offset]]
 name = ["u_link*.u_lane_rx.capture_*"]
 reason = "each lane's 33 capture flops sit on a short local spine at their pins, apart from the rest of the lane clock's tree, so that the lane's data-to-clock spread at the pins stays within 60 ps; the rest of the domain is reached through the crossing FIFO"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/refresh_half_rate.patch"
+fails = "bench:run/test=window,seed=6"
