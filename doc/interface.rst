@@ -384,6 +384,13 @@ cleared by a write of any value.
      - RO, W clears
      - 0
      - bytes refused (32 bits, saturating)
+   * - 0x0007
+     - ECC_ADDRESS
+     - RO, W clears
+     - 0
+     - from release 1.2: [12:0] cell pointer of the first link word found
+       uncorrectable or with a wrong tag, [13] found by a free-list refill (1) or
+       a dequeue (0), [31] valid; other bits 0. Before release 1.2, unused
    * - 0x0008 + k
      - LINK_ERRORS k
      - RO, W clears
@@ -417,6 +424,38 @@ cleared by a write of any value.
      - RO
      - 0
      - [15:0] shadow of link 1's partner, [31:16] shadow of link 2's partner
+
+First uncorrectable word
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, ECC_ADDRESS keeps the cell of the first link word that
+ECC_UNCORRECTED counted since the register was last cleared, so that software can
+fence the cell off. A find is a link word read by a dequeue or a SKIP walk step
+with a double-bit error, a queue tag that does not match or the state FREE, or a
+link word read by a free-list refill with a double-bit error or a state other than
+FREE. The pointer is the cell's own ({row, slice}): the dequeued head or walked
+cell, or the free-list row that the refill read. A head/tail parity error counts
+in ECC_UNCORRECTED but is not a link word, and ECC_ADDRESS ignores it.
+
+The first find sets [31] and the register then holds until it is cleared. A write
+of any value clears it, and core reset clears it. The other resets leave it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finds that meet
+     - outcome
+   * - finds in several slices in the same cycle
+     - the lowest slice number is kept
+   * - a dequeue's find and a refill's find in one slice in the same cycle
+     - the dequeue's is kept ([13] = 0)
+   * - a find and a clear in the same cycle
+     - the clear acts first, so the find is kept and the register is valid
+   * - a find while the register is valid
+     - ignored; ECC_UNCORRECTED still counts it
+
+ECC_ADDRESS takes a find one cycle before ECC_UNCORRECTED counts it, so a read
+that shows the count also shows the register valid, unless a clear came between.
 
 Register ring
 ~~~~~~~~~~~~~

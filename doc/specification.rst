@@ -193,6 +193,38 @@ slice as if newly issued. One free return a cycle goes to its slice's pool.
 An enqueue also needs its ledger bank: the ledger accepts one admission a cycle,
 always ahead of the bank's other sources.
 
+First uncorrectable word
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the register block keeps ECC_ADDRESS (*Gypsum-QM interface*,
+Registers). Each slice reports a find in the cycle after its counting pulse was
+computed, that is, one cycle after the bad word was in s3 or in the refill read.
+The dequeue's find is registered from the s3 stage. The refill's find is not: the
+slice compares its registered uncorrectable count with a registered copy of the
+count's dequeue and parity part, so the decoder's verdict is taken from the count
+and the decoder is not repeated. The pointers are still in place one cycle later,
+the dequeue's in ``back_head`` (a bad word does not move the head) and the
+refill's in ``refill_hold_row`` (no refill starts in the cycle after a refill
+read), and both facts are asserted in the RTL. The engine passes on the lowest
+slice's find, with the dequeue's ahead of the refill's within a slice, and the
+register block takes it when ECC_ADDRESS is not valid or is being cleared in the
+same cycle.
+
+Release 1.2 was made as an ECO on the routed layout of release 1.1.1, so the
+logic above taps registers that the layout already had and adds 23 flops (two a
+slice and 15 in the register block).
+
+The testbench checks ECC_ADDRESS in these cases: a double-bit error injected into
+a known cell and that cell dequeued; a second uncorrectable word before a clear,
+which leaves the first held, and one after the clear, which is captured; a find
+by a free-list refill, which sets bit 13; a core reset in the middle of traffic,
+after which the register reads 0; and the ring and lane resets, which leave it
+alone. Finds in two slices in one cycle, and a find in the cycle of a clear, can
+not be timed from the ports, because a find follows a dequeue by a fixed number of
+cycles but a refill follows the pool's fill and a clear follows the ring's
+handshake. Both are covered by assertions in the RTL, in every run of the bench
+and of the netlists.
+
 Ledger
 ------
 
@@ -761,6 +793,10 @@ Engine and ring
    * - ecc_corrected, ecc_uncorrected, seq_error
      - engine
      - one-cycle counting pulses
+   * - ecc_find, ecc_find_refill, ecc_find_pointer[12:0]
+     - engine
+     - from release 1.2: a link word found bad in this cycle, whether the refill
+       found it, and its cell pointer (comb, from the slices' flops)
    * - admit_bytes_valid, refuse_bytes_valid, bytes[15:0]
      - engine
      - byte counts to add, in the cycle of the answer
