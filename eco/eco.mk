@@ -45,7 +45,7 @@ $(ECO)/patch/patch.tcl: $(ECO)/patch.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 flow/eco_netlist.py --lef $(ECO_LEFS) --liberty $(ECO_LIBS) --layout $(BACKEND)/final/6_final.v \
 	  --new $(ECO)/synth/synth.v --keep-out '$(ECO_KEEP_OUT)' --tcl $@ --report $(@D)/patch_report.txt \
-	  --frozen $(@D)/frozen.toml
+	  --frozen $(@D)/frozen.toml --mapping $(@D)/mapping.txt
 
 eco-patch: $(ECO)/patch/patch.tcl
 

@@ -2,12 +2,13 @@
 # Functional ECO: the patch that turns the routed netlist into the resynthesized one
 #
 # Both netlists are simulated on the same random values at every register, macro and input port. An end
-# (a register's or macro's data input, a clock gate's enable, an output port) whose values differ has
-# changed. The fan-in cones of the changed ends are copied from the new netlist, except where a net of the
-# new netlist has the values of a net that the layout already has, which is then used as it is. The gates
-# that no longer drive anything are swept. The result is a Tcl file of lists that the ECO stage applies.
-# Random values can only suggest that two nets are equal, so the patched layout is proved equal to the RTL
-# afterwards.
+# (a register's or macro's data input, a clock gate's enable, an output port) whose values differ, or whose
+# cone reads a new register, has changed. The fan-in cones of the changed ends are copied from the new
+# netlist, except where a net of the new netlist equals a net that the layout already has, which is then
+# used as it is. Two nets count as equal only over every combination of their inputs, so only nets of at most
+# 18 inputs are taken: random values alone missed a read decode that differed at a handful of
+# addresses. The gates that no longer drive anything are swept. The result is a Tcl file of lists that the
+# ECO stage applies, and the layout is proved equal to the RTL afterwards.
 
 import argparse
 import gzip
@@ -49,13 +50,13 @@ def read_lef_pins(paths):
 def compile_function(text):
     expression = text.replace("!", " ~").replace("*", "&").replace("+", "|").strip()
     if expression.strip() in ("1", "0"):
-        value = MASK if expression.strip() == "1" else 0
+        value = -1 if expression.strip() == "1" else 0
         return [], (lambda values, v=value: v)
     names = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", expression)))
     code = compile(expression, "<liberty>", "eval")
 
     def evaluate(values, code=code, names=names):
-        return eval(code, {}, dict(zip(names, values))) & MASK
+        return eval(code, {}, dict(zip(names, values)))
 
     return names, evaluate
 
@@ -238,7 +239,7 @@ class Netlist:
             if pending:
                 stack.extend(pending)
                 continue
-            self.values[current] = evaluate([self.values[pins[name]] for name in names])
+            self.values[current] = evaluate([self.values[pins[name]] for name in names]) & MASK
             stack.pop()
         return self.values[net]
 
@@ -330,6 +331,7 @@ def main():
     parser.add_argument("--keep-out", default="", help="regular expression of instances whose nets are not reused")
     parser.add_argument("--scan-ports", default="^scan_out", help="output ports that scan stitching drives")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--mapping", default="", help="file of the new netlist's nets taken for the layout's")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--frozen", required=True, help="TOML of the sign-off's exceptions to the frozen layout")
@@ -411,6 +413,7 @@ def main():
 
     # Cones of the changed ends, copied where the layout has no equal net
     mapped = {}
+    reasons = {}
     cells = []
     nets = []
     serial = 0
@@ -425,13 +428,16 @@ def main():
                 continue
             instance, pin = new.driver[current]
             value = new.value(current, boundary_seed)
-            if value in by_value and new.support(current) == layout.support(by_value[value]):
-                mapped[current] = by_value[value]
-                stack.pop()
-                continue
-            match = exact_match(current) if instance != "port" and instance not in new.boundary else None
+            match = None
+            if value in by_value and new.support(current) == layout.support(by_value[value]) and \
+                    len(new.support(current)) <= EXACT_SUPPORT and \
+                    new.exhaustive(current) == layout.exhaustive(by_value[value]):
+                match = by_value[value]
+            elif instance != "port" and instance not in new.boundary:
+                match = exact_match(current)
             if match:
                 mapped[current] = match
+                reasons[current] = "equal"
                 stack.pop()
                 continue
             if instance == "port":
@@ -563,6 +569,11 @@ def main():
         for name in [name for name, _, _ in registers] + sorted(swept):
             out.write(f"  '{name}',\n")
         out.write("]\n")
+
+    if args.mapping:
+        with open(args.mapping, "w") as out:
+            for net, reason in sorted(reasons.items()):
+                out.write(f"{net} {mapped[net]} {reason}\n")
 
     with open(args.report, "w") as out:
         out.write(f"ends compared: {len(new_ends)}\n")
