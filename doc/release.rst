@@ -1,6 +1,27 @@
 Gypsum-QM releases
 ==================
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 00d268f: release 1.1's layout with the testbench's refresh bound
+counted in time, and both grades signed off. Run 35 was ``make signoff THREADS=6`` on a
+fresh clone of 00d268f. It gave SIGNOFF PASS at 800 MHz and at 900 MHz (30 checks passed, 4
+not applicable, at each), and every own script and view check passed. The final DEF and
+netlist equal run 34's byte for byte, so the figures of release 1.1 stand.
+
+- The fault: the window run judged the partners' shadows 6,554 + 400 core cycles after the
+  last local change. That is the specification's 8.2 us refresh bound at 1.25 ns only; the
+  walk is paced by the lanes, so at 1.111 ns the run judged at 7.3 us and failed, and with
+  it coverage, mutants and the netlist simulations of the 900 MHz configuration.
+- The correction: the bound (8,192 ns) is counted in whole core cycles of the period the
+  bench is given, plus the rest of 8,692.5 ns for the last report in flight. That is 6,554 +
+  400 cycles at 1.25 ns, as released, and 7,374 + 450 at 1.111 ns. No other count of the
+  bench changed.
+- The bad case: ``tests/faults/refresh_half_rate.patch`` gives the refresh slot one message in
+  16. It is a ``[[fault]]`` of both configurations, and in run 35 it failed the window run at
+  both grades with 16 queues not converged.
+
 Release 1.1
 -----------
 

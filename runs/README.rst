@@ -48,6 +48,7 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 32    none      900 timing    +10.6 s   0 s       +1.9 s    n/a        0 r       n/a
 33    none      900 timing    +7.5 s    0 s       +7.2 s    n/a        0 r       n/a
 34    404782c   sign-off      +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,458
+35    00d268f   sign-off      +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,458
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -85,6 +86,9 @@ Records:
   stage's picture of run 34, reduced to 720 pixels by ImageMagick.
 * ``speed_grade.rst``: runs 26 to 34, the 900 MHz speed grade: the paths that missed on release 1.0's
   layout, the layout built for 900 MHz, and the transmit lanes' balance.
+* ``bench_refresh_bound.rst``: run 35 (release 1.1.1), the window run's refresh deadline counted in
+  time, the planted fault that halves the refresh rate, and both grades signed off; excerpts in
+  ``run35/``.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.

@@ -16,32 +16,20 @@ adapters along the notch that holds the die-to-die PHY.
 
 ## Status
 
-The block is built for 900 MHz, and its layout is signed off at 800 MHz and
-checked at 900 MHz. Run 34, `make signoff` on a fresh clone of commit 404782c
-(release 1.1, `doc/release.rst`), gave:
+The block is built for 900 MHz, and its layout is **signed off at both grades**. Run 35,
+`make signoff THREADS=6` on a fresh clone of commit 00d268f (release 1.1.1,
+`doc/release.rst`), gave **SIGNOFF PASS** at 800 MHz (`signoff/gypsum_qm.toml`) and at 900
+MHz (`signoff/gypsum_qm_900.toml`), 30 checks passed and 4 not applicable at each. Its
+final DEF and netlist equal those of run 34 (release 1.1, 404782c) byte for byte. Release
+1.1.1 corrected the testbench, which had counted the specification's 8.2 us refresh bound
+as 6,554 core cycles and so judged too early at 1.111 ns; it now counts the bound from the
+period it is given. Every one of the project's own scripts and view checks passed in run 35.
 
-- at 800 MHz (`signoff/gypsum_qm.toml`): **SIGNOFF PASS**, 29 checks passed and 5
-  not applicable;
-- at 900 MHz (`signoff/gypsum_qm_900.toml`): SIGNOFF FAIL, 24 checks passed, with
-  bench, coverage, mutants and gate simulation open and the record failed. The
-  record file lacked one figure of this configuration (timed endpoints), which the
-  run that renewed it had left out. It was recorded afterwards on run 34's clone
-  (79,782 endpoints, as at 800 MHz) by `--record --only constrained`, and
-  `--only constrained,record` then passed. Timing, layout, power and drop
-  pass at 900 MHz. The open rows in `signoff/pending` are one run of the
-  locked testbench, which counts the specification's 8.2 us refresh bound as
-  6,554 core cycles and so waits only 7.3 us at 1.111 ns, and the coverage,
-  mutant and netlist-simulation checks that need that run to pass. With the bound
-  waited in full the run passes at 1.111 ns (a probe outside the project). The
-  900 MHz grade is therefore **not signed off** until the testbench counts the
-  bound in time.
-
-Every one of the project's own scripts and view checks passed in run 34. Release
-1.0.1 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay buildable from their
-commits, for the 800 MHz layout of those releases. The figures below come from run
-34; later commits change documents and the record file only. RTL freeze: commit 43e3dbd, the last RTL
-change. The flow ran at six threads; at a fixed thread count it repeats exactly.
-Runs are recorded in `runs/`.
+Release 1.1 (404782c, run 34), 1.0.1 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay
+buildable from their commits. The layout figures below come from run 34, which run 35
+repeats exactly, and the function figures from run 35. Later commits add the ECO of
+release 1.2, which is work in progress, and documents; the 1.1.1 build is unchanged by them. RTL freeze: commit 43e3dbd, the last RTL change. The flow ran at six
+threads; at a fixed thread count it repeats exactly. Runs are recorded in `runs/`.
 
 | target | limit | 800 MHz, SS | 800 MHz, FF | 900 MHz, SS | 900 MHz, FF |
 |---|---|---|---|---|---|
@@ -61,8 +49,8 @@ Runs are recorded in `runs/`.
 | router violations, DRC, LVS | none | 0; DRC clean; LVS pass | | as at 800 | |
 | power, workload activity | (no limit) | 153.1 mW | | 163.6 mW | |
 | die area (bounding box) | <= 76,736 um2 | 76,735 um2 | | as at 800 | |
-| coverage, lines / branches | 90% | 99.3% / 98.7% | | open (testbench) | |
-| mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | | open (testbench) | |
+| coverage, lines / branches | 90% | 99.3% / 98.7% | | 99.3% / 98.7% | |
+| mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | | 27 / 17 | |
 
 One layout serves both grades, so every figure that the core clock does not set is
 the same at 800 and 900 MHz. The worst setup and hold at SS are on the transmit
@@ -76,7 +64,7 @@ The block is one flat level, so the sign-off command's timing is already flat an
 the project keeps no separate flat-timing script. The project's own scripts (clock
 tree, lanes, SLVT share, scan shift through all ten chains, four-state outputs after
 reset) ran with the 900 MHz constraints, and they and the checks of the hand-off
-views all passed in run 34: the Liberty models against flat timing at SS, TT and FF
+views all passed in runs 34 and 35: the Liberty models against flat timing at SS, TT and FF
 (`make views-check`, within 2.7 ps), the delivered constraints against the flow's on
 every port (`make sdc-check`, within 0.01 ps), and the abstract against the final DEF
 (`make abstract-check`). Each is seen to fail on its bad inputs in `tests/cases/`
@@ -84,7 +72,6 @@ every port (`make sdc-check`, within 0.01 ps), and the abstract against the fina
 
 What is left, with its reason:
 
-- The 900 MHz grade is open on the locked testbench's refresh bound, as above.
 - The route is judged robust on runs 18 to 34, not on a sweep of seeds. Run 19
   needed the ECO stage's extra router pass at a token-memory pin, and run 30 (a
   trial) ended with three router violations.
@@ -107,7 +94,7 @@ design off), the synthesis, layout, simulation and equivalence tools named in
     make sdc-check   # the delivered constraints against the flow's, timed on the final layout; sdc-cases for bad files
     make abstract-check # the abstract LEF against the final DEF; abstract-cases for bad abstracts
     make signoff     # the level from the RTL, the sign-off command at 800 and at 900 MHz, own measurements,
-                     # the views and their checks; runs 25 and 34 were make signoff THREADS=6
+                     # the views and their checks; runs 25, 34 and 35 were make signoff THREADS=6
     make model       # the Murphi models, outside CI
 
 CI (`.ci/run`) runs `make ci`.
