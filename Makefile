@@ -119,7 +119,7 @@ signoff: final eco-final
 	signoff run signoff/$(TOP)_eco_900.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k measure backend-cases || status=1; \
 	$(MAKE) -k measure eco-equiv $(ECO_MEASURE) || status=1; \
-	$(MAKE) -k views $(VIEW_CHECKS) FINAL=$(ECO_FINAL) || status=1; \
+	$(MAKE) -k views $(VIEW_CHECKS) || status=1; \
 	exit $$status
 
 # Continuous integration

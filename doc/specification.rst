@@ -175,9 +175,14 @@ counter (rows never used since reset, 0 to 2,047), else nowhere: the pool is
 refilled from the free list in spare link-memory cycles whenever it holds fewer
 than 8 pointers and the free list is not empty, and an append that finds too few
 pointers in pool and counter together is refused. Free returns from deq_free, SKIP
-cells and released placeholders enter the pool, and when it holds 16 the oldest is
-spilled to the free list in a spare cycle. The pool, the counter and the free list
-always hold exactly the pointers that no queue, token or scheduler owns.
+cells and released placeholders enter the pool, and when it holds 10 or more the oldest
+is spilled to the free list in a spare cycle. deq_free and new dequeues wait while the
+pool holds 10, so the 6 spare places take the pointers that dequeues under way still
+return. The pool, the counter and the free list always hold exactly the pointers that no
+queue, token or scheduler owns, with one exception: a refill that reads a bad word (a
+double-bit error, or a state other than FREE) counts it in ECC_UNCORRECTED and drops the
+rest of the free list, whose next pointer it cannot trust. Those cells are lost until
+core reset.
 
 Issue
 ~~~~~
@@ -214,16 +219,27 @@ Release 1.2 was made as an ECO on the routed layout of release 1.1.1, so the
 logic above taps registers that the layout already had and adds 23 flops (two a
 slice and 15 in the register block).
 
-The testbench checks ECC_ADDRESS in these cases: a double-bit error injected into
-a known cell and that cell dequeued; a second uncorrectable word before a clear,
-which leaves the first held, and one after the clear, which is captured; a find
-by a free-list refill, which sets bit 13; a core reset in the middle of traffic,
-after which the register reads 0; and the ring and lane resets, which leave it
-alone. Finds in two slices in one cycle, and a find in the cycle of a clear, can
-not be timed from the ports, because a find follows a dequeue by a fixed number of
-cycles but a refill follows the pool's fill and a clear follows the ring's
-handshake. Both are covered by assertions in the RTL, in every run of the bench
-and of the netlists.
+The testbench checks ECC_ADDRESS in these cases:
+
+- a double-bit error injected into a known cell and that cell dequeued;
+- a second uncorrectable word before a clear, which leaves the first held, and one
+  after the clear, which is captured;
+- a find by a free-list refill, which sets bit 13;
+- a find in the cycle of a clear, from an empty register and from one that holds an
+  earlier find, and a find one cycle before a clear, which is cleared;
+- a refill's find in slice 0 and a dequeue's find in slice 3 in one cycle, and the
+  other way round, which both keep slice 0's;
+- a core reset in the middle of traffic, after which a read carried out in the first
+  core cycle out of reset returns 0;
+- the ring reset and the lane resets, which leave it alone.
+
+The bench times the same-cycle cases by measuring, with reads of the register, the
+offsets at which a dequeue and a refill land their finds in the cycle that a ring
+write acts. A dequeue's find and a refill's find in one slice in the same cycle are
+not timed by the bench, because the issue rules keep an append and a dequeue of one
+slice apart. That case, and the order of finds over all four slices and against a
+clear, are also covered by assertions in the RTL, in every run of the bench and of the
+netlists.
 
 Ledger
 ------

@@ -36,7 +36,7 @@ index 03e3359..323f593 100644
      .admit_bytes_valid  (admit_bytes_valid),
      .refuse_bytes_valid (refuse_bytes_valid),
 diff --git a/rtl/qm_engine.sv b/rtl/qm_engine.sv
-index bcb4fdf..667ce82 100644
+index bcb4fdf..09be6f9 100644
 --- a/rtl/qm_engine.sv
 +++ b/rtl/qm_engine.sv
 @@ -62,6 +62,9 @@ module qm_engine (
@@ -77,7 +77,7 @@ index bcb4fdf..667ce82 100644
 +    end
 +  end
 +
-+  // The bench cannot make two slices find in one cycle, so the order is asserted.
++  // Lowest slice first, whatever finds meet
 +  for (genvar slice = 0; slice < 4; slice++) begin : g_find_order
 +    assert property (@(posedge clk) disable iff (rst)
 +      slice_ecc_find[slice] && (slice_ecc_find & 4'((1 << slice) - 1)) == 4'd0 |->
@@ -162,7 +162,7 @@ index 4d6ee94..0628514 100644
      .admit_bytes_valid  (admit_bytes_valid),
      .refuse_bytes_valid (refuse_bytes_valid),
 diff --git a/rtl/qm_ring_registers.sv b/rtl/qm_ring_registers.sv
-index b317e57..31de8ff 100644
+index b317e57..5817155 100644
 --- a/rtl/qm_ring_registers.sv
 +++ b/rtl/qm_ring_registers.sv
 @@ -24,6 +24,9 @@ module qm_ring_registers (
@@ -218,7 +218,7 @@ index b317e57..31de8ff 100644
 +    end
 +  end
 +
-+  // The bench cannot time a find into the cycle of a ring write, so this case is asserted.
++  // A find in the cycle of a clear is kept
 +  assert property (@(posedge clk) disable iff (rst)
 +    ecc_find && ecc_address_clear |=> ecc_address_valid &&
 +      {ecc_address_refill, ecc_address_pointer} == $past({ecc_find_refill, ecc_find_pointer}))
@@ -236,7 +236,7 @@ index b317e57..31de8ff 100644
        ADDR_LEDGER_QUERY:    read_value = {query_done, 21'd0, qry_queue};
        ADDR_LEDGER_LO:       read_value = ledger_entry[31:0];
 diff --git a/rtl/qm_slice.sv b/rtl/qm_slice.sv
-index c3b5a55..9f93239 100644
+index c3b5a55..6f8fed6 100644
 --- a/rtl/qm_slice.sv
 +++ b/rtl/qm_slice.sv
 @@ -52,7 +52,10 @@ module qm_slice #(
@@ -251,7 +251,7 @@ index c3b5a55..9f93239 100644
  );
  
    import qm_pkg::*;
-@@ -615,6 +618,32 @@ module qm_slice #(
+@@ -615,6 +618,38 @@ module qm_slice #(
      end
    end
  
@@ -276,6 +276,12 @@ index c3b5a55..9f93239 100644
 +    else $error("a bad head's pointer is not in back_head");
 +  assert property (@(posedge clk) disable iff (rst) refill_inflight |=> $stable(refill_hold_row))
 +    else $error("refill_hold_row changed after a refill read");
++
++  // A dequeue's find and a refill's find in one cycle keep the dequeue's
++  assert property (@(posedge clk) disable iff (rst)
++    find_dequeue && ecc_uncorrected != {1'b0, find_counted} |->
++      !ecc_find_refill && ecc_find_pointer == {back_head[12:2], SLICE})
++    else $error("a refill's find took the place of a dequeue's");
 +
 +  assign ecc_find = find_dequeue || ecc_uncorrected != {1'b0, find_counted};
 +  assign ecc_find_refill = !find_dequeue;

@@ -584,6 +584,11 @@ def main():
         out.write(f"gates copied: {len(cells)}\n")
         out.write(f"nets reused: {len(set(mapped.values()) - set(nets))}\n")
         out.write(f"gates swept: {len(swept)}\n")
+        touched = set(nets) | reused
+        touched.update(layout.instances[instance][1][pin] for instance, pin, _ in rewired)
+        for name in swept:
+            touched.update(layout.instances[name][1].values())
+        out.write(f"nets connected or disconnected: {len(touched)}\n")
         for name in swept:
             out.write(f"  swept {name} {layout.instances[name][0]}\n")
         for copy, cell, source, connections in cells:

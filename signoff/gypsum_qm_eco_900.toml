@@ -120,3 +120,28 @@ reason = "release 1.2 adds ECC_ADDRESS as an ECO: new and resized cells are plac
 [[rebuilt]]
 committed = "signoff/gypsum_qm_eco_frozen.toml"
 built = "build/eco/patch/frozen.toml"
+
+# Size of the ECO, set from the patch of the resynthesized RTL before the layout step: 23 new
+# registers and 325 copied gates, with a tenth more for repair buffers; the 190 swept gates; no
+# cell of the released layout resized or moved; the 1,117 nets that the patch connects or
+# disconnects, with a quarter more for the clock leaves, scan enables, chain links and the
+# neighbours that the router takes up again.
+[[goal]]
+figure = "cells_added"
+max = 383
+
+[[goal]]
+figure = "cells_removed"
+max = 190
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400

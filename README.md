@@ -84,17 +84,21 @@ design off), the synthesis, layout, simulation and equivalence tools named in
 `make model` also needs the Debian package rumur.
 
     make ci          # the test command: sign-off of lock, design, bench, coverage and mutants
-                     # (lock, design and bench at 900 MHz), then the flow through placement with
+                     # (lock, design and bench at 900 MHz and of the ECO), then the flow through placement with
                      # equivalence, the early sign-off of both grades and the floorplan check
     make place       # synthesis, floorplan and placement
     make final       # clock trees, routing, the ECO stage and the final layout with its GDS
     make ir-estimate # static IR drop of the placed design, from an earlier sign-off power report
-    make views       # the hand-off views of the final layout in build/views (abstract, Liberty, SPEF, ...)
+    make eco-final   # release 1.2: the ECC_ADDRESS patches of eco/ on a copy of the RTL and testbench, their
+                     # synthesis, the netlist patch and the functional ECO on the routed layout, with its GDS
+    make eco-equiv   # the ECO's final netlist proved equal to the patched RTL
+    make views       # the hand-off views of the delivered (ECO) layout in build/views (abstract, Liberty, SPEF, ...)
     make views-check # the Liberty models against flat timing at SS, TT and FF; views-cases shows it failing on bad models
     make sdc-check   # the delivered constraints against the flow's, timed on the final layout; sdc-cases for bad files
     make abstract-check # the abstract LEF against the final DEF; abstract-cases for bad abstracts
-    make signoff     # the level from the RTL, the sign-off command at 800 and at 900 MHz, own measurements,
-                     # the views and their checks; runs 25, 34 and 35 were make signoff THREADS=6
+    make signoff     # the level from the RTL and the ECO on it, the sign-off command on both at 800 and at
+                     # 900 MHz, own measurements of both, the ECO's equivalence, the views and their checks;
+                     # runs 25, 34 and 35 were make signoff THREADS=6
     make model       # the Murphi models, outside CI
 
 CI (`.ci/run`) runs `make ci`.
