@@ -35,3 +35,39 @@ gypsum_qm_900,setup_slack_ns,0.007494
 gypsum_qm_900,synth_cells,76663
 gypsum_qm_900,timed_endpoints,79782
 gypsum_qm_900,wire_length_um,705447
+gypsum_qm_eco,bench_admit_cycles,4
+gypsum_qm_eco,bench_deq_per_kcycle,1000
+gypsum_qm_eco,bench_enq_per_kcycle,1000
+gypsum_qm_eco,bench_lane_msgs_per_kcycle,500
+gypsum_qm_eco,cell_area_um2,14343.6
+gypsum_qm_eco,core_area_um2,75518.9
+gypsum_qm_eco,die_area_um2,76735.2
+gypsum_qm_eco,excepted_endpoints,2578
+gypsum_qm_eco,exceptions,34
+gypsum_qm_eco,hold_slack_ns,0.00718
+gypsum_qm_eco,max_delays_ns,12.25
+gypsum_qm_eco,multicycles,-1
+gypsum_qm_eco,period_ns,1.25
+gypsum_qm_eco,power_mw,152.978
+gypsum_qm_eco,setup_slack_ns,0.007494
+gypsum_qm_eco,synth_cells,76586
+gypsum_qm_eco,timed_endpoints,79874
+gypsum_qm_eco,wire_length_um,713663
+gypsum_qm_eco_900,bench_admit_cycles,4
+gypsum_qm_eco_900,bench_deq_per_kcycle,1000
+gypsum_qm_eco_900,bench_enq_per_kcycle,1000
+gypsum_qm_eco_900,bench_lane_msgs_per_kcycle,500
+gypsum_qm_eco_900,cell_area_um2,14343.6
+gypsum_qm_eco_900,core_area_um2,75518.9
+gypsum_qm_eco_900,die_area_um2,76735.2
+gypsum_qm_eco_900,excepted_endpoints,2578
+gypsum_qm_eco_900,exceptions,34
+gypsum_qm_eco_900,hold_slack_ns,0.00718
+gypsum_qm_eco_900,max_delays_ns,12.111
+gypsum_qm_eco_900,multicycles,-1
+gypsum_qm_eco_900,period_ns,1.111
+gypsum_qm_eco_900,power_mw,163.451
+gypsum_qm_eco_900,setup_slack_ns,0.007494
+gypsum_qm_eco_900,synth_cells,76586
+gypsum_qm_eco_900,timed_endpoints,79874
+gypsum_qm_eco_900,wire_length_um,713663
