@@ -50,7 +50,10 @@ $(ECO)/patch/patch.tcl: $(ECO)/patch.stamp
 eco-patch: $(ECO)/patch/patch.tcl
 
 # The ECO on the routed database
-ECO_LAYOUT_INPUTS := $(ECO)/patch/patch.tcl $(BACKEND)/final/6_final.odb $(SCAN_CHAINS) $(FUNC_SDC) $(SHIFT_SDC) \
+# The chain report is the released layout's, named here and not by SCAN_CHAINS, which make signoff sets to the
+# ECO's own report for the scan shift simulation of the ECO's netlist.
+ECO_CHAINS_BASE := $(BUILD)/place/scan_chains.txt
+ECO_LAYOUT_INPUTS := $(ECO)/patch/patch.tcl $(BACKEND)/final/6_final.odb $(ECO_CHAINS_BASE) $(FUNC_SDC) $(SHIFT_SDC) \
   flow/settings.tcl flow/scan.tcl flow/eco_function.tcl
 $(ECO)/layout.stamp: $(ECO)/patch/patch.tcl FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
@@ -58,7 +61,7 @@ $(ECO)/layout.stamp: $(ECO)/patch/patch.tcl FORCE
 $(ECO)/layout/7_eco.odb: $(ECO)/layout.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call layout,flow/eco_function.tcl,$(@D)/eco.log,FLOW_DB=$(BACKEND)/final/6_final.odb ECO_PATCH=$(ECO)/patch/patch.tcl \
-	  ECO_CHAINS_IN=$(SCAN_CHAINS) $(STAGE_MODES) FLOW_OUT=$(@D))
+	  ECO_CHAINS_IN=$(ECO_CHAINS_BASE) $(STAGE_MODES) FLOW_OUT=$(@D))
 	grep "^eco_function:" $(@D)/eco.log
 
 eco-layout: $(ECO)/layout/7_eco.odb
