@@ -49,6 +49,9 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 33    none      900 timing    +7.5 s    0 s       +7.2 s    n/a        0 r       n/a
 34    404782c   sign-off      +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,458
 35    00d268f   sign-off      +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,458
+36    acf65cb   ECO sign-off  +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,482
+37    0c9f782   sign-off      +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,482
+38    9b44902   equivalence   n/a       n/a       n/a       n/a        n/a       n/a
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -68,7 +71,13 @@ routing stage and cleared by the ECO stage's router pass. Area is sign-off's cel
 macros. From run 26 on, ``s`` is the sign-off command's figure for the 900 MHz configuration, and ``900
 timing`` is ``--only slack,clocks,electrical,routing`` (run 26 also sdc, constrained and exceptions) on
 that run's layout; run 26 timed run 24's layout. Runs 27 to 33 were built in a working tree with the 900
-MHz constraints, and their scripts are those of 615ffbf for run 33 and earlier states of them before.
+MHz constraints, and their scripts are those of 615ffbf for run 33 and earlier states of them before. Runs 36 to 38 are release 1.2's ECO, and their
+figures are the ECO layout's (release 1.1.1's of run 37 equal run 35's). Run 36 was ``make final
+eco-final THREADS=6`` on a fresh clone of acf65cb and both ECO configurations with ``--record``. Run
+37 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of 0c9f782; the target failed
+after all four sign-off runs had passed, since its measuring step restarted the ECO layout and the
+ECO's equivalence proof did not run. Run 38 was that step again, ``make -k measure eco-equiv`` with
+the ECO's files, on run 37's clone at 9b44902.
 
 Records:
 
@@ -82,13 +91,18 @@ Records:
 * ``route_robustness.rst``: the open net of run 15 and the V0.M1.AUX.3 markers of run 14, from one
   cause: signals routed on M1.
 * ``power_grid.rst``: the grid trials at placement and the static drop from 7.2% to under 2%.
-* ``run24/``, ``run34/``: excerpts of those runs' sign-off and own reports. ``layout.png`` is the final
-  stage's picture of run 34, reduced to 720 pixels by ImageMagick.
+* ``run24/``, ``run34/``: excerpts of those runs' sign-off and own reports. ``layout.png`` was the final
+  stage's picture of run 34 until release 1.2.
 * ``speed_grade.rst``: runs 26 to 34, the 900 MHz speed grade: the paths that missed on release 1.0's
   layout, the layout built for 900 MHz, and the transmit lanes' balance.
 * ``bench_refresh_bound.rst``: run 35 (release 1.1.1), the window run's refresh deadline counted in
   time, the planted fault that halves the refresh rate, and both grades signed off; excerpts in
   ``run35/``.
+* ``eco_ecc_address.rst``: runs 36 to 38, release 1.2: the ECC_ADDRESS register as a functional ECO
+  on the routed layout of release 1.1.1, its size against its goals, the worst paths before and
+  after, the ports, what failed on the way, and the mutants drawn in the new logic; excerpts in
+  ``run36/`` (mutant draws with other seeds) and ``run37/``. ``layout.png`` is now the ECO's final
+  picture of run 37, reduced to 720 pixels by ImageMagick.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.

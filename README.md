@@ -6,30 +6,43 @@ threshold on the queue's depth summed over all four dies, and tokens, confirms a
 depth reports exchanged with the three partner dies over source-synchronous lanes.
 It is one flat ASAP7 block, `gypsum_qm`, built for a 900 MHz core clock and signed
 off at 900 and at 800 MHz on one layout, with 19 SRAM macros and about 94,000
-placed instances (fill and taps aside).
+placed instances (fill and taps aside). From release 1.2 it also keeps the address of
+the first uncorrectable link word (ECC_ADDRESS), added as a functional ECO on the
+routed layout of release 1.1.1.
 
 ![Routed gypsum_qm](runs/layout.png)
 
-The routed layout of run 34: the four link-memory strips in the west, the
-head/tail tables and the eight ledger banks along the north edge, and the link
-adapters along the notch that holds the die-to-die PHY.
+The delivered layout, release 1.2's ECO of run 37: the four link-memory strips in the
+west, the head/tail tables and the eight ledger banks along the north edge, and the
+link adapters along the notch that holds the die-to-die PHY.
 
 ## Status
 
-The block is built for 900 MHz, and its layout is **signed off at both grades**. Run 35,
-`make signoff THREADS=6` on a fresh clone of commit 00d268f (release 1.1.1,
-`doc/release.rst`), gave **SIGNOFF PASS** at 800 MHz (`signoff/gypsum_qm.toml`) and at 900
-MHz (`signoff/gypsum_qm_900.toml`), 30 checks passed and 4 not applicable at each. Its
-final DEF and netlist equal those of run 34 (release 1.1, 404782c) byte for byte. Release
-1.1.1 corrected the testbench, which had counted the specification's 8.2 us refresh bound
-as 6,554 core cycles and so judged too early at 1.111 ns; it now counts the bound from the
-period it is given. Every one of the project's own scripts and view checks passed in run 35.
+The delivered layout is release 1.2's (`doc/release.rst`): release 1.1.1's routed
+layout with the ECC_ADDRESS register added by a scripted all-layer ECO (`eco/`,
+`runs/eco_ecc_address.rst`). Run 37, `make signoff THREADS=6 SIGNOFF_JOBS=10` on a fresh
+clone of commit 0c9f782, built release 1.1.1, applied the ECO, and gave **SIGNOFF PASS**
+four times: release 1.1.1 at 800 MHz (`signoff/gypsum_qm.toml`) and at 900 MHz
+(`signoff/gypsum_qm_900.toml`), 30 checks passed and 4 not applicable at each, and the ECO
+at 800 MHz (`signoff/gypsum_qm_eco.toml`) and at 900 MHz (`signoff/gypsum_qm_eco_900.toml`),
+32 passed and 2 not applicable at each. Every one of the project's own scripts and view
+checks passed on both layouts. The make target still failed: its measuring step reset the
+chain report that the ECO layout reads, so the ECO layout started again, stopped, and the
+equivalence proof of the ECO's netlist was not run. Commit 9b44902 mends that, and run 38,
+that step again on run 37's clone at 9b44902, rebuilt nothing and proved the ECO's final
+netlist equal to the patched RTL (`make eco-equiv`). Release 1.2 is 9b44902; `make signoff`
+has not yet run in full on a fresh clone of it. The ECO added 354 cells, removed 190,
+resized and moved none, and rerouted 1,280 nets, within its goals (383, 190, 0, 0 and
+1,400).
 
-Release 1.1 (404782c, run 34), 1.0.1 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay
-buildable from their commits. The layout figures below come from run 34, which run 35
-repeats exactly, and the function figures from run 35. Later commits add the ECO of
-release 1.2, which is work in progress, and documents; the 1.1.1 build is unchanged by them. RTL freeze: commit 43e3dbd, the last RTL change. The flow ran at six
-threads; at a fixed thread count it repeats exactly. Runs are recorded in `runs/`.
+Release 1.1.1 (00d268f, run 35), 1.1 (404782c, run 34), 1.0.1 (51f74aa, run 25) and 1.0
+(d17c8d9, run 24) stay buildable from their commits; make still builds release 1.1.1's
+layout, whose sign-off figures in run 37 equal run 35's (and whose final DEF equals run
+36's byte for byte, as does the ECO's). The figures below come from
+run 37 on the ECO's layout. Later commits change documents only. RTL freeze of the
+released RTL: commit 43e3dbd; release 1.2's RTL change is the patch in `eco/`. The flow
+ran at six threads; at a fixed thread count it repeats exactly. Runs are recorded in
+`runs/`.
 
 | target | limit | 800 MHz, SS | 800 MHz, FF | 900 MHz, SS | 900 MHz, FF |
 |---|---|---|---|---|---|
@@ -37,42 +50,66 @@ threads; at a fixed thread count it repeats exactly. Runs are recorded in `runs/
 | admission answer, uncontended | <= 5 cycles | 4 | | 4 | |
 | lane messages per 1,000 lane cycles | >= 500 | 500 | | 500 | |
 | setup, func (TT in brackets) | met | +7.5 ps (+12.7) | +14.8 ps | +7.5 ps (+12.7) | +14.8 ps |
-| hold, func (TT in brackets) | met | +7.2 ps (+14.6) | +8.7 ps | +7.2 ps (+14.6) | +8.7 ps |
-| worst core_clk setup, func | met | +96.5 ps | | +31.2 ps | |
-| setup / hold, shift | met | +3.90 ns / +21.3 ps | +4.31 ns / +8.7 ps | as at 800 | as at 800 |
-| core_clk insertion / skew | 350 / 80 ps | 301.3 / 43.0 ps | 200.5 / 29.5 ps | as at 800 | as at 800 |
+| hold, func (TT in brackets) | met | +7.2 ps (+14.7) | +8.1 ps | +7.2 ps (+14.7) | +8.1 ps |
+| worst core_clk setup, func | met | +95.2 ps | | +29.9 ps | |
+| setup / hold, shift | met | +3.89 ns / +21.4 ps | +4.30 ns / +8.1 ps | as at 800 | as at 800 |
+| core_clk insertion / skew | 350 / 80 ps | 302.1 / 43.3 ps | 201.0 / 29.6 ps | as at 800 | as at 800 |
 | receive lane spread, worst lane | 60 ps | 7.2 ps | 5.0 ps | as at 800 | as at 800 |
 | transmit data to forwarded clock | +-50 ps | -15.7 to -5.0 ps | -10.0 to -4.2 ps | as at 800 | as at 800 |
-| port registers from their clock's mean | 50 ps | 12.4 ps worst | | 12.4 ps worst | |
-| SLVT share | <= 35% | 10.9% of 93,737 | | as at 800 | |
-| static IR drop, VDD / VSS | 3% per rail | 1.88% / 1.67% | | 2.10% / 1.86% | |
+| port registers from their clock's mean | 50 ps | 12.2 ps worst | | 12.2 ps worst | |
+| SLVT share | <= 35% | 10.9% of 93,901 | | as at 800 | |
+| static IR drop, VDD / VSS | 3% per rail | 1.87% / 1.67% | | 2.10% / 1.86% | |
 | router violations, DRC, LVS | none | 0; DRC clean; LVS pass | | as at 800 | |
-| power, workload activity | (no limit) | 153.1 mW | | 163.6 mW | |
+| power, workload activity | (no limit) | 153.0 mW | | 163.5 mW | |
 | die area (bounding box) | <= 76,736 um2 | 76,735 um2 | | as at 800 | |
-| coverage, lines / branches | 90% | 99.3% / 98.7% | | 99.3% / 98.7% | |
+| coverage, lines / branches | 90% | 99.5% / 98.8% | | 99.5% / 98.8% | |
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | | 27 / 17 | |
 
 One layout serves both grades, so every figure that the core clock does not set is
 the same at 800 and 900 MHz. The worst setup and hold at SS are on the transmit
 lanes at both grades, whose window at the pins is 60 ps once uncertainty is taken
-off. Timing, power and IR figures that involve an SRAM rest on the kit's
-typical-only views (derated by 10% for timing) and on the specification's stated
-macro power, so they are estimates. Run 34 placed 93,737 instances, fill and taps
-aside, from 76,663 synthesized cells, within the ceiling of 100,000.
+off; the ECO left the transmit and receive lanes' figures exactly as in release 1.1.1.
+The worst hold at FF is a scan input in slice 3's pool, 0.6 ps less than in 1.1.1,
+since the new flops load existing clock-tree leaves. Timing, power and IR figures that
+involve an SRAM rest on the kit's typical-only views (derated by 10% for timing) and
+on the specification's stated macro power, so they are estimates. The ECO's layout
+places 93,901 instances, fill and taps aside; its patched RTL synthesizes to 76,586
+cells, within the ceiling of 100,000.
 
 The block is one flat level, so the sign-off command's timing is already flat and
 the project keeps no separate flat-timing script. The project's own scripts (clock
-tree, lanes, SLVT share, scan shift through all ten chains, four-state outputs after
-reset) ran with the 900 MHz constraints, and they and the checks of the hand-off
-views all passed in runs 34 and 35: the Liberty models against flat timing at SS, TT and FF
-(`make views-check`, within 2.7 ps), the delivered constraints against the flow's on
-every port (`make sdc-check`, within 0.01 ps), and the abstract against the final DEF
-(`make abstract-check`). Each is seen to fail on its bad inputs in `tests/cases/`
-(`make backend-cases`, `views-cases`, `sdc-cases`, `abstract-cases`).
+tree, lanes, SLVT share, scan shift through all ten chains with the ECO's lengths,
+four-state outputs after reset) ran with the 900 MHz constraints on both layouts, and
+they and the checks of the hand-off views all passed in run 37: the Liberty models
+against flat timing at SS, TT and FF (`make views-check`, within 2.7 ps), the
+delivered constraints against the flow's on every port (`make sdc-check`, within 0.01
+ps), and the abstract against the final DEF (`make abstract-check`). Each is seen to
+fail on its bad inputs in `tests/cases/` (`make backend-cases`, `views-cases`,
+`sdc-cases`, `abstract-cases`), and the scan shift fails with the chain lengths of
+before the ECO.
 
 What is left, with its reason:
 
-- The route is judged robust on runs 18 to 34, not on a sweep of seeds. Run 19
+- The ECO rerouted wires next to its new cells, among them wires on paths between some
+  core_clk and ring_clk ports and their registers, so those ports' worst slacks moved
+  against release 1.1.1 by up to 12.4 ps (dequeue responses) and 15.2 ps (ring_in_frame)
+  at SS, 900 MHz, while meeting their budgets. No port pin or net changed, and the lanes'
+  figures are release 1.1.1's. The aim that every port's figures come out as in 1.1.1
+  is not met; the ECO's detailed route must hold the wires of the ports' paths.
+- `make signoff` in full on a fresh clone of the release commit 9b44902 is still to be
+  run (runs 37 and 38 together cover every part of it, on one clone).
+- The bench's mutant score depends on the draw. The sign-off command's default draw
+  catches 27 of 30 and 17 of 20, but five other draws on the ECO's RTL (`--seed 2` to
+  `6`, `runs/run36/mutant_draws.txt`) caught 26, 19, 25, 24 and 22 of 30, under the bar
+  of 85% in four of them, and 15 to 18 of 20 in control logic. The survivors lie in
+  logic that release 1.2 leaves as it was (lane adapters, link results, tokens,
+  ledger queues, pools); every mutant drawn in the new logic (three) was caught. The
+  testbench is the released one, so better tests for those survivors are still to be
+  written.
+- The sign-off command's rtl check on the ECO's netlist notes that 220 of 59,079
+  compare points rest on random cycles; the equivalence checker's proof of the same
+  netlist against the patched RTL is complete.
+- The route is judged robust on runs 18 to 37, not on a sweep of seeds. Run 19
   needed the ECO stage's extra router pass at a token-memory pin, and run 30 (a
   trial) ended with three router violations.
 
@@ -98,7 +135,7 @@ design off), the synthesis, layout, simulation and equivalence tools named in
     make abstract-check # the abstract LEF against the final DEF; abstract-cases for bad abstracts
     make signoff     # the level from the RTL and the ECO on it, the sign-off command on both at 800 and at
                      # 900 MHz, own measurements of both, the ECO's equivalence, the views and their checks;
-                     # runs 25, 34 and 35 were make signoff THREADS=6
+                     # runs 25, 34 and 35 were make signoff THREADS=6, run 37 with SIGNOFF_JOBS=10 too
     make model       # the Murphi models, outside CI
 
 CI (`.ci/run`) runs `make ci`.
@@ -109,6 +146,6 @@ CI (`.ci/run`) runs `make ci`.
 - `doc/interface.rst`: ports, registers and message formats
 - `doc/integration.rst`: what the chip must provide, with the pin table and the views
 - `doc/design_review.rst`: review findings and what covers each
-- `doc/release.rst`: what releases 1.0, 1.0.1 and 1.1 hold, their figures and what stays open
+- `doc/release.rst`: what releases 1.0 to 1.2 hold, their figures and what stays open
 - `doc/model_link.rst`, `doc/model_ledger.rst`: the Murphi models
 - `tools/README.rst`: which tool runs each step, with versions
