@@ -39,7 +39,8 @@ Release 1.1.1 (00d268f, run 35), 1.1 (404782c, run 34), 1.0.1 (51f74aa, run 25) 
 (d17c8d9, run 24) stay buildable from their commits; make still builds release 1.1.1's
 layout, whose sign-off figures in run 37 equal run 35's (and whose final DEF equals run
 36's byte for byte, as does the ECO's). The figures below come from
-run 37 on the ECO's layout. Later commits change documents only. RTL freeze of the
+run 37 on the ECO's layout. 9b44902 changes only the make step named above, which rebuilt
+nothing in run 38, and later commits change documents only. RTL freeze of the
 released RTL: commit 43e3dbd; release 1.2's RTL change is the patch in `eco/`. The flow
 ran at six threads; at a fixed thread count it repeats exactly. Runs are recorded in
 `runs/`.
