@@ -103,8 +103,9 @@ include eco/eco.mk
 include tb/bench.mk
 
 # Sign-off: the level rebuilt from the RTL to GDS and the ECO of release 1.2 on it, the sign-off command on both
-# layouts at 800 and at 900 MHz, then the project's own measurements of both, the ECO's equivalence, the hand-off
-# views of the ECO's layout with the checks of their models, constraints and abstract, and the bad-input cases.
+# layouts at 800 and at 900 MHz, then the project's own measurements of both, the ECO's equivalence, the change of
+# the ports' slacks from release 1.1.1, the hand-off views of the ECO's layout with the checks of their models,
+# constraints and abstract, and the bad-input cases.
 # A failure of any part fails the target, after all have run. The sign-off command may take more cores than
 # the layout, whose results depend on its thread count.
 VIEW_CHECKS := views-check views-cases sdc-check sdc-cases abstract-check abstract-cases
@@ -118,7 +119,7 @@ signoff: final eco-final
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/$(TOP)_eco_900.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k measure backend-cases || status=1; \
-	$(MAKE) -k measure eco-equiv $(ECO_MEASURE) || status=1; \
+	$(MAKE) -k measure eco-equiv eco-splice-cases eco-port-change $(ECO_MEASURE) || status=1; \
 	$(MAKE) -k views $(VIEW_CHECKS) || status=1; \
 	exit $$status
 
@@ -128,6 +129,6 @@ ci-signoff: eco-sources
 	signoff run signoff/$(TOP)_900.toml --only lock,design,bench --out $(BUILD)/signoff_ci_900 -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci_eco -j $(THREADS)
 
-ci-flow: place equiv early check-floorplan check-floorplan-cases
+ci-flow: place equiv early check-floorplan check-floorplan-cases eco-splice-cases
 
 ci: ci-signoff ci-flow

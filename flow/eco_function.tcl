@@ -1,7 +1,12 @@
 # Functional ECO on the routed database of gypsum_qm: the netlist patch, placed, clocked, stitched and routed
+#
+# The stage writes the placed and filled layout before its detailed route (7_placed.def) and after it
+# (7_routed.def), with the held nets of flow/eco_hold.tcl special in the second. flow/eco_splice.py joins the
+# two, and flow/eco_routed.tcl writes the database and times it.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/eco_hold.tcl
 set out $::env(FLOW_OUT)
 
 # Kit, with the cell libraries of both sign-off corners
@@ -354,7 +359,39 @@ foreach name [dict keys $touched] {
   }
   incr rerouted
 }
-puts [format "eco_function: %d cells added, %d resized, %d moved, %d nets routed again" $added $resized $moved $rerouted]
+# Held wires
+# The wires between the ports and their registers, of the lanes and of the clock trees stay as released, but
+# for nets that the ECO changes and nets whose wires lie over a new cell's pins, which are routed again.
+set hold [eco_hold_set $block $::env(FLOW_HOLD_CELLS)]
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set held {}
+set in_the_way {}
+foreach name [lsort [dict keys $hold]] {
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set shapes [eco_wire_shapes $net]
+  if {[eco_in_the_way $shapes $new_boxes]} {
+    odb::dbWire_destroy [$net getWire]
+    dict set touched $name 1
+    lappend in_the_way $name
+    incr rerouted
+    continue
+  }
+  dict set held $name $shapes
+}
+foreach name $in_the_way {
+  puts "eco_function: held net $name lies over a new cell's pins and is routed again"
+}
+puts [format "eco_function: %d cells added, %d resized, %d moved, %d nets routed again, %d nets held" \
+  $added $resized $moved $rerouted [dict size $held]]
 global_route -end_incremental
 
 set fill_cells {}
@@ -366,23 +403,17 @@ foreach flavour {R L SL} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+write_def $out/7_placed.def
+set list [open $out/held_nets.txt w]
+dict for {name shapes} $held {
+  eco_make_special [$block findNet $name] $shapes
+  puts $list $name
+}
+close $list
 detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
-
-write_db $out/7_eco.odb
-write_def $out/7_eco.def
-write_verilog $out/7_eco.v
+write_def $out/7_routed.def
 
 set report [open $out/7_eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
 puts "eco_function: $violations router violations"
-
-# Timing on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/7_eco.spef
-read_spef $out/7_eco.spef
-puts [format "eco_function: routed: worst setup %.1f ps, worst hold %.1f ps" [worst max] [worst min]]
-report_tns
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay max -fields {capacitance slew fanout} -digits 1
