@@ -4,7 +4,7 @@ Gypsum-QM releases
 Release 1.2
 -----------
 
-Release 1.2 is commit 9b44902: release 1.1.1's routed layout with one register added,
+Release 1.2 is commit 1045da9: release 1.1.1's routed layout with one register added,
 ECC_ADDRESS at 0x0007, the cell pointer of the first link word found uncorrectable or
 with a wrong tag since the register was last cleared (*Gypsum-QM interface*, Registers
 and First uncorrectable word; *Gypsum-QM specification*, First uncorrectable word). It
@@ -13,18 +13,14 @@ layout changes only where the new logic needs it. The released RTL, testbench an
 are unchanged and still build release 1.1.1; the RTL and testbench changes are patches in
 ``eco/`` that make applies to a copy.
 
-Run 37 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of 0c9f782. It
+Run 45 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of 1045da9. It
 built release 1.1.1, applied the ECO, and gave SIGNOFF PASS for release 1.1.1 at 800 and
-900 MHz (30 passed, 4 not applicable, each, with the figures of run 35) and for the ECO
-at 800 and 900 MHz (32 passed, antenna and levels not applicable, each). Every own script
-and view check passed on the ECO's layout, from which the hand-off views are now written.
-The make target failed on one step: measuring the ECO's layout set the chain report that
-the ECO layout also read, so the ECO layout was started again and stopped, and the
-equivalence proof of the ECO's netlist did not run. 9b44902 gives the ECO layout the
-released chain report by a name of its own. Run 38 ran that step again on run 37's clone
-at 9b44902: nothing was rebuilt, the measurements passed again, and the equivalence checker
-proved the ECO's final netlist equal to the patched RTL. ``make signoff`` in full on a
-fresh clone of 9b44902 has not been run.
+900 MHz (30 passed, 4 not applicable, each; its final DEF equals run 37's byte for byte)
+and for the ECO at 800 and 900 MHz (32 passed, antenna and levels not applicable, each). Every own script and view check passed on the ECO's layout, the equivalence checker proved the ECO's final netlist equal to the patched RTL, and the target ended without error. The hand-off
+views are written from the ECO's layout. Release 1.2's first build, 9b44902 (runs 37 and
+38), let the router take up 736 old wires beside the new cells; 1045da9 holds the wires of
+the ports' paths, the clock trees and the lanes through the ECO's detailed route, and is the
+release.
 
 - The change: two flops a slice register a find by a dequeue and by a free-list refill;
   the engine passes on the lowest slice's find, the dequeue's ahead of the refill's; the
@@ -33,16 +29,18 @@ fresh clone of 9b44902 has not been run.
 - The ECO (``runs/eco_ecc_address.rst``): 23 new scan flops and 325 logic cells copied
   from the patched RTL's synthesis into the routed database, 190 dead cells swept, the new
   flops hung on existing core_clk leaves and stitched into scan chains 2, 3 and 4 (now
-  2,530, 2,547 and 2,531 flops long), old cells held in place, incremental routing and
-  fill. The layout has no spare cells, so it is an all-layer ECO.
+  2,530, 2,547 and 2,531 flops long), old cells held in place, incremental routing with
+  the wires of the ports' paths, the clock trees and the lanes held (10,155 nets), and fill.
+  The layout has no spare cells, so it is an all-layer ECO.
 - Its size against the goals of the ECO's configurations: 354 cells added (at most
-  383), 190 removed (190), none resized or moved (0), 1,280 nets rerouted (1,400).
+  383), 190 removed (190), none resized or moved (0), 1,310 nets rerouted (1,400).
 - The tests, in the testbench's patch, and the mutants drawn in the new logic are listed
-  in the specification and the record. No port's pin or net was touched, and the
-  transmit and receive lanes' figures are release 1.1.1's to the digit. Some core_clk and
-  ring_clk ports' worst slacks moved, by up to 12.4 and 15.2 ps at SS (What stays open).
+  in the specification and the record. No port's pin or net was touched, the wires of the
+  ports' paths were held but where the patch changes a net or a wire lay over a new cell's
+  pins, and the transmit and receive lanes' figures are release 1.1.1's to the digit. Some core_clk
+  and ring_clk ports' worst slacks moved, by up to 15.5 ps at SS (What stays open).
 
-Figures of run 37 on the ECO's layout
+Figures of run 45 on the ECO's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -55,22 +53,22 @@ Figures of run 37 on the ECO's layout
      - 900 MHz, FF
    * - worst setup / hold, functional mode
      - +7.5 / +7.2 ps
-     - +14.8 / +8.1 ps
+     - +14.8 / +5.1 ps
      - +7.5 / +7.2 ps
-     - +14.8 / +8.1 ps
+     - +14.8 / +5.1 ps
    * - worst core_clk setup (1.1.1 in brackets)
-     - +95.2 ps (+96.5)
+     - +95.3 ps (+96.5)
      -
-     - +29.9 ps (+31.2)
+     - +30.0 ps (+31.2)
      -
    * - worst setup / hold, shift mode
-     - +3.89 ns / +21.4 ps
-     - +4.30 ns / +8.1 ps
+     - +3.89 ns / +21.3 ps
+     - +4.30 ns / +5.1 ps
      - as at 800
      - as at 800
    * - core_clk insertion / skew
-     - 302.1 / 43.3 ps
-     - 201.0 / 29.6 ps
+     - 304.6 / 43.5 ps
+     - 202.8 / 29.6 ps
      - as at 800
      - as at 800
    * - transmit data to forwarded clock
@@ -100,8 +98,9 @@ Figures of run 37 on the ECO's layout
      -
 
 The worst setup and the worst hold at SS, and the worst setup at FF, are on the transmit
-lanes as in release 1.1.1. The worst hold at FF is a scan input in slice 3's pool, 0.6 ps
-less than in release 1.1.1, because the new flops load existing leaves of the clock tree.
+lanes as in release 1.1.1. The worst hold at FF is a scan input in slice 3's pool, 3.6 ps
+less than in release 1.1.1, because the new flops load existing leaves of the clock tree
+and new wires couple to its trunk.
 The router left no violation, and DRC and LVS are clean. Timing, power and IR figures that
 involve an SRAM rest on the kit's typical-only views and on the specification's macro
 power, so they are estimates.
@@ -109,12 +108,13 @@ power, so they are estimates.
 What stays open
 ~~~~~~~~~~~~~~~
 
-Nothing is open against a limit. The ECO's router rerouted 736 old nets next to the new
-cells, among them wires on the paths of some core_clk and ring_clk ports, whose worst
-slacks moved against release 1.1.1 by up to -12.4 ps (deq_resp_data) and -15.2 ps
-(ring_in_frame) at SS; all still meet their budgets. Keeping every port's figures as in
-release 1.1.1 needs the ECO's detailed route to hold those wires, which it does not yet
-do. Draws of mutants other than the sign-off command's default
+Nothing is open against a limit. Pending: the aim that every port's figures come out as
+in release 1.1.1. With the ports' wires held, the worst slacks of some core_clk and
+ring_clk ports still moved, by up to -15.5 ps at SS (deq_resp_data[24]) and -9.3 ps at FF,
+all within their budgets, through the new and rerouted wires' coupling to wires that stay
+and the new flops' load on shared clock leaves. Four ways were tried (neighbours free,
+these wires held, every wire held, wider spacing for new wires) and none kept them
+(``runs/eco_ecc_address.rst``). Draws of mutants other than the sign-off command's default
 one, made on the ECO's RTL, show that the released testbench misses more than the default
 draw suggests: 19 to 26 of 30 caught over five draws, under the bar of 85% in four. The
 survivors lie in logic that release 1.2 does not change, and their tests are still to be

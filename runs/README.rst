@@ -52,6 +52,13 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 36    acf65cb   ECO sign-off  +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,482
 37    0c9f782   sign-off      +7.5 s    0 s       +7.2 s    n/a        0 r, 0 d  32,482
 38    9b44902   equivalence   n/a       n/a       n/a       n/a        n/a       n/a
+39    none      ECO route     n/a       n/a       n/a       832 e      13,761 r  n/a
+40    none      ECO route     n/a       n/a       n/a       n/a        22,556 r  n/a
+41    none      ECO           +7.5 x    0 x       +6.0 x    n/a        0 r       n/a
+42    none      ECO           +7.5 x    0 x       +6.2 x    n/a        0 r       n/a
+43    none      ECO           -58.5 x   n/a       +6.0 x    n/a        0 r       n/a
+44    none      ECO route     n/a       n/a       n/a       n/a        19,525 r  n/a
+45    1045da9   sign-off      +7.5 s    0 s       +5.1 s    n/a        0 r, 0 d  32,482
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -77,7 +84,11 @@ eco-final THREADS=6`` on a fresh clone of acf65cb and both ECO configurations wi
 37 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of 0c9f782; the target failed
 after all four sign-off runs had passed, since its measuring step restarted the ECO layout and the
 ECO's equivalence proof did not run. Run 38 was that step again, ``make -k measure eco-equiv`` with
-the ECO's files, on run 37's clone at 9b44902.
+the ECO's files, on run 37's clone at 9b44902. Runs 39 to 44 were trials of the ECO's detailed route with held
+wires, each a build of the ECO layout alone in a working tree of 9b44902 (39 and 40 in a second session
+from the placed DEF, 41 to 44 in the ECO stage's own session); run 41's flow was committed as 1045da9.
+Run 45 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of 1045da9, the release run of
+release 1.2.
 
 Records:
 
@@ -98,11 +109,12 @@ Records:
 * ``bench_refresh_bound.rst``: run 35 (release 1.1.1), the window run's refresh deadline counted in
   time, the planted fault that halves the refresh rate, and both grades signed off; excerpts in
   ``run35/``.
-* ``eco_ecc_address.rst``: runs 36 to 38, release 1.2: the ECC_ADDRESS register as a functional ECO
+* ``eco_ecc_address.rst``: runs 36 to 45, release 1.2: the ECC_ADDRESS register as a functional ECO
   on the routed layout of release 1.1.1, its size against its goals, the worst paths before and
-  after, the ports, what failed on the way, and the mutants drawn in the new logic; excerpts in
-  ``run36/`` (mutant draws with other seeds) and ``run37/``. ``layout.png`` is now the ECO's final
-  picture of run 37, reduced to 720 pixels by ImageMagick.
+  after, the ports, the trials of held wires, what failed on the way, and the mutants drawn in the
+  new logic; excerpts in ``run36/`` (mutant draws with other seeds), ``run37/`` (release 1.2's first
+  build) and ``run45/`` (the release run). ``layout.png`` is now the ECO's final picture of run 45,
+  reduced to 720 pixels by ImageMagick.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.

@@ -1,4 +1,4 @@
-Runs 36 to 38: ECC_ADDRESS as a functional ECO on the routed layout of release 1.1.1
+Runs 36 to 45: ECC_ADDRESS as a functional ECO on the routed layout of release 1.1.1
 =====================================================================================
 
 Release 1.2 adds one register, ECC_ADDRESS at 0x0007 (*Gypsum-QM interface*, Registers;
@@ -27,8 +27,15 @@ All are make targets of ``eco/eco.mk``, each redone only when its inputs' conten
    LOCKED and dont_touch; the new cells are put at the centroid of their pins and
    legalized; the new flops are scan flops, hung on the nearest ungated core_clk leaf of the
    tree and stitched into the scan chain after their nearest chain neighbour; repair
-   touches only new cells and nets; then incremental global route, fill, detailed route,
-   parasitics and reports.
+   touches only new cells and nets; then incremental global route and fill. For the
+   detailed route (from release 1.2's second build, runs 41 and 45) every net between a port
+   and its first or last registers, every clock net and every net of the lanes keeps its
+   wires: ``flow/eco_hold.tcl`` makes them special nets whose shapes are special wires, which
+   the router does not take up. Such a net whose wires lie over a new cell's pins on M1 or M2
+   is routed again instead. The DEFs before and after the route are joined by
+   ``flow/eco_splice.py`` (the held nets from before, every other net from after; any other
+   difference stops it), and ``flow/eco_routed.tcl`` writes the database from the joined DEF
+   and times it.
 5. ``eco-final``: the final database, DEF, netlist, GDS and picture.
 6. ``eco-equiv``: the equivalence checker proves the ECO's final netlist equal to the
    patched RTL.
@@ -44,7 +51,7 @@ logic mapped onto them, which takes more of them.
 Size
 ----
 
-From run 36 and repeated exactly by run 37:
+From run 45 (runs 36 and 37, release 1.2's first build, differ only in the nets rerouted: 1,280):
 
 ======================================= ============ ==================
 item                                    ECO          goal of the ECO
@@ -59,7 +66,7 @@ cells added (sign-off)                  354          at most 383
 cells removed (sign-off)                190          at most 190
 cells resized (sign-off)                0            0
 old cells moved (sign-off)              0            0
-nets rerouted (sign-off)                1,280        at most 1,400
+nets rerouted (sign-off)                1,310        at most 1,400
 ======================================= ============ ==================
 
 The 354 cells added are the 23 flops, the 325 gates and 6 buffers that repair put on new
@@ -84,13 +91,21 @@ Runs
 - Run 38: ``make -k measure eco-equiv`` with the ECO's DEF, netlist and chain report, on run 37's
   clone at 9b44902: nothing rebuilt, every measurement passed, and the equivalence checker
   proved the ECO's final netlist equal to the patched RTL.
+- Runs 39 to 44: trials of holding wires through the ECO's detailed route, on a working tree of
+  9b44902 (What failed on the way). Run 41's flow became 1045da9.
+- Run 45: ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of 1045da9, the release
+  run: 3 h 1 min. SIGNOFF PASS for gypsum_qm and gypsum_qm_900 (30 passed, 4 not applicable;
+  the final DEF equals run 37's byte for byte) and for gypsum_qm_eco and gypsum_qm_eco_900 (32
+  passed, antenna and levels not applicable); the record check passed against the figures of
+  run 36. Every own script, the ECO's port change (``run45/port_change.txt``) and the view checks (models within 2.7 ps, constraints within 0.01 ps, abstract) passed, every bad-input case failed as it must, and the equivalence checker proved the ECO's final netlist equal to the patched RTL. The ECO's DEF came out the same byte for byte as in run 41's working
+  tree. Excerpts are in ``run45/``.
 
 Worst paths before and after
 ----------------------------
 
-From the sign-off command's slack check: release 1.1.1 (run 35) against the ECO (run 37),
-in ps. The worst setup and hold at SS and FF stay on the transmit lanes at both grades, which
-the ECO does not touch, and come out as in release 1.1.1.
+From the sign-off command's slack check: release 1.1.1 (run 35) against the ECO (run 45),
+in ps. The worst setup and hold at SS and the worst setup at FF stay on the transmit lanes
+at both grades, which the ECO does not touch, and come out as in release 1.1.1.
 
 Both grades give the same figures except the core_clk register-to-register group, whose
 period differs. The path of each row is the same before and after.
@@ -98,35 +113,36 @@ period differs. The path of each row is the same before and after.
 ======================== ========== ============ ========== ============ =============================================
 sign-off slack item      800, 1.1.1 800, ECO     900, 1.1.1 900, ECO     path (start to end)
 ======================== ========== ============ ========== ============ =============================================
-setup/func/SS            +96.5      +95.2        +31.2      +29.9        enq_desc[8] to u_ledger.ref_pending
+setup/func/SS            +96.5      +95.3        +31.2      +30.0        enq_desc[8] to u_ledger.ref_pending
 output_setup/func/SS     +7.5       +7.5         +7.5       +7.5         tx0_data[6] launch to its pin
-hold/func/SS             +21.3      +21.4        +21.3      +21.4        slice 3 pool count[4] to entry[170]/SI
+hold/func/SS             +21.3      +21.3        +21.3      +21.3        slice 3 pool count[4] to entry[170]/SI
 output_hold/func/SS      +7.2       +7.2         +7.2       +7.2         tx0_data[27] launch to its pin
 setup/func/FF            +154.1     +154.1       +154.1     +154.1       rx0_data[0] to its capture flop
 output_setup/func/FF     +14.8      +14.8        +14.8      +14.8        tx0_data[6] launch to its pin
-hold/func/FF             +8.7       +8.1         +8.7       +8.1         u_token0.cw_meta[6] to slice 3 pool entry[109]/SI
+hold/func/FF             +8.7       +5.1         +8.7       +5.1         u_token0.cw_meta[6] to slice 3 pool entry[109]/SI
 output_hold/func/FF      +20.8      +20.8        +20.8      +20.8        tx0_data[27] launch to its pin
-setup/shift/SS           +3,901.7   +3,886.5     as at 800  as at 800    ring_in_frame to u_ring.frame_buffer[52]
-hold/shift/FF            +8.7       +8.1         as at 800  as at 800    as hold/func/FF
+setup/shift/SS           +3,901.7   +3,890.7     as at 800  as at 800    ring_in_frame to u_ring.frame_buffer[52]
+hold/shift/FF            +8.7       +5.1         as at 800  as at 800    as hold/func/FF
 ======================== ========== ============ ========== ============ =============================================
 
 So the worst setup and hold of each grade at SS and FF are: 800 MHz, SS +7.5 / +7.2 ps, FF
-+14.8 / +8.1 ps; 900 MHz the same, since the lanes and the scan path that set them do not
-depend on the core clock's period. The FF hold fell by 0.6 ps because the new flops load
-existing leaves of the core_clk tree and so move the arrival at that scan path's ends.
++14.8 / +5.1 ps; 900 MHz the same, since the lanes and the scan path that set them do not
+depend on the core clock's period. The FF hold fell by 3.6 ps (0.6 ps in release 1.2's first
+build): the new flops load existing leaves of the core_clk tree, and new wires beside its
+trunk add coupling (Ports, below), which moves the arrivals at that scan path's ends.
 
-Ports. No port's pin or net changed (a comparison of the two DEFs' NETS: 736 old nets have
-new wiring, none of them a port's). The lane reports of the project are the same to the
-digit as release 1.1.1's, and the lane ports' slacks moved by 0.2 ps at most. Other ports'
-worst slacks moved, by flat timing of both layouts with the 900 MHz constraints and their
-own extracted wires (``run37/port_slacks_against_1.1.1.txt``): at SS by up to -12.4 ps on the dequeue responses (deq_resp_data[24],
-+230.2 to +217.9 ps), -11.2 ps on enq_desc, -15.2 ps on ring_in_frame (+4,901.8 to +4,886.5
-ps) and -8.5 ps on ring_in_data; at FF by half of that or less. On deq_resp_data[24] the
-net after the launching flop's inverter was rerouted round the new cells, from 6.8 to 8.7
-fF, which with the next net costs 13 ps. Every port meets its budget. The issue's aim that
-the ports' figures come out as in release 1.1.1 is not met for these ports; holding the
-wires of the ports' paths during the ECO's detailed route is the next step (see the
-README).
+Ports. In run 45 no port's pin or net changed, and no wire of a port's path, a clock tree or
+a lane was rerouted but the 30 that lay over new cells' pins (besides the nets that the
+patch itself changes). The lane reports of the project are the same to the digit as release
+1.1.1's, and the lane ports' slacks moved by 0.2 ps at most. Other ports' worst slacks moved,
+by flat timing of both layouts with the 900 MHz constraints and their own extracted wires
+(``make eco-port-change``, ``run45/port_change.txt``): at SS by up to -15.5 ps on the
+dequeue responses (deq_resp_data[24], +230.2 to +214.8 ps), -11.3 ps on enq_resp_valid,
+-11.1 ps on ring_in_frame and -10.7 ps on enq_valid's hold; at FF by -9.3 ps at most. Every
+port meets its budget. The trials of held wires below show the cause: coupling of new and
+rerouted wires to wires that stay, and the new flops' load on shared clock leaves. The aim
+that the ports' figures come out as in release 1.1.1 is not met, after four ways tried
+(release 1.2's first build, runs 41, 42 and 43 to 44); it stays pending (see the README).
 
 The new logic's own paths, timed by a scratch query on the sign-off command's database
 and parasitics of run 36 with the 800 MHz constraints: the worst setup into a new register
@@ -155,6 +171,43 @@ What failed on the way
   layout with the right report, and its DEF and netlist came out equal to the first. 9b44902
   names the released report in ``eco/eco.mk``; run 38 ran the step again on run 37's clone
   and rebuilt nothing, and the proof passed.
+- Holding wires: release 1.2's first build (runs 36 to 38) let the router take up 736 old
+  nets beside the new cells. Trials on a working tree of 9b44902, each a build of the ECO
+  layout alone (about a minute, or as said), judged by the router's violations and by
+  ``make eco-port-change``'s report:
+
+  - Run 39: a second layout session read the placed ECO from its DEF, made every net but the
+    962 that the patch changes special, and routed with a global route of its own: pins of
+    new cells had no access (old wires lay over them). With the 289 nets over new cells'
+    pins released, the router stopped after one round with 13,761 violations, nearly all
+    shorts of the routed nets on M2 and M3 against held wires. Its fresh global route already
+    ran 832 tracks over capacity; the likely cause is that it did not count the held wires
+    as the stage's incremental global route counts routed nets (not examined further).
+  - Run 40: the same session holding only the ports' paths, clock nets and lanes (10,155
+    nets): the route diverged to 22,556 violations after six rounds (9 minutes). The other
+    nets had wires but no route guides in that session, the likely cause.
+  - Run 41: the ECO stage's own session, from the database, with its incremental global
+    route; the ports' paths, clock nets and lanes made special only for the detailed route,
+    and the DEFs joined afterwards. No violation; 1,122 nets with new wiring besides the
+    held ones (992 routed again, 30 of them held nets over new cells' pins, and about 130
+    neighbours). This is the committed flow (1045da9).
+  - Run 42: run 41 holding every net: no violation, but 289 nets over new cells' pins were
+    routed again (1,251 in all), among them wires beside the receive lanes, whose clock
+    ports then moved by 0.19 ps. The ports' changes were no smaller (up to -13.3 ps).
+  - Run 43: run 41 with a non-default rule of three times the spacing on the nets routed
+    again, to keep new wires off the held ones: 7,150 nets rerouted and -58.5 ps of setup
+    in the layout tool (12 minutes). Dropped.
+  - Run 44: run 42 with twice the spacing: 19,525 violations after the first round.
+    Dropped.
+
+  In runs 41 and 42 the ports' wires were those of release 1.1.1, yet their slacks moved as
+  much as before (up to -15.5 and -13.3 ps at SS). The extracted parasitics show why: with
+  its wiring unchanged, the core_clk trunk net ``core_clk_slices_1`` went from 8.5 to 12.1
+  fF, 4.2 fF of it coupling to three new nets of the ECO and two rerouted ones laid beside
+  it, which delays the slices' whole tree by about 8 ps; the launching inverter's net of
+  deq_resp_data[24] (``net486``) gained 1.9 fF of coupling to two rerouted neighbours. What
+  moves the ports is the new wiring's coupling to wires that stay, and the new flops' load
+  on shared clock leaves, not the ports' own wires.
 - At placement the layout tool's estimate read -40.1 ps of setup over the whole design, and
   repair could not mend it (279 ends, most of them old logic on estimated wires). After
   detailed routing the worst setup was +7.5 ps, on the transmit lanes as before; the
