@@ -428,7 +428,7 @@ cleared by a write of any value.
 First uncorrectable word
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2, ECC_ADDRESS keeps the cell of the first link word that
+ECC_ADDRESS (from release 1.2) keeps the cell of the first link word that
 ECC_UNCORRECTED counted since the register was last cleared, so that software can
 fence the cell off. A find is a link word read by a dequeue or a SKIP walk step
 with a double-bit error, a queue tag that does not match or the state FREE, or a

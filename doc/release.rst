@@ -1,6 +1,19 @@
 Gypsum-QM releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the next database of the level: the source takes release 1.2's change,
+and the block is laid out anew with spare cells designed in. The RTL changes after the
+freeze for one reason, release 1.2 itself: its ECC_ADDRESS register (*Gypsum-QM
+interface*, Registers and First uncorrectable word) was added as an all-layer ECO because
+the released layout held no spare cells, and the new cells moved some ports' slacks. The
+RTL and testbench now hold that change as release 1.2's patches left them, so release 1.2
+and release 1.3 have the same function; release 1.2's patches, its ECO configurations and
+its build stay in the history at release 1.2 (``git checkout 1045da9``, then ``make
+signoff``).
+
 Release 1.2
 -----------
 

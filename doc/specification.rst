@@ -215,9 +215,10 @@ slice's find, with the dequeue's ahead of the refill's within a slice, and the
 register block takes it when ECC_ADDRESS is not valid or is being cleared in the
 same cycle.
 
-Release 1.2 was made as an ECO on the routed layout of release 1.1.1, so the
-logic above taps registers that the layout already had and adds 23 flops (two a
-slice and 15 in the register block).
+The logic above taps registers that the design already had and adds 23 flops (two
+a slice and 15 in the register block). Release 1.2 added it as an ECO on the routed
+layout of release 1.1.1; from release 1.3 it is part of the RTL, and the layout is
+built with it.
 
 The testbench checks ECC_ADDRESS in these cases:
 

@@ -1,11 +1,13 @@
-# Release 1.2: the ECC_ADDRESS register as a functional ECO on the routed layout of release 1.1.1
+# The ECO stage: a functional change as an all-layer ECO on the routed layout that flow/backend.mk builds
 # Included by the top-level Makefile after flow/backend.mk. The released RTL and testbench stay as they are;
-# the patches below are applied to a copy.
+# the patches named by ECO_PATCHES are applied to a copy. Release 1.2 made ECC_ADDRESS this way (its patches
+# and configurations are in the history at release 1.2); release 1.3 has that change in its RTL, and no patch
+# is named, so that the stage's run on the released layout changes nothing but what the resynthesis moves.
 
 ECO := build/eco
 ECO_SOURCES := $(ECO)/src
-ECO_PATCHES := eco/ecc_address_rtl.patch eco/ecc_address_tb.patch
-ECO_RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design_eco.json]]] files]' | tclsh)
+ECO_PATCHES ?=
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS] $$macro_libs]' | tclsh)
 ECO_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 ECO_FINAL := $(ECO)/final/6_final

@@ -5,8 +5,8 @@ VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
 CHECK_CORNERS := SS TT FF
-# The delivered layout is release 1.2's, the functional ECO on the routed layout of release 1.1.1.
-FINAL := build/eco/final/6_final
+# The delivered layout is the one that flow/backend.mk builds.
+FINAL := $(BACKEND)/final/6_final
 # Largest difference in worst setup or hold slack at a port, model against flat, in ps
 VIEW_TOLERANCE := 10
 # Timing sessions of the checks run side by side, a few at a time.

@@ -164,6 +164,9 @@ module gypsum_qm #(
   logic [63:0]            qry_entry;
   logic                   ecc_corrected;
   logic                   ecc_uncorrected;
+  logic                   ecc_find;
+  logic                   ecc_find_refill;
+  logic [12:0]            ecc_find_pointer;
   logic                   seq_error;
   logic                   admit_bytes_valid;
   logic                   refuse_bytes_valid;
@@ -271,6 +274,9 @@ module gypsum_qm #(
     .inject_done        (inject_done),
     .ecc_corrected      (ecc_corrected),
     .ecc_uncorrected    (ecc_uncorrected),
+    .ecc_find           (ecc_find),
+    .ecc_find_refill    (ecc_find_refill),
+    .ecc_find_pointer   (ecc_find_pointer),
     .seq_error          (seq_error),
     .admit_bytes_valid  (admit_bytes_valid),
     .refuse_bytes_valid (refuse_bytes_valid),
@@ -653,6 +659,9 @@ module gypsum_qm #(
     .sweep_done         (sweep_done),
     .ecc_corrected      (ecc_corrected),
     .ecc_uncorrected    (ecc_uncorrected),
+    .ecc_find           (ecc_find),
+    .ecc_find_refill    (ecc_find_refill),
+    .ecc_find_pointer   (ecc_find_pointer),
     .seq_error          (seq_error),
     .admit_bytes_valid  (admit_bytes_valid),
     .refuse_bytes_valid (refuse_bytes_valid),

@@ -62,6 +62,9 @@ module qm_engine (
 
   output logic             ecc_corrected,
   output logic             ecc_uncorrected,
+  output logic             ecc_find,
+  output logic             ecc_find_refill,
+  output logic [12:0]      ecc_find_pointer,
   output logic             seq_error,
 
   output logic             admit_bytes_valid,
@@ -186,6 +189,9 @@ module qm_engine (
   logic [3:0]       slice_inject_active, slice_inject_fire;
   logic [3:0]       slice_ecc_corrected;
   logic [3:0][1:0]  slice_ecc_uncorrected;
+  logic [3:0]       slice_ecc_find;
+  logic [3:0]       slice_ecc_find_refill;
+  logic [3:0][12:0] slice_ecc_find_pointer;
 
   // Enqueue candidate
   logic [9:0] enq_target;
@@ -565,6 +571,29 @@ module qm_engine (
     end
   end
 
+  // First uncorrectable word, lowest slice first
+  always_comb begin
+    ecc_find = 1'b0;
+    ecc_find_refill = 1'b0;
+    ecc_find_pointer = '0;
+    for (int slice = 3; slice >= 0; slice--) begin
+      if (slice_ecc_find[slice]) begin
+        ecc_find = 1'b1;
+        ecc_find_refill = slice_ecc_find_refill[slice];
+        ecc_find_pointer = slice_ecc_find_pointer[slice];
+      end
+    end
+  end
+
+  // Lowest slice first, whatever finds meet
+  for (genvar slice = 0; slice < 4; slice++) begin : g_find_order
+    assert property (@(posedge clk) disable iff (rst)
+      slice_ecc_find[slice] && (slice_ecc_find & 4'((1 << slice) - 1)) == 4'd0 |->
+        ecc_find && ecc_find_refill == slice_ecc_find_refill[slice] &&
+        ecc_find_pointer == slice_ecc_find_pointer[slice])
+      else $error("ECC_ADDRESS did not take the lowest slice's find");
+  end
+
   // Slices
   qm_slice #(.SLICE(2'd0)) u_slice0 (
     .clk               (clk),
@@ -603,7 +632,10 @@ module qm_engine (
     .inject_mask       (inject_mask),
     .inject_fire       (slice_inject_fire[0]),
     .ecc_corrected     (slice_ecc_corrected[0]),
-    .ecc_uncorrected   (slice_ecc_uncorrected[0])
+    .ecc_uncorrected   (slice_ecc_uncorrected[0]),
+    .ecc_find          (slice_ecc_find[0]),
+    .ecc_find_refill   (slice_ecc_find_refill[0]),
+    .ecc_find_pointer  (slice_ecc_find_pointer[0])
   );
 
   qm_slice #(.SLICE(2'd1)) u_slice1 (
@@ -643,7 +675,10 @@ module qm_engine (
     .inject_mask       (inject_mask),
     .inject_fire       (slice_inject_fire[1]),
     .ecc_corrected     (slice_ecc_corrected[1]),
-    .ecc_uncorrected   (slice_ecc_uncorrected[1])
+    .ecc_uncorrected   (slice_ecc_uncorrected[1]),
+    .ecc_find          (slice_ecc_find[1]),
+    .ecc_find_refill   (slice_ecc_find_refill[1]),
+    .ecc_find_pointer  (slice_ecc_find_pointer[1])
   );
 
   qm_slice #(.SLICE(2'd2)) u_slice2 (
@@ -683,7 +718,10 @@ module qm_engine (
     .inject_mask       (inject_mask),
     .inject_fire       (slice_inject_fire[2]),
     .ecc_corrected     (slice_ecc_corrected[2]),
-    .ecc_uncorrected   (slice_ecc_uncorrected[2])
+    .ecc_uncorrected   (slice_ecc_uncorrected[2]),
+    .ecc_find          (slice_ecc_find[2]),
+    .ecc_find_refill   (slice_ecc_find_refill[2]),
+    .ecc_find_pointer  (slice_ecc_find_pointer[2])
   );
 
   qm_slice #(.SLICE(2'd3)) u_slice3 (
@@ -723,7 +761,10 @@ module qm_engine (
     .inject_mask       (inject_mask),
     .inject_fire       (slice_inject_fire[3]),
     .ecc_corrected     (slice_ecc_corrected[3]),
-    .ecc_uncorrected   (slice_ecc_uncorrected[3])
+    .ecc_uncorrected   (slice_ecc_uncorrected[3]),
+    .ecc_find          (slice_ecc_find[3]),
+    .ecc_find_refill   (slice_ecc_find_refill[3]),
+    .ecc_find_pointer  (slice_ecc_find_pointer[3])
   );
 
   // Issue rules the slices rely on

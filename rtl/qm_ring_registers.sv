@@ -24,6 +24,9 @@ module qm_ring_registers (
   input  logic             sweep_done,
   input  logic             ecc_corrected,
   input  logic             ecc_uncorrected,
+  input  logic             ecc_find,
+  input  logic             ecc_find_refill,
+  input  logic [12:0]      ecc_find_pointer,
   input  logic             seq_error,
   input  logic             admit_bytes_valid,
   input  logic             refuse_bytes_valid,
@@ -40,6 +43,7 @@ module qm_ring_registers (
   localparam logic [15:0] ADDR_SEQ_ERRORS      = 16'h0004;
   localparam logic [15:0] ADDR_ADMIT_BYTES     = 16'h0005;
   localparam logic [15:0] ADDR_REFUSE_BYTES    = 16'h0006;
+  localparam logic [15:0] ADDR_ECC_ADDRESS     = 16'h0007;
   localparam logic [15:0] ADDR_LINK_ERRORS     = 16'h0008;
   localparam logic [15:0] ADDR_THRESH          = 16'h0010;
   localparam logic [15:0] ADDR_INJECT          = 16'h0020;
@@ -62,6 +66,10 @@ module qm_ring_registers (
   logic [15:0]      refuse_step;
   logic [2:0][15:0] proto_errors;
   logic [2:0][15:0] window_drops;
+  logic             ecc_address_valid;
+  logic             ecc_address_refill;
+  logic [12:0]      ecc_address_pointer;
+  logic             ecc_address_clear;
 
   assign write_valid = access_valid && !access_read;
 
@@ -131,6 +139,32 @@ module qm_ring_registers (
       ledger_entry <= qry_entry;
     end
   end
+
+  // First uncorrectable word
+  // A clear acts before a find of the same cycle, so that find is kept.
+  assign ecc_address_clear = write_valid && access_address == ADDR_ECC_ADDRESS;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ecc_address_valid <= 1'b0;
+      ecc_address_refill <= 1'b0;
+      ecc_address_pointer <= '0;
+    end else if (ecc_find && (!ecc_address_valid || ecc_address_clear)) begin
+      ecc_address_valid <= 1'b1;
+      ecc_address_refill <= ecc_find_refill;
+      ecc_address_pointer <= ecc_find_pointer;
+    end else if (ecc_address_clear) begin
+      ecc_address_valid <= 1'b0;
+      ecc_address_refill <= 1'b0;
+      ecc_address_pointer <= '0;
+    end
+  end
+
+  // A find in the cycle of a clear is kept
+  assert property (@(posedge clk) disable iff (rst)
+    ecc_find && ecc_address_clear |=> ecc_address_valid &&
+      {ecc_address_refill, ecc_address_pointer} == $past({ecc_find_refill, ecc_find_pointer}))
+    else $error("ECC_ADDRESS lost a find in the cycle of its clear");
 
   // Counters
   assign admit_step = admit_bytes_valid ? bytes : '0;
@@ -226,6 +260,7 @@ module qm_ring_registers (
       ADDR_SEQ_ERRORS:      read_value = {16'd0, seq_error_count};
       ADDR_ADMIT_BYTES:     read_value = admit_bytes;
       ADDR_REFUSE_BYTES:    read_value = refuse_bytes;
+      ADDR_ECC_ADDRESS:     read_value = {ecc_address_valid, 17'd0, ecc_address_refill, ecc_address_pointer};
       ADDR_INJECT:          read_value = {22'd0, inject_slice, inject_bit, inject_double, inject_arm};
       ADDR_LEDGER_QUERY:    read_value = {query_done, 21'd0, qry_queue};
       ADDR_LEDGER_LO:       read_value = ledger_entry[31:0];

@@ -52,7 +52,10 @@ module qm_slice #(
   output logic                 inject_fire,
 
   output logic                 ecc_corrected,
-  output logic [1:0]           ecc_uncorrected
+  output logic [1:0]           ecc_uncorrected,
+  output logic                 ecc_find,
+  output logic                 ecc_find_refill,
+  output logic [12:0]          ecc_find_pointer
 );
 
   import qm_pkg::*;
@@ -614,6 +617,38 @@ module qm_slice #(
       ecc_uncorrected <= 2'(s3_valid && (s3_parity || (s3_dequeue && s3_read && s3_bad))) + 2'(refill_bad);
     end
   end
+
+  // First uncorrectable word
+  // The refill's verdict is read back from the counting pulse, which already holds the decoder's output,
+  // so that no second decoder is needed. A bad head leaves its pointer in back_head, and refill_hold_row
+  // cannot change in the cycle after a refill read, so both pointers are still there one cycle later.
+  logic find_dequeue, find_counted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      find_dequeue <= 1'b0;
+      find_counted <= 1'b0;
+    end else begin
+      find_dequeue <= s3_valid && s3_dequeue && s3_read && s3_bad;
+      find_counted <= s3_valid && (s3_parity || (s3_dequeue && s3_read && s3_bad));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    s3_valid && s3_dequeue && s3_read && s3_bad |=> back_head == $past(s3_head))
+    else $error("a bad head's pointer is not in back_head");
+  assert property (@(posedge clk) disable iff (rst) refill_inflight |=> $stable(refill_hold_row))
+    else $error("refill_hold_row changed after a refill read");
+
+  // A dequeue's find and a refill's find in one cycle keep the dequeue's
+  assert property (@(posedge clk) disable iff (rst)
+    find_dequeue && ecc_uncorrected != {1'b0, find_counted} |->
+      !ecc_find_refill && ecc_find_pointer == {back_head[12:2], SLICE})
+    else $error("a refill's find took the place of a dequeue's");
+
+  assign ecc_find = find_dequeue || ecc_uncorrected != {1'b0, find_counted};
+  assign ecc_find_refill = !find_dequeue;
+  assign ecc_find_pointer = find_dequeue ? {back_head[12:2], SLICE} : {refill_hold_row, SLICE};
 
   // Hazards the issue rules exclude
   always_ff @(posedge clk) begin

@@ -50,6 +50,7 @@ package qm_tb_pkg;
   localparam logic [15:0] R_SEQ_ERRORS    = 16'h0004;
   localparam logic [15:0] R_ADMIT_BYTES   = 16'h0005;
   localparam logic [15:0] R_REFUSE_BYTES  = 16'h0006;
+  localparam logic [15:0] R_ECC_ADDRESS   = 16'h0007;
   localparam logic [15:0] R_LINK_ERRORS   = 16'h0008;
   localparam logic [15:0] R_THRESH        = 16'h0010;
   localparam logic [15:0] R_INJECT        = 16'h0020;
@@ -315,6 +316,7 @@ package qm_tb_pkg;
     longint refuse_bytes = 0;
     int ecc_corrected = 0;
     int ecc_uncorrected = 0;
+    logic [31:0] ecc_address = '0;
     int seq_errors = 0;
     int last_seq = 0;
     bit seq_started = 0;
@@ -400,6 +402,7 @@ package qm_tb_pkg;
       refuse_bytes = 0;
       ecc_corrected = 0;
       ecc_uncorrected = 0;
+      ecc_address = '0;
       seq_errors = 0;
       seq_started = 0;
       last_seq = 0;
@@ -1079,10 +1082,13 @@ package qm_tb_pkg;
                                                r.queue, ptr, meta));
         if (!q.error) begin
           bit reach;
+          int bad_ptr;
           reach = 0;
+          bad_ptr = 0;
           foreach (q.cells[i]) begin
             if (q.cells[i].corrupt == 2 && may_be_seen(q.cells[i], ad)) begin
               reach = 1;
+              bad_ptr = q.cells[i].ptr;
               break;
             end
             if (!can_skip(q.cells[i], ad))
@@ -1092,7 +1098,7 @@ package qm_tb_pkg;
             fail($sformatf("dequeue of queue 0x%03h answered error, but no uncorrectable word can be at its head", r.queue));
           q.error = 1;
           q.error_time = ad;
-          ecc_uncorrected++;
+          uncorrectable(bad_ptr, 0);
         end
         return;
       end
@@ -1200,6 +1206,13 @@ package qm_tb_pkg;
           note_free(s, td, ad);
         queue_changed(q);
       end
+    endfunction
+
+    // An uncorrectable link word, read by a dequeue or walk step or by a free-list refill
+    function void uncorrectable(int ptr, bit refill);
+      ecc_uncorrected++;
+      if (!ecc_address[31])
+        ecc_address = {1'b1, 17'd0, refill, ptr[12:0]};
     endfunction
 
     // Free return port
