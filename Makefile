@@ -11,7 +11,7 @@ KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place model equiv early check-floorplan check-floorplan-cases picture signoff ci ci-signoff ci-flow FORCE
+.PHONY: all synth floorplan place model equiv early check-floorplan check-floorplan-cases spare-cases picture signoff ci ci-signoff ci-flow FORCE
 all: place
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when their content changes,
@@ -48,7 +48,7 @@ floorplan: $(BUILD)/floorplan/2_floorplan.odb
 
 # Placement: first placement, scan stitching, timing-driven placement and design repair
 PLACE_INPUTS := $(BUILD)/floorplan.stamp $(FUNC_SDC) flow/settings.tcl flow/setup.tcl flow/query.tcl \
-  flow/scan.tcl flow/place.tcl
+  flow/scan.tcl flow/spares.tcl flow/place.tcl
 $(BUILD)/place.stamp: $(BUILD)/floorplan/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 
@@ -83,6 +83,19 @@ check-floorplan-cases: place
 	  CHECK_LIMITS=signoff/$(TOP).limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/case_bottom.txt; test $$? -eq 1
 	grep "^FAIL  routing_layers" $(BUILD)/case_bottom.txt
 
+# The spare report passes on the placed layout and fails on it with the spare cluster nearest to the slices'
+# registers removed
+SPARE_CASES := $(BUILD)/spare_cases
+spare-cases: place
+	@mkdir -p $(SPARE_CASES)
+	$(call spare_report,$(BUILD)/place/3_place.def,$(SPARE_CASES)/placed.txt) > $(SPARE_CASES)/placed.log || { cat $(SPARE_CASES)/placed.txt; exit 1; }
+	python3 tests/cases/spares/drop_cluster.py --def $(BUILD)/place/3_place.def --prefix spare_ --near u_engine.u_slice \
+	  --out $(SPARE_CASES)/no_slice_cluster.def
+	if $(call spare_report,$(SPARE_CASES)/no_slice_cluster.def,$(SPARE_CASES)/no_slice_cluster.txt) > $(SPARE_CASES)/no_slice_cluster.log; then \
+	  echo "the spare report passed with a cluster near the slices removed"; exit 1; fi
+	grep "^spare_report: FAIL" $(SPARE_CASES)/no_slice_cluster.txt
+	@echo "spare-cases: the report passed on the placed layout and failed without a cluster near the slices"
+
 picture: place
 	PICTURE_DEF=$(BUILD)/place/3_place.def PICTURE_PNG=runs/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl
@@ -113,7 +126,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/$(TOP)_900.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k measure backend-cases eco-splice-cases || status=1; \
+	$(MAKE) -k measure backend-cases spare-cases eco-splice-cases || status=1; \
 	$(MAKE) -k views $(VIEW_CHECKS) || status=1; \
 	exit $$status
 
@@ -122,6 +135,6 @@ ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	signoff run signoff/$(TOP)_900.toml --only lock,design,bench --out $(BUILD)/signoff_ci_900 -j $(THREADS)
 
-ci-flow: place equiv early check-floorplan check-floorplan-cases eco-splice-cases
+ci-flow: place equiv early check-floorplan check-floorplan-cases spare-cases eco-splice-cases
 
 ci: ci-signoff ci-flow

@@ -7,7 +7,7 @@ PLACED_DB := $(BUILD)/place/3_place.odb
 SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
 STAGE_MODES := FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: cts route eco final backend ir-estimate measure clock-report lane-report vt-share scan-shift xprop backend-cases
+.PHONY: cts route eco final backend ir-estimate measure clock-report lane-report vt-share scan-shift xprop spare-report spare-picture backend-cases
 
 # Clock trees: core_clk trunk and leaves, lane spines, forwarded clocks, repair
 CTS_INPUTS := $(PLACED_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/query.tcl flow/scan.tcl flow/cts.tcl
@@ -131,7 +131,26 @@ xprop: $(CELL_MODELS)/models.f FORCE
 	  || { cat $(REPORTS)/xprop.txt; exit 1; }
 	cat $(REPORTS)/xprop.txt
 
-measure: clock-report lane-report vt-share scan-shift xprop
+# Spare cells: by kind, cluster and clock domain, every register's distance to the nearest spare of each kind
+# against the reach, and release 1.2's change mapped onto the spares (the spare plan's pass mark)
+SPARE_PLAN = $(shell echo 'source flow/spares.tcl; set o {}; dict for {k v} $$spare_masters {lappend o $$k=$$v}; puts "$$spare_reach $$spare_flavour [join $$o { }]"' | tclsh)
+SPARE_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
+SPARE_CHANGE := eco/release_1.2_change.txt
+spare_report = python3 scripts/spares/spare_report.py --def $(1) --lef $(SPARE_LEFS) --prefix spare_ \
+  --reach $(word 1,$(SPARE_PLAN)) --flavour $(word 2,$(SPARE_PLAN)) --masters '$(wordlist 3,999,$(SPARE_PLAN))' \
+  --domains '$(CLOCK_PORTS)' --change $(SPARE_CHANGE) --report $(2)
+
+spare-report:
+	@mkdir -p $(REPORTS)
+	$(call spare_report,$(MEASURE_DEF),$(REPORTS)/spare_report.txt) > $(REPORTS)/spare_report.log || { cat $(REPORTS)/spare_report.txt; exit 1; }
+	cat $(REPORTS)/spare_report.txt
+
+# Picture of the final layout with the spares marked, by KLayout's Python module (PYTHON_EXE)
+spare-picture:
+	@mkdir -p $(REPORTS)
+	$(PYTHON_EXE) scripts/spares/picture.py --def $(MEASURE_DEF) --lef $(SPARE_LEFS) --prefix spare_ --png $(REPORTS)/spares.png
+
+measure: clock-report lane-report vt-share scan-shift xprop spare-report
 
 # Bad inputs
 # Each case must make its script fail and say FAIL in its report; a case that passes stops the run.
@@ -142,6 +161,8 @@ backend-cases: $(CELL_MODELS)/models.f
 	rm -rf $(CASES) && mkdir -p $(CASES)
 	$(call expect_failure,$(call measure,scripts/clock_report.tcl,$(CASES)/clock_long_chain.log,REPORT_DEF=tests/cases/clock_report/long_chain.def REPORT_SDC=tests/cases/clock_report/long_chain.sdc REPORT_MODE=func REPORT_CORNER=SS REPORT_OUT=$(CASES)/clock_long_chain.txt),clock_report on long_chain,$(CASES)/clock_long_chain.txt)
 	$(call expect_failure,$(call measure,scripts/clock_report.tcl,$(CASES)/clock_no_clock.log,REPORT_DEF=tests/cases/clock_report/no_clock.def REPORT_SDC=tests/cases/clock_report/long_chain.sdc REPORT_MODE=func REPORT_CORNER=SS REPORT_OUT=$(CASES)/clock_no_clock.txt),clock_report on no_clock,$(CASES)/clock_no_clock.txt)
+	$(call expect_failure,$(call measure,scripts/clock_report.tcl,$(CASES)/clock_gated_spare.log,REPORT_DEF=tests/cases/clock_report/gated_spare.def REPORT_SDC=tests/cases/clock_report/long_chain.sdc REPORT_MODE=func REPORT_CORNER=SS REPORT_OUT=$(CASES)/clock_gated_spare.txt),clock_report on gated_spare,$(CASES)/clock_gated_spare.txt)
+	grep -q "FAIL: spare_g00_SDFH_1: gated by gate" $(CASES)/clock_gated_spare.txt || { echo "clock_report did not fail on the gated spare"; exit 1; }
 	$(call expect_failure,$(call measure,scripts/lane_report.tcl,$(CASES)/lane_no_lanes.log,REPORT_DEF=tests/cases/lane_report/no_lanes.def REPORT_SDC=tests/cases/lane_report/no_lanes.sdc REPORT_CORNER=SS REPORT_OUT=$(CASES)/lane_no_lanes.txt),lane_report on no_lanes,$(CASES)/lane_no_lanes.txt)
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.def $(CASES)/vt_slvt_heavy.txt,vt_share on slvt_heavy,$(CASES)/vt_slvt_heavy.txt)
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_share/truncated.def $(CASES)/vt_truncated.txt,vt_share on truncated,$(CASES)/vt_truncated.txt)

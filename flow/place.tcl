@@ -19,8 +19,10 @@ repair_tie_fanout -separation 0.5 [join $tie_low /]
 set block [ord::get_db_block]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# First placement, to order the chains
+# First placement, to place the spares among the logic and to order the chains
 global_placement -density $place_density -skip_io
+source [file dirname [info script]]/spares.tcl
+set spare_cells [insert_spares $out/spares.txt]
 stitch_scan_chains $out/scan_chains.txt
 global_connect
 
@@ -119,10 +121,12 @@ puts "place: [llength $lane_nets] lane nets and [llength $lane_cells] lane inver
 # Timing-driven placement with the chains in
 global_placement -density $place_density -timing_driven -incremental
 
-# Port buffers go to their pins, inside the core's edge, and are legalized from there.
+# Port buffers go to their pins, inside the core's edge, and are legalized from there. The spares, held at
+# their clusters through the placement, are legalized there too and fixed from then on.
 foreach buffer $scan_buffers {
   $buffer setPlacementStatus PLACED
 }
+release_spares
 set core [$block getCoreArea]
 foreach {port buffer} $port_buffers {
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
@@ -131,6 +135,7 @@ foreach {port buffer} $port_buffers {
   $buffer setLocation $x $y
 }
 detailed_placement
+fix_spares
 estimate_parasitics -placement
 
 # The scan enable and test mode are constants to the timer in both modes, which hides the slew of their long

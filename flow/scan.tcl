@@ -137,8 +137,10 @@ proc drive_port {block port net buffer_name} {
 
 # A flop may end a chain unless it belongs to a lane row, whose capture and launch flops are clocked apart,
 # or it is a synchronizer's first stage.
+# Nor does a spare flop end a chain, since an ECO that takes one changes only its D.
 proc chain_end_ok {inst} {
-  expr {[$inst getGroup] eq "NULL" && ![string match *sync_stage1* [$inst getName]]}
+  expr {[$inst getGroup] eq "NULL" && ![string match *sync_stage1* [$inst getName]] && \
+    ![string match $::spare_prefix* [$inst getName]]}
 }
 
 # The clock gate that drives a flop's clock pin, or "" where the clock comes straight from its port

@@ -74,3 +74,7 @@ set lane_gap 3.84
 set place_density 0.65
 # Buffer at every port that switches
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Spare cells carry one name prefix, by which the clock tree, repair and the ECO stage know them
+# (flow/spares.tcl holds the spare plan).
+set spare_prefix spare_

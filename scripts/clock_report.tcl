@@ -1,4 +1,4 @@
-# core_clk insertion and skew of a placed or routed gypsum_qm, in one mode at one corner
+# core_clk insertion and skew of a placed or routed gypsum_qm, in one mode at one corner, and the clocks of its spare flops
 
 source [file dirname [info script]]/../flow/settings.tcl
 set mode $::env(REPORT_MODE)
@@ -110,9 +110,64 @@ if {$unclocked} {
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest_mid 0] - [lindex $earliest_mid 0]}]
 
+# Spare flops: each on an ungated leaf of its clock port's tree, traced in the layout through buffers and
+# inverters; a clock gate on the way, or no port at the end, fails. Their arrivals are given by clock.
+proc spare_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] ungated]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {"" open}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list "" "gated by [$driver getName]"]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
+      return [list "" "driven by [$driver getName] ($master)"]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {"" open}
+}
+set spare_lines {}
+set spare_problems {}
+set spare_arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $spare_prefix* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  lassign [spare_clock $inst] port state
+  set pin [get_pins "[$inst getName]/CLK"]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$port eq "" || ![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+    lappend spare_problems "[$inst getName]: [expr {$port eq "" ? $state : "no arrival"}]"
+    continue
+  }
+  dict lappend spare_arrivals $port [expr {($late + $early) / 2.0}]
+}
+if {![dict size $spare_arrivals] && ![llength $spare_problems]} {
+  lappend spare_problems "the layout has no spare flop named $spare_prefix*"
+}
+dict for {port arrivals} $spare_arrivals {
+  lappend spare_lines [format "  %-9s %3d on ungated leaves, arrival %.1f to %.1f ps" $port [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 # Report
 set verdict PASS
-if {$insertion > $insertion_limit || $skew > $skew_limit} {
+if {$insertion > $insertion_limit || $skew > $skew_limit || [llength $spare_problems]} {
   set verdict FAIL
 }
 set lines [list \
@@ -121,7 +176,11 @@ set lines [list \
   "sinks: [dict size $sinks]" \
   [format "insertion: %.1f ps at %s (limit %.0f)" $insertion [lindex $latest 1] $insertion_limit] \
   [format "skew: %.1f ps, earliest %.1f at %s, latest %.1f at %s (limit %.0f)" $skew \
-    [lindex $earliest_mid 0] [lindex $earliest_mid 1] [lindex $latest_mid 0] [lindex $latest_mid 1] $skew_limit]]
+    [lindex $earliest_mid 0] [lindex $earliest_mid 1] [lindex $latest_mid 0] [lindex $latest_mid 1] $skew_limit] \
+  "spare flops (midway arrival at CLK, by clock port):" {*}$spare_lines]
+foreach problem $spare_problems {
+  lappend lines "  FAIL: $problem"
+}
 set report [open $report_file w]
 foreach line $lines {
   puts $line
