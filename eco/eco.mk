@@ -46,7 +46,7 @@ $(ECO)/patch.stamp: $(ECO)/synth/synth.v $(BACKEND)/final/6_final.gds FORCE
 $(ECO)/patch/patch.tcl: $(ECO)/patch.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 flow/eco_netlist.py --lef $(ECO_LEFS) --liberty $(ECO_LIBS) --layout $(BACKEND)/final/6_final.v \
-	  --new $(ECO)/synth/synth.v --keep-out '$(ECO_KEEP_OUT)' --tcl $@ --report $(@D)/patch_report.txt \
+	  --new $(ECO)/synth/synth.v --keep-out '$(ECO_KEEP_OUT)' --spares spare_ --tcl $@ --report $(@D)/patch_report.txt \
 	  --frozen $(@D)/frozen.toml --mapping $(@D)/mapping.txt
 
 eco-patch: $(ECO)/patch/patch.tcl

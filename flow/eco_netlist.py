@@ -175,8 +175,19 @@ def read_netlist(path):
 
 
 class Netlist:
-    def __init__(self, path, lef_pins, functions, sequential):
+    def __init__(self, path, lef_pins, functions, sequential, skip_prefix=""):
         self.ports, self.instances = read_netlist(path)
+        # Spare cells are not the design's logic: they are left out, with their tie cells, so that a spare
+        # flop is not taken for a register that the new netlist lacks, nor a spare gate for dead logic, nor a
+        # spare tie net for a constant to reuse.
+        self.skipped = 0
+        spare_outputs = set()
+        if skip_prefix:
+            for name in [name for name in self.instances if name.startswith(skip_prefix)]:
+                cell, pins = self.instances.pop(name)
+                directions = lef_pins.get(cell, {})
+                spare_outputs.update(net for pin, net in pins.items() if directions.get(pin) == "output")
+                self.skipped += 1
         self.driver = {}
         self.loads = {}
         for name, direction in self.ports.items():
@@ -200,6 +211,10 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 elif directions.get(pin) in ("input", "inout"):
                     self.loads.setdefault(net, []).append((name, pin))
+        # A net that a spare drove (a chain link into the next flop's scan input) starts from a value of its own.
+        for net in spare_outputs:
+            if net not in self.driver and net in self.loads:
+                self.driver[net] = ("port", f"spare:{net}")
         self.functions = functions
         self.values = {}
         self.supports = {}
@@ -331,6 +346,7 @@ def main():
     parser.add_argument("--keep-out", default="", help="regular expression of instances whose nets are not reused")
     parser.add_argument("--scan-ports", default="^scan_out", help="output ports that scan stitching drives")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--spares", default="", help="name prefix of the layout's spare cells, which are skipped")
     parser.add_argument("--mapping", default="", help="file of the new netlist's nets taken for the layout's")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -340,7 +356,9 @@ def main():
     lef_pins = read_lef_pins(args.lef)
     texts, sequential = read_liberty(args.liberty)
     functions = {cell: {pin: compile_function(text) for pin, text in pins.items()} for cell, pins in texts.items()}
-    layout = Netlist(args.layout, lef_pins, functions, sequential)
+    layout = Netlist(args.layout, lef_pins, functions, sequential, args.spares)
+    if args.spares and not layout.skipped:
+        raise SystemExit(f"eco_netlist: the layout has no spare cell named {args.spares}*")
     new = Netlist(args.new, lef_pins, functions, sequential)
 
     # Ends that changed
@@ -577,6 +595,7 @@ def main():
 
     with open(args.report, "w") as out:
         out.write(f"ends compared: {len(new_ends)}\n")
+        out.write(f"spare cells skipped: {layout.skipped}\n")
         out.write(f"ends changed: {len(changed)}\n")
         for key in changed:
             out.write(f"  changed {key[0]}/{key[1]}\n")
