@@ -11,7 +11,7 @@ KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place model equiv early check-floorplan check-floorplan-cases spare-cases picture signoff ci ci-signoff ci-flow FORCE
+.PHONY: all synth floorplan place model equiv equiv-final early check-floorplan check-floorplan-cases spare-cases picture signoff ci ci-signoff ci-flow FORCE
 all: place
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when their content changes,
@@ -62,6 +62,10 @@ place: $(BUILD)/place/3_place.odb
 # Checks of the placed design
 equiv: place
 	$(call equivalence,$(realpath build)/flow/equiv,$(BUILD)/place/3_place.v,$(BUILD)/synth)
+
+# The final netlist, after the tree, repair and the ECO stage, against the RTL
+equiv-final: final
+	$(call equivalence,$(realpath build)/backend/equiv,$(BACKEND)/final/6_final.v,$(BUILD)/synth)
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/3_place.def --out $(BUILD)/early -j $(THREADS)
@@ -116,8 +120,9 @@ include eco/eco.mk
 include tb/bench.mk
 
 # Sign-off: the level rebuilt from the RTL to GDS, the sign-off command on the layout at 800 and at 900 MHz, then
-# the project's own measurements, the hand-off views with the checks of their models, constraints and abstract,
-# and the bad-input cases.
+# the project's own measurements (the spare report among them), the final netlist's equivalence with the RTL,
+# the picture of the spares, the bad-input cases, and the hand-off views with the checks of their models,
+# constraints and abstract.
 # A failure of any part fails the target, after all have run. The sign-off command may take more cores than
 # the layout, whose results depend on its thread count.
 VIEW_CHECKS := views-check views-cases sdc-check sdc-cases abstract-check abstract-cases
@@ -126,7 +131,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/$(TOP)_900.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k measure backend-cases spare-cases eco-splice-cases || status=1; \
+	$(MAKE) -k measure equiv-final spare-picture backend-cases spare-cases eco-splice-cases || status=1; \
 	$(MAKE) -k views $(VIEW_CHECKS) || status=1; \
 	exit $$status
 

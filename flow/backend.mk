@@ -148,6 +148,7 @@ spare-report:
 # Picture of the final layout with the spares marked, by KLayout's Python module (PYTHON_EXE)
 spare-picture:
 	@mkdir -p $(REPORTS)
+	@test -n "$(PYTHON_EXE)" || { echo "spare-picture: PYTHON_EXE names no Python with the klayout module"; exit 1; }
 	$(PYTHON_EXE) scripts/spares/picture.py --def $(MEASURE_DEF) --lef $(SPARE_LEFS) --prefix spare_ --png $(REPORTS)/spares.png
 
 measure: clock-report lane-report vt-share scan-shift xprop spare-report
