@@ -180,3 +180,71 @@ Second review
        pending write-back.
      - bench ``workload``; bench ``empty`` (enqueue behind the dequeue that empties
        the queue)
+
+Review of the spare cells
+-------------------------
+
+The plan of release 1.3's spare cells was reviewed for failures at limits, errors
+and mode changes, and against the budgets, once spare cells are in the layout. The
+covering runs are named in the record of release 1.3 (``runs/spare_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - Spare scan flops with scan input and scan enable tied sat in no chain. The
+       floorplan check's scan coverage, which counts every flop outside the reset
+       synchronizers, failed on the first placed build, and an ECO that took one
+       would have had to stitch a chain again, changing its length, the shift run
+       and the tester's patterns, with a new shift path to repair for hold.
+     - serious
+     - Spare flops are stitched into their own domain's chain when the layout is
+       built (after the first placement, with the design's flops), scan enable on
+       scan_en and only D tied, so shift timing and hold repair include them and an
+       ECO that takes one changes only its D. No spare flop ends a chain.
+     - the floorplan check's scan coverage (``make check-floorplan``, in CI); the
+       scan shift run with the new chain lengths (``make scan-shift``); the spare
+       report's check of each spare flop's D, SE and SI
+   * - R13
+     - A mix of simple kinds at 1 to 2% could not have carried release 1.2's change
+       metal-only: its 325 gates, mostly OA332, OA331, AO32 and OA211, come to
+       roughly 800 to 1,000 simple cells near the slices and the ring registers, and
+       the kit has no 2:1 mux cell.
+     - serious
+     - The mix holds every kind that the change used, at its smallest size that the
+       flow uses, and no mux; dense clusters near the engine, the ledger and the
+       ring's register block hold more of the kinds that the change used most. The
+       share follows from the sizing (specification, Spare cells), and "release
+       1.2's change finds its own spare for every cell within the reach" is the
+       spare plan's pass mark.
+     - the spare report on the final DEF (``make spare-report``), and its bad case
+       with the cluster nearest the slices removed (``make spare-cases``, in CI)
+   * - R14
+     - The ECO stage kept for the next ECO stopped on any flop that the
+       resynthesized netlist lacks, which every spare flop inserted at placement
+       is, and it places new cells in the rows, which a metal-only sign-off with
+       base layers frozen rejects.
+     - serious
+     - The ECO stage's netlist patch skips cells by the spares' name prefix (with
+       their tie cells), so an all-layer ECO still runs on the new database; mapping
+       a change onto spares with a metal-only sign-off is the next release's job.
+     - the ECO stage's run on release 1.3's database with no change, which finds
+       nothing to patch (``make eco-patch``); the bad-input cases of its DEF join
+       (``make eco-splice-cases``, in CI)
+   * - R15
+     - Spare flops only on core_clk left rx_clk0 to rx_clk2, tx_clk and ring_clk
+       without any, so a fix in a lane adapter's lane side or in the ring node
+       would need a new crossing, which the crossings check fails.
+     - serious
+     - Spare flops on each of those trees too, placed among their own domain's
+       flops and at least 10 um from the lane rows, until every register of the
+       domain is within reach of one, and stitched into their own domain's chain.
+     - the clock report (each spare flop on an ungated leaf of its own clock's
+       tree), the lane report (spread and transmit alignment within their limits),
+       and the spare report per domain

@@ -56,8 +56,8 @@ Insertion
 The port budgets of core_clk, ring_clk and the scan ports count from the mean
 arrival of their clock at the block's registers, so the chip balances the registers
 on the other side of those ports against that mean. The table gives it for the
-routed block of run 45 (release 1.2's ECO layout), timed flat with its extracted wires, 5% on-chip variation and
-the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 45
+routed block of run 53 (release 1.3), timed flat with its extracted wires, 5% on-chip variation and
+the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 53
 give the earliest and the latest register (min_clock_tree_path and
 max_clock_tree_path), here at a rising input transition of 20 ps and without
 on-chip variation.
@@ -71,35 +71,35 @@ on-chip variation.
      - Liberty range, SS
      - Liberty range, FF
    * - core_clk
-     - 262.8 ps
-     - 177.2 ps
-     - 231 to 285 ps
-     - 157 to 193 ps
+     - 286.8 ps
+     - 188.8 ps
+     - 259 to 307 ps
+     - 173 to 204 ps
    * - rx_clk0
-     - 209.7 ps
-     - 127.6 ps
-     - 28 to 232 ps
-     - 19 to 147 ps
+     - 213.3 ps
+     - 129.8 ps
+     - 30 to 241 ps
+     - 21 to 152 ps
    * - rx_clk1
-     - 214.3 ps
-     - 136.0 ps
-     - 30 to 234 ps
-     - 20 to 148 ps
+     - 215.3 ps
+     - 132.6 ps
+     - 29 to 237 ps
+     - 20 to 147 ps
    * - rx_clk2
-     - 206.4 ps
-     - 126.7 ps
-     - 30 to 223 ps
-     - 20 to 141 ps
+     - 206.5 ps
+     - 127.5 ps
+     - 29 to 225 ps
+     - 19 to 140 ps
    * - tx_clk
-     - 178.9 ps
-     - 115.9 ps
-     - 170 to 178 ps
-     - 111 to 118 ps
+     - 162.9 ps
+     - 105.5 ps
+     - 154 to 163 ps
+     - 100 to 108 ps
    * - ring_clk
-     - 160.8 ps
-     - 106.9 ps
-     - 157 to 162 ps
-     - 106 to 109 ps
+     - 124.9 ps
+     - 78.8 ps
+     - 101 to 106 ps
+     - 70 to 74 ps
 
 The early end of each receive lane clock is its row of 33 capture flops, which sit
 on a short spine at the pins. The receive data is timed against rx_clkK at the pin,
@@ -112,14 +112,14 @@ tx0_fclk to tx2_fclk are tx_clk passed through the block. The PHY takes txK_fclk
 the forwarded clock of transmit lane K, and the block launches the lane's data on
 the same edge, so clock and data leave aligned and the partner captures with its
 own input delay. At the block's pins the data and valid of each lane change within
-50 ps of txK_fclk. In run 45, as in runs 34 and 37, they were between -15.7 and -5.0 ps of it at SS and
-between -10.0 and -4.2 ps at FF. The chip routes each lane and its forwarded clock
+50 ps of txK_fclk. In run 53 they were between -18.1 and -4.9 ps of it at SS and
+between -9.7 and -1.9 ps at FF. The chip routes each lane and its forwarded clock
 to the PHY as one matched group, and any skew it adds comes out of the partner's
 capture window.
 
 This window is signed off inside the block. A top that times txK_data against
-txK_fclk through the Liberty model reads it up to 24 ps (SS) and 14 ps (FF) worse
-than it is in run 45, on setup and hold alike, because the model cannot hold the
+txK_fclk through the Liberty model reads it up to 22 ps (SS) and 13 ps (FF) worse
+than it is in run 53, on setup and hold alike, because the model cannot hold the
 part of the tx_clk tree that the launch flops and the forwarded clock share.
 
 Resets
@@ -208,7 +208,7 @@ carry their lane, the lane's place in the PHY's order (1 for rx0 to 6 for tx2), 
 their order along the notch from the east end of its top edge. tx_clk and tx_rst_n
 serve all three transmit lanes and sit at the inner corner.
 
-.. Generated once by flow/abstract.tcl (make views) from the final layout of run 24, commit d17c8d9, and equal to run 34's, run 37's and run 45's. Do not edit by hand.
+.. Generated once by flow/abstract.tcl (make views) from the final layout of run 24, commit d17c8d9, and equal to run 34's, run 37's, run 45's and run 53's. Do not edit by hand.
 
 .. csv-table::
    :header: port, dir, side, layer, x (um), y (um), lane, PHY lane, notch order
@@ -610,19 +610,19 @@ and the grade's clock. The faster grade draws more and sets the chip's share.
 
    * - rail
      - budget
-     - block at 900 MHz, from its M9 pins (run 45)
-     - block at 800 MHz (run 45)
+     - block at 900 MHz, from its M9 pins (run 53)
+     - block at 800 MHz (run 53)
      - left to the chip's grid
    * - VDD
      - 3%
-     - 2.10%, 14.7 mV, at the clock buffer of token memory 2
-     - 1.87%, 13.1 mV
-     - 0.90%, 6.3 mV
+     - 2.08%, 14.5 mV, at the clock buffer of token memory 1
+     - 1.86%, 13.0 mV
+     - 0.92%, 6.5 mV
    * - VSS
      - 3%
-     - 1.86%, 13.0 mV, at the clock buffer of ledger bank 4
-     - 1.67%, 11.7 mV
-     - 1.14%, 8.0 mV
+     - 2.18%, 15.3 mV, at the clock buffer of token memory 1
+     - 1.94%, 13.6 mV
+     - 0.82%, 5.7 mV
 
 The block's figure rests on the SRAMs' stated power and is an estimate. The grid and
 its derivation are in the specification (Power grid).
@@ -667,19 +667,14 @@ and 1.05 late on cell delays), as for any cell. Their setup and hold arcs alread
 include it. The models were written without driving cells, so the chip's own
 drivers and wires count as they are, and they time two inputs of one gate on the
 same net one at a time, as sign-off does. Every port that switches has a buffer
-at its pin. Compared with the flat timing of run 45, the models are within 2.7 ps
-at every port but the resets, at SS, TT and FF (2.29, 2.48 and 2.65 ps), without
+at its pin. Compared with the flat timing of run 53, the models are within 2.1 ps
+at every port but the resets, at SS, TT and FF (1.62, 1.52 and 2.06 ps), without
 clock reconvergence credit on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
 express, so the model shows it about one insertion delay looser.
 
-Release 1.2's ECO did not touch a port's pin or net, and held the wires of the ports'
-paths but where it changes a net or a wire lay over a new cell's pins; the lanes' port
-slacks are release 1.1.1's to within 0.2 ps. The worst slacks of some core_clk
-and ring_clk ports moved, by up to -15.5 ps at the dequeue responses (SS, 900 MHz
-constraints, flat timing of both layouts with their extracted wires, ``make
-eco-port-change``), because new wires beside held ones add coupling, the core_clk trunk of
-the slices among them, and the new flops load shared clock leaves. Every port still meets
-its budget, with the figures of run 45.
+Release 1.3's layout is built anew, with the same pins and budgets, so its ports'
+figures are its own; release 1.2's note on ports that its ECO moved belongs to release
+1.2's layout. Every port meets its budget in run 53.
 
 Register ring
 -------------
@@ -767,17 +762,52 @@ scan_en and test_mode are both low in the functional mode and both high in the
 shift mode. The ten chains are 0 to 4 on core_clk, 5 to 7 on rx_clk0 to rx_clk2, 8
 on tx_clk and 9 on ring_clk, each on scan_in[n] and scan_out[n]. The two flops of
 each reset synchronizer are on no chain. The resets may stay released during shift,
-because every flop on a chain takes its scan input whatever its reset. In run 45
-(release 1.2) the chains hold 2,528, 2,528, 2,530, 2,547 and 2,531 flops (0 to 4), 2,016
-(5 to 7), 171 (8) and 79 (9), so a load takes 2,547 shift cycles, 25.5 us at 10 ns. The
-ECO of release 1.2 stitched its 23 new flops into chains 2 to 4; before it, chains 0 to 4
-held 2,528 or 2,529 flops.
+because every flop on a chain takes its scan input whatever its reset. In run 53
+(release 1.3) the chains hold 2,568 flops each (0 to 4), 2,023, 2,024 and 2,024 (5 to 7),
+179 (8) and 83 (9), so a load takes 2,568 shift cycles, 25.7 us at 10 ns. The spare flops
+are in them (176 on chains 0 to 4, and 7, 8, 8, 8 and 4 on chains 5 to 9), so an ECO that
+takes a spare flop leaves the lengths and the order as they are.
 
 The shift mode has no Liberty model of its own. Its clock trees are those of the
 functional mode, the scan ports' arcs against their chain's clock are in the
 functional models, and what shift changes (scan enable high, clock gates open, 10 ns
 clocks) lies inside the block, where sign-off times it. The chip times its test
 mode with the functional models and its own 10 ns clocks.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells for a metal-only fix (*Gypsum-QM
+specification*, Spare cells): 2,686 spares and 541 tie cells in the final layout,
+2.72% of its 98,893 placed instances (fill, decap and tap cells aside), in 55
+clusters with the base mix (34 on the grid, 21 fills), 22 dense clusters near the
+engine, the ledger and the ring's register block, and 35 spare flops on the other
+clocks (7 on rx_clk0, 8 each on rx_clk1, rx_clk2 and tx_clk, 4 on ring_clk). Every
+register of the block is within 35 um (Manhattan, between cell centres) of a spare
+of each kind, a spare flop of its own clock domain included.
+
+- Names: spare_<cluster>_<kind>_<n>, where the cluster is g, f or d with a number
+  (grid, fill or dense) or <clock port>_<n> for a flop on another clock, and the
+  kind is the master without size and flavour (SDFH, INV, NAND2, OA332 and so on).
+  Tie cells are spare_<cluster>_tie<n> (TIELOx1_ASAP7_75t_R), each driving up to six
+  spares' inputs on the net spare_<cluster>_tie<n>_net.
+- Kinds and masters, all RVT: SDFHx1, INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, AND3x1,
+  AND4x1, AND5x1, OR2x2, OR3x1, OR5x1, XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AOI22x1,
+  OAI22x1, AO21x1, AO22x1, AO221x1, AO32x1, AO332x1, OA21x2, OA22x2, OA211x2, OA33x2,
+  OA331x1 and OA332x1.
+- State: a spare gate has every input on its cluster's tie net and its output open.
+  A spare flop has D on a tie net, SE on scan_en, SI and QN in its clock domain's
+  scan chain, and CLK on an ungated leaf of its clock's tree, so it shifts with the
+  chain and holds 0 in the functional mode. All spares are placed FIXED.
+- Taking one in an ECO: disconnect the inputs that the fix needs from the tie net
+  and connect them and the output to the fix's nets; inputs that the fix leaves
+  unused stay tied. A spare flop takes only a new D; its SI, SE, QN and CLK stay as
+  they are, so the chains keep their lengths and order. No base layer changes.
+  The ECO stage in ``eco/`` skips spares by their prefix; mapping a change onto
+  spares with a metal-only sign-off is for the next release.
+- In the views: the spares are ordinary instances in the netlists and in the
+  layout, and the Liberty models, whose arcs run from ports to registers, do not
+  see them.
 
 Views
 -----
@@ -824,11 +854,11 @@ released layout at one corner. flow/constraints_view.tcl reads the flow's
 constraints against the final layout and that corner's wires and writes them again.
 The register's late arrival is added to each -max input delay and taken from each
 -max output delay, and its early arrival likewise for -min, because these are the
-arrivals that the timer uses for a reference pin. In run 45 at SS, for example,
-core_clk reaches the chosen register (u_engine.u_slice3.turn[0]) 244.081 ps (early)
-and 281.52 ps (late) after its edge at the pin, so at 900 MHz the enqueue and dequeue
-inputs get 837.02 ps (-max, 555.5 ps plus 281.52) and 244.081 ps (-min), and their
-outputs 273.98 ps and -244.081 ps. Each file's header
+arrivals that the timer uses for a reference pin. In run 53 at SS, for example,
+core_clk reaches the chosen register (u_engine.u_slice0.u_pool.entry[60]) 265.62 ps
+(early) and 308.025 ps (late) after its edge at the pin, so at 900 MHz the enqueue and
+dequeue inputs get 863.525 ps (-max, 555.5 ps plus 308.025) and 265.62 ps (-min), and
+their outputs 247.475 ps and -265.62 ps. Each file's header
 names the register and its two arrivals for every clock. The lane budgets are
 against the lane clocks at the pins and stay as they are.
 
@@ -844,7 +874,7 @@ slack. It fails on a difference beyond 0.05 ps, which is rounding, or on a port 
 on one side only. The files are written and checked in OpenROAD's timer, which picks
 the same reference registers as sign-off's. The layout tool picks others where a
 clock gate's test enable is held, and in the shift mode that moved the lane budgets
-by up to 104 ps. On run 24's, run 34's, run 37's and run 45's layouts every difference was 0.01 ps or less, over 740 slacks at
+by up to 104 ps. On run 24's, run 34's, run 37's, run 45's and run 53's layouts every difference was 0.01 ps or less, over 740 slacks at
 each of the six corners and modes. ``make sdc-cases`` spoils the delivered functional
 file at SS in two ways, and the check fails on both. With the helper's source line
 left in, the sealed session refuses the file, and with the enqueue inputs' -max delay
@@ -859,7 +889,7 @@ the SIZE is the die's bounding box and the header's notch is the DEF's. The
 obstructions and pins together must outline the die's L exactly. On every layer that
 the layout routes on, the obstructions must cover the L but within 1 um of a pin on
 that layer, and nothing may lie in the notch. VDD and VSS must be on M9 only, each
-shape one of the grid's M9 straps in the DEF. On run 24's, run 34's, run 37's and run 45's layouts all 375 signal pins and the
+shape one of the grid's M9 straps in the DEF. On run 24's, run 34's, run 37's, run 45's and run 53's layouts all 375 signal pins and the
 31 straps of each rail matched, and M1 to M9 were covered with 2.7 um2 (M4) and
 5.0 um2 (M5) left open beside the lane pins. ``make abstract-cases`` fails the check
 on a copy with core_clk moved 0.5 um along its edge and on one with a 1 um square of

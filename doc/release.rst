@@ -14,6 +14,85 @@ and release 1.3 have the same function; release 1.2's patches, its ECO configura
 its build stay in the history at release 1.2 (``git checkout 1045da9``, then ``make
 signoff``).
 
+Run 53, a build of this flow in a working tree (``make final THREADS=6``, then the
+sign-off command on both configurations with ``--record``, the project's own
+measurements, the views and their checks), gave SIGNOFF PASS for gypsum_qm at 800 MHz
+and gypsum_qm_900 (29 passed; frozen, antenna, rebuilt and levels not applicable, and
+the record taken anew), and every own script, view check and bad case passed. The
+release run, ``make signoff`` on a fresh clone of the release commit, follows.
+
+- The spare cells (*Gypsum-QM specification*, Spare cells; ``runs/spare_cells.rst``):
+  2,686 spares and 541 tie cells, 2.72% of the 98,893 placed instances (fill, decap and
+  taps aside), in 34 grid clusters on a diamond grid of 25 um pitch, 21 fill clusters and
+  22 dense clusters near the engine, the ledger and the ring's register block, and 35
+  spare flops on rx_clk0 to rx_clk2, tx_clk and ring_clk. By kind: 211 SDFHx1 (176 on
+  core_clk), 198 INVx1, 297 OA332x1, 165 OA211x2, 121 each of OA331x1 and AO32x1, 99
+  each of OA22x2 and AO221x1, 77 each of NOR2x1, AND2x2, AND3x1, AND4x1, AND5x1, OR2x2,
+  OAI22x1, AO21x1, AO332x1 and OA21x2, and 55 each of BUFx2, NAND2x1, OR3x1, OR5x1,
+  XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AOI22x1, AO22x1 and OA33x2. The reach is 35 um, and
+  every one of the 18,974 registers is within it of a spare of each kind (the farthest
+  32.9 um); all 348 cells of release 1.2's change find a spare of their own kind within
+  it. No spare stands within 10 um of a lane row.
+- The spares are inserted by the placement stage after the first placement, stitched
+  into their domains' chains (chains 0 to 4 now 2,568 flops each, 5 to 7 2,023 to
+  2,024, 8 179, 9 83), hung on ungated leaves by the tree stage, fixed, and, but for
+  the flops, kept from repair. The synthesized netlist, coverage and mutants see none
+  of them, and the sign-off configurations name none.
+- The ECO stage (``eco/``) stays for the next change: its netlist patch skips the
+  spares by their prefix, its DEF join's bad cases stay in CI, and on release 1.3's
+  layout with no change it changes nothing (0 cells added, resized or moved, 0 nets
+  rerouted). A change mapped onto the spares with a metal-only sign-off is the next
+  release's.
+- The design review's findings R12 to R15 on the spare cells are in *Design review*,
+  each with what covers it.
+
+Worst setup and hold, by the sign-off command on the extracted layout, against release
+1.2 (run 45) and release 1.1.1 (run 35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade and corner
+     - release 1.3
+     - release 1.2
+     - release 1.1.1
+   * - 800 MHz, SS
+     - +9.1 / +4.8 ps
+     - +7.5 / +7.2 ps
+     - +7.5 / +7.2 ps
+   * - 800 MHz, FF
+     - +12.9 / +7.9 ps
+     - +14.8 / +5.1 ps
+     - +14.8 / +8.7 ps
+   * - 900 MHz, SS
+     - +9.1 / +4.8 ps
+     - +7.5 / +7.2 ps
+     - +7.5 / +7.2 ps
+   * - 900 MHz, FF
+     - +12.9 / +7.9 ps
+     - +14.8 / +5.1 ps
+     - +14.8 / +8.7 ps
+
+The worst setup at SS and FF and the worst hold at SS are on transmit lane 2 at its
+pins; the worst hold at FF is a scan input in link 2's receive FIFO, so slice 3's pool,
+which set it in release 1.1.1 and 1.2, is now above +7.9 ps. Worst core_clk setup
++98.1 ps (800 MHz) and +32.8 ps (900 MHz); core_clk insertion and skew 330.9 and 43.6
+ps at SS, 215.7 and 25.2 ps at FF; receive spread 7.4 ps at worst, transmit data -18.1
+to -4.9 ps of its forwarded clock at SS; IR drop 1.86% and 1.94% (800 MHz), 2.08% and
+2.18% (900 MHz); power 153.9 and 164.4 mW; SLVT 12.1% of 98,874. Power and IR rest on
+the SRAMs' typical-only views and are estimates. Figures worse than release 1.1.1's or
+1.2's and their causes are in ``runs/spare_cells.rst``: the lane 2 figures (its flops
+ordered apart from their pins beside two fill clusters), the insertion (304.6 ps at SS
+in release 1.2: a tap group that the spare flops reshaped, to which the balance pads
+every other), and the IR drop on VSS, 0.27 points higher at 800 MHz and 0.32 at 900
+than release 1.2's, at the clock buffer of token memory 1.
+
+What stays open: the bench's mutant score on other draws (26, 19, 25, 24 and 22 of 30
+on seeds 2 to 6, the testbench locked), the rtl check's note on 272 of 59,259 points
+resting on random cycles (the equivalence checker's proof of the final netlist is
+complete), and the route's robustness, judged on runs rather than a sweep of seeds.
+Release 1.2's pending item on its ports' slacks belongs to release 1.2's layout.
+
 Release 1.2
 -----------
 

@@ -883,6 +883,81 @@ and M2 rails, M5 and M6 straps over cells and macros (M5 lands on the macros' M4
 supply bars), M7 straps, and an M8 and M9 mesh. The block's supply pins are the M9
 straps, and the chip feeds it there.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout carries spare cells, so that a late fix can be made in
+metal only. They are sized from release 1.2's change as if it had been one: 23 scan
+flops on core_clk and 325 gates, 90 OA332, 44 INV, 30 OA331, 30 AO32, 26 OA211, 20
+OA22, 14 AO221, 11 AO21, 10 AND3, 8 AND2, 6 NOR2, 5 OR2, 5 OA21, 4 NAND2, 3 each of
+OR5, OAI22 and AO332, 2 each of XOR2, XNOR2, OR3, OA33, AND5 and AND4, and one
+AOI21. Broken into simple cells, that is roughly 800 to 1,000 of them by the
+review's estimate (*Design review*, R13), and the kit has no 2:1 mux, so a mix of
+simple kinds alone would not have carried it. The mix therefore holds every kind that the change used, each at the
+smallest size that the flow uses (the x1 or, where there is none, the x2 of the
+RVT library), and scan flops (SDFHx1), inverters, buffers, NAND2, NOR2, AOI21,
+OAI21, AOI22, OAI22, AO22 and XOR2 besides. In release 1.3's placement, 345 of the
+change's 348 cells stand in the band north of the link strips, west of and below
+the head/tail tables (x 75 to 200 um, y 175 to 225 um), beside the slices' pointer
+registers and the ring's register block: a change of the pointer and register logic lands where the
+engine's, the ledger's and the register block's registers are dense.
+
+- Grid clusters stand on a diamond grid of pitch 25 um: rows 25 um apart, a
+  cluster every 50 um along a row, every other row offset by 25 um, which puts
+  every point within 25 um (Manhattan) of a grid point. Each holds the base mix of
+  33 cells: two SDFHx1, two INVx1, BUFx2, and one each of NAND2, NOR2, AND2,
+  AND3, AND4, AND5, OR2, OR3, OR5, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22, AO21,
+  AO22, AO221, AO32, AO332, OA21, OA22, OA211, OA33, OA331 and OA332.
+- Fill clusters, with the base mix, stand where registers are more than 27 um
+  from every cluster once the grid is placed: beside the link strips, the tables,
+  the ledger banks and the token memories, where grid points fall inside macros,
+  and at the edge of the lanes' margin.
+- Dense clusters stand at the grid points and the diamonds' centres that have at
+  least 250 registers of the engine, the ledger and the ring's register block
+  within 25 um. Each holds 46 cells: three SDFHx1, four INVx1, eleven OA332, five
+  OA211, three each of OA331 and AO32, two each of OA22 and AO221, and one each of
+  NOR2, AND2, AND3, AND4, AND5, OR2, OAI22, AO21, AO332 and OA21.
+- Spare flops on rx_clk0 to rx_clk2, tx_clk and ring_clk stand among their own
+  domain's flops: the first beside the domain's flop nearest its centroid, each
+  next one at the domain's register farthest from those so far, until every
+  register of the domain (the lane rows' outlines included) is within 27 um of
+  one, up to eight a domain. A fix in a lane adapter's lane side or in the ring
+  node then needs no new crossing.
+- The reach, the farthest any register may be from a spare of each kind, is
+  35 um (Manhattan, between cell centres), the 27 um that the clusters are placed
+  to plus room for the placement's later moves. A spare flop counts only for the
+  registers of its own clock domain. The spare report holds every register to it,
+  and release 1.2's change, each cell at its own place in this layout (a cell that
+  repair has since removed at the centre of its nets' pins), must find a spare of
+  its own kind within it for every cell, one spare a cell: that is the spare
+  plan's pass mark.
+- Near the lanes: no spare stands within 10 um of a lane row. The rows hold each
+  lane's capture or launch flops and port buffers on one short spine, with the
+  lane's data-to-clock spread and transmit alignment set by their places; a spare
+  there would take the rows' sites and stand on the spines' wire paths. The rows'
+  registers are still held to the reach, from clusters and spare flops outside
+  the margin.
+
+Every spare is named spare_<cluster>_<kind>_<n> (clusters g, f and d with a number,
+and <clock port>_<n> for the other domains' flops). A gate's inputs are tied low
+through a TIELOx1 of its cluster, one for up to six spares (spare_<cluster>_tie<n>),
+and its output is open. A flop's D is tied low, SE is on scan_en, SI and QN are in
+its domain's chain, and CLK is on an ungated leaf of its clock's tree. The spares
+are placed after the first placement, before the chains are stitched and before the
+clock tree, held in place from then on, and their gates and tie cells are kept from
+repair and resizing; the flops stay open to the tree and to hold repair on SI, and
+the spare report checks that every spare keeps its master.
+
+The spares enter at placement, not in the RTL. The synthesized netlist, which the
+size check counts and equiv compares, has none; in the final netlist they are seen
+in functional mode with scan_en held at 0, where the gates drive nothing and the
+flops feed only the next flop's scan input, so the equivalence and RTL checks find
+nothing to compare in them. Coverage and mutants read the RTL, which has none, so
+no exclusion is needed. Instantiating them behind a wrapper in the RTL would have
+put some 2,700 kit cells, unreachable by any test, under coverage's toggles and the
+mutants, and could not follow the floorplan, which decides where the fill clusters
+go.
+
 Power grid
 ~~~~~~~~~~
 

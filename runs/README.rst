@@ -59,6 +59,14 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 43    none      ECO           -58.5 x   n/a       +6.0 x    n/a        0 r       n/a
 44    none      ECO route     n/a       n/a       n/a       n/a        19,525 r  n/a
 45    1045da9   sign-off      +7.5 s    0 s       +5.1 s    n/a        0 r, 0 d  32,482
+46    bd71431   layout        +7.2 x    0 x       +8.6 x    n/a        0 r       n/a
+47    none      placement     -96.8     n/a       +27.9     not kept   n/a       n/a
+48    none      placement     -95.6     n/a       +27.8     not kept   n/a       n/a
+49    none      placement     -95.1     n/a       +28.2     not kept   n/a       n/a
+50    none      placement     -96.1     n/a       +28.2     not kept   n/a       n/a
+51    none      placement     -97.2     n/a       +28.2     not kept   n/a       n/a
+52    none      placement     -94.3     n/a       +28.2     0.096      n/a       n/a
+53    none      sign-off      +9.1 s    0 s       +4.8 s    n/a        0 r, 0 d  33,046
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -88,7 +96,13 @@ the ECO's files, on run 37's clone at 9b44902. Runs 39 to 44 were trials of the 
 wires, each a build of the ECO layout alone in a working tree of 9b44902 (39 and 40 in a second session
 from the placed DEF, 41 to 44 in the ECO stage's own session); run 41's flow was committed as 1045da9.
 Run 45 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of 1045da9, the release run of
-release 1.2.
+release 1.2. Runs 46 to 53 are release 1.3's: run 46 was ``make final THREADS=6`` on a clone of bd71431,
+release 1.3's RTL laid out without spare cells, whose figures are the layout tool's after its ECO stage;
+runs 47 to 52 were trials of the spare plan at placement (``make place THREADS=4`` in a working tree,
+WNS with ideal clocks, hold after placement repair), judged by the spare report; run 53 was ``make final
+THREADS=6`` in a working tree holding the content of ce144dd (8a997c3's flow), then the sign-off command
+on both configurations with ``--record``, the project's own measurements, the views and their checks,
+and the ECO stage on it with no change.
 
 Records:
 
@@ -115,6 +129,9 @@ Records:
   new logic; excerpts in ``run36/`` (mutant draws with other seeds), ``run37/`` (release 1.2's first
   build) and ``run45/`` (the release run). ``layout.png`` is now the ECO's final picture of run 45,
   reduced to 720 pixels by ImageMagick.
+* ``spare_cells.rst``: runs 46 to 53 and the release run of release 1.3: the spare plan, how it was sized
+  from release 1.2's change and placed, its measurement, the bad case, the layout before and after the
+  spares and what moved with them; pictures ``spare_cells_before.png`` and ``spare_cells.png``.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.
