@@ -235,7 +235,8 @@ covering runs are named in the record of release 1.3 (``runs/spare_cells.rst``).
        their tie cells), so an all-layer ECO still runs on the new database; mapping
        a change onto spares with a metal-only sign-off is the next release's job.
      - the ECO stage's run on release 1.3's database with no change, which finds
-       nothing to patch (``make eco-patch``); the bad-input cases of its DEF join
+       nothing to patch and changes nothing (``make eco-patch`` and ``make
+       eco-final``, run 53); the bad-input cases of its DEF join
        (``make eco-splice-cases``, in CI)
    * - R15
      - Spare flops only on core_clk left rx_clk0 to rx_clk2, tx_clk and ring_clk

@@ -56,8 +56,8 @@ Insertion
 The port budgets of core_clk, ring_clk and the scan ports count from the mean
 arrival of their clock at the block's registers, so the chip balances the registers
 on the other side of those ports against that mean. The table gives it for the
-routed block of run 53 (release 1.3), timed flat with its extracted wires, 5% on-chip variation and
-the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 53
+routed block of run 54 (release 1.3), timed flat with its extracted wires, 5% on-chip variation and
+the SDC's BUFx4_ASAP7_75t_R driving the clock pin. The Liberty models of run 54
 give the earliest and the latest register (min_clock_tree_path and
 max_clock_tree_path), here at a rising input transition of 20 ps and without
 on-chip variation.
@@ -112,14 +112,14 @@ tx0_fclk to tx2_fclk are tx_clk passed through the block. The PHY takes txK_fclk
 the forwarded clock of transmit lane K, and the block launches the lane's data on
 the same edge, so clock and data leave aligned and the partner captures with its
 own input delay. At the block's pins the data and valid of each lane change within
-50 ps of txK_fclk. In run 53 they were between -18.1 and -4.9 ps of it at SS and
+50 ps of txK_fclk. In run 54 they were between -18.1 and -4.9 ps of it at SS and
 between -9.7 and -1.9 ps at FF. The chip routes each lane and its forwarded clock
 to the PHY as one matched group, and any skew it adds comes out of the partner's
 capture window.
 
 This window is signed off inside the block. A top that times txK_data against
 txK_fclk through the Liberty model reads it up to 22 ps (SS) and 13 ps (FF) worse
-than it is in run 53, on setup and hold alike, because the model cannot hold the
+than it is in run 54, on setup and hold alike, because the model cannot hold the
 part of the tx_clk tree that the launch flops and the forwarded clock share.
 
 Resets
@@ -208,7 +208,7 @@ carry their lane, the lane's place in the PHY's order (1 for rx0 to 6 for tx2), 
 their order along the notch from the east end of its top edge. tx_clk and tx_rst_n
 serve all three transmit lanes and sit at the inner corner.
 
-.. Generated once by flow/abstract.tcl (make views) from the final layout of run 24, commit d17c8d9, and equal to run 34's, run 37's, run 45's and run 53's. Do not edit by hand.
+.. Generated once by flow/abstract.tcl (make views) from the final layout of run 24, commit d17c8d9, and equal to run 34's, run 37's, run 45's and run 54's. Do not edit by hand.
 
 .. csv-table::
    :header: port, dir, side, layer, x (um), y (um), lane, PHY lane, notch order
@@ -610,8 +610,8 @@ and the grade's clock. The faster grade draws more and sets the chip's share.
 
    * - rail
      - budget
-     - block at 900 MHz, from its M9 pins (run 53)
-     - block at 800 MHz (run 53)
+     - block at 900 MHz, from its M9 pins (run 54)
+     - block at 800 MHz (run 54)
      - left to the chip's grid
    * - VDD
      - 3%
@@ -667,14 +667,14 @@ and 1.05 late on cell delays), as for any cell. Their setup and hold arcs alread
 include it. The models were written without driving cells, so the chip's own
 drivers and wires count as they are, and they time two inputs of one gate on the
 same net one at a time, as sign-off does. Every port that switches has a buffer
-at its pin. Compared with the flat timing of run 53, the models are within 2.1 ps
+at its pin. Compared with the flat timing of run 54, the models are within 2.1 ps
 at every port but the resets, at SS, TT and FF (1.62, 1.52 and 2.06 ps), without
 clock reconvergence credit on either side. A reset pin's bound ignores clock latency, which a setup arc cannot
 express, so the model shows it about one insertion delay looser.
 
 Release 1.3's layout is built anew, with the same pins and budgets, so its ports'
 figures are its own; release 1.2's note on ports that its ECO moved belongs to release
-1.2's layout. Every port meets its budget in run 53.
+1.2's layout. Every port meets its budget in run 54.
 
 Register ring
 -------------
@@ -762,7 +762,7 @@ scan_en and test_mode are both low in the functional mode and both high in the
 shift mode. The ten chains are 0 to 4 on core_clk, 5 to 7 on rx_clk0 to rx_clk2, 8
 on tx_clk and 9 on ring_clk, each on scan_in[n] and scan_out[n]. The two flops of
 each reset synchronizer are on no chain. The resets may stay released during shift,
-because every flop on a chain takes its scan input whatever its reset. In run 53
+because every flop on a chain takes its scan input whatever its reset. In run 54
 (release 1.3) the chains hold 2,568 flops each (0 to 4), 2,023, 2,024 and 2,024 (5 to 7),
 179 (8) and 83 (9), so a load takes 2,568 shift cycles, 25.7 us at 10 ns. The spare flops
 are in them (176 on chains 0 to 4, and 7, 8, 8, 8 and 4 on chains 5 to 9), so an ECO that
@@ -854,7 +854,7 @@ released layout at one corner. flow/constraints_view.tcl reads the flow's
 constraints against the final layout and that corner's wires and writes them again.
 The register's late arrival is added to each -max input delay and taken from each
 -max output delay, and its early arrival likewise for -min, because these are the
-arrivals that the timer uses for a reference pin. In run 53 at SS, for example,
+arrivals that the timer uses for a reference pin. In run 54 at SS, for example,
 core_clk reaches the chosen register (u_engine.u_slice0.u_pool.entry[60]) 265.62 ps
 (early) and 308.025 ps (late) after its edge at the pin, so at 900 MHz the enqueue and
 dequeue inputs get 863.525 ps (-max, 555.5 ps plus 308.025) and 265.62 ps (-min), and
@@ -874,7 +874,7 @@ slack. It fails on a difference beyond 0.05 ps, which is rounding, or on a port 
 on one side only. The files are written and checked in OpenROAD's timer, which picks
 the same reference registers as sign-off's. The layout tool picks others where a
 clock gate's test enable is held, and in the shift mode that moved the lane budgets
-by up to 104 ps. On run 24's, run 34's, run 37's, run 45's and run 53's layouts every difference was 0.01 ps or less, over 740 slacks at
+by up to 104 ps. On run 24's, run 34's, run 37's, run 45's and run 54's layouts every difference was 0.01 ps or less, over 740 slacks at
 each of the six corners and modes. ``make sdc-cases`` spoils the delivered functional
 file at SS in two ways, and the check fails on both. With the helper's source line
 left in, the sealed session refuses the file, and with the enqueue inputs' -max delay
@@ -889,7 +889,7 @@ the SIZE is the die's bounding box and the header's notch is the DEF's. The
 obstructions and pins together must outline the die's L exactly. On every layer that
 the layout routes on, the obstructions must cover the L but within 1 um of a pin on
 that layer, and nothing may lie in the notch. VDD and VSS must be on M9 only, each
-shape one of the grid's M9 straps in the DEF. On run 24's, run 34's, run 37's, run 45's and run 53's layouts all 375 signal pins and the
+shape one of the grid's M9 straps in the DEF. On run 24's, run 34's, run 37's, run 45's and run 54's layouts all 375 signal pins and the
 31 straps of each rail matched, and M1 to M9 were covered with 2.7 um2 (M4) and
 5.0 um2 (M5) left open beside the lane pins. ``make abstract-cases`` fails the check
 on a copy with core_clk moved 0.5 um along its edge and on one with a 1 um square of

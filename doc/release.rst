@@ -14,12 +14,15 @@ and release 1.3 have the same function; release 1.2's patches, its ECO configura
 its build stay in the history at release 1.2 (``git checkout 1045da9``, then ``make
 signoff``).
 
-Run 53, a build of this flow in a working tree (``make final THREADS=6``, then the
-sign-off command on both configurations with ``--record``, the project's own
-measurements, the views and their checks), gave SIGNOFF PASS for gypsum_qm at 800 MHz
-and gypsum_qm_900 (29 passed; frozen, antenna, rebuilt and levels not applicable, and
-the record taken anew), and every own script, view check and bad case passed. The
-release run, ``make signoff`` on a fresh clone of the release commit, follows.
+Release 1.3 is commit e1d1686. Run 54 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a
+fresh clone of it (1 h 20 min, exit 0): SIGNOFF PASS for gypsum_qm at 800 MHz and for
+gypsum_qm_900 (30 passed; frozen, antenna, rebuilt and levels not applicable, each), the
+record check passing against the figures that run 53 (the same flow built in a working
+tree, with ``--record``) recorded; every own script (clock tree with the spare flops'
+leaves, lanes, SLVT share, scan shift with the new chain lengths, four-state outputs, the
+spare report), view check and bad-input case passed, and the equivalence checker proved
+the final netlist equal to the RTL. Its final DEF equals run 53's byte for byte. The
+hand-off views are written from this layout.
 
 - The spare cells (*Gypsum-QM specification*, Spare cells; ``runs/spare_cells.rst``):
   2,686 spares and 541 tie cells, 2.72% of the 98,893 placed instances (fill, decap and

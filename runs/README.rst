@@ -67,6 +67,7 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 51    none      placement     -97.2     n/a       +28.2     not kept   n/a       n/a
 52    none      placement     -94.3     n/a       +28.2     0.096      n/a       n/a
 53    none      sign-off      +9.1 s    0 s       +4.8 s    n/a        0 r, 0 d  33,046
+54    e1d1686   sign-off      +9.1 s    0 s       +4.8 s    n/a        0 r, 0 d  33,046
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -102,7 +103,8 @@ runs 47 to 52 were trials of the spare plan at placement (``make place THREADS=4
 WNS with ideal clocks, hold after placement repair), judged by the spare report; run 53 was ``make final
 THREADS=6`` in a working tree holding the content of ce144dd (8a997c3's flow), then the sign-off command
 on both configurations with ``--record``, the project's own measurements, the views and their checks,
-and the ECO stage on it with no change.
+and the ECO stage on it with no change. Run 54 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh
+clone of e1d1686, the release run of release 1.3 (1 h 20 min); its final DEF equals run 53's byte for byte.
 
 Records:
 
@@ -131,7 +133,9 @@ Records:
   reduced to 720 pixels by ImageMagick.
 * ``spare_cells.rst``: runs 46 to 53 and the release run of release 1.3: the spare plan, how it was sized
   from release 1.2's change and placed, its measurement, the bad case, the layout before and after the
-  spares and what moved with them; pictures ``spare_cells_before.png`` and ``spare_cells.png``.
+  spares and what moved with them; pictures ``spare_cells_before.png`` and ``spare_cells.png``; excerpts
+  in ``run53/`` (the ECO stage with no change) and ``run54/`` (the release run). ``layout.png`` is now
+  the final picture of run 54, reduced to 720 pixels by ImageMagick.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.

@@ -195,3 +195,23 @@ Two figures moved with the spares, and the causes were read off the layouts:
   balance's delay cells than run 46 (the links branch's taps stand there), besides a
   spare cluster of 34 cells, whose tied inputs do not switch. The drop stays inside its 3%
   budget, and the chip's share of it is in *Gypsum-QM integration notes*, Supply.
+
+Runs
+----
+
+- Run 46: ``make final THREADS=6`` on a clone of bd71431, release 1.3's RTL without spares;
+  the before picture and column above.
+- Runs 47 to 52: the trials of the plan at placement in the table above.
+- Run 53: ``make final THREADS=6`` in a working tree holding the content of ce144dd, the
+  sign-off command on both configurations (first without ``--record``, which failed only
+  the record check, whose figures the new layout moves, then with it), ``make -k measure
+  backend-cases spare-cases eco-splice-cases``, the views and their checks, ``make
+  equiv-final``, and the ECO stage with no patch (``make eco-patch``, ``make eco-final``;
+  ``run53/eco_no_change.txt``).
+- Run 54: ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of e1d1686, the
+  release run (1 h 20 min, exit 0): SIGNOFF PASS for gypsum_qm and gypsum_qm_900, every own
+  script, view check and bad case passed, the final netlist proved equal to the RTL; its
+  final DEF equals run 53's byte for byte, so the figures above are run 54's too. Excerpts
+  in ``run54/``: the sign-off summaries, the spare report (without its cluster list), the
+  clock and lane reports, scan shift, four-state outputs, SLVT share, the view checks and
+  the equivalence proof.

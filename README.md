@@ -13,7 +13,7 @@ metal-only fix.
 
 ![Routed gypsum_qm](runs/layout.png)
 
-The delivered layout, release 1.3's of run 53: the four link-memory strips in the west,
+The delivered layout, release 1.3's of run 54: the four link-memory strips in the west,
 the head/tail tables and the eight ledger banks along the north edge, and the link
 adapters along the notch that holds the die-to-die PHY. `runs/spare_cells.png` marks its
 spare cells.
@@ -22,14 +22,19 @@ spare cells.
 
 The delivered layout is release 1.3's (`doc/release.rst`): the RTL with release 1.2's
 change in it, laid out anew with spare cells designed in (`flow/spares.tcl`,
-`runs/spare_cells.rst`). Run 53, a build of this flow in a working tree (`make final THREADS=6`, then the sign-off
-command with `--record`), gave **SIGNOFF PASS** at 800 MHz (`signoff/gypsum_qm.toml`) and
-at 900 MHz (`signoff/gypsum_qm_900.toml`); the release run on a fresh clone follows.
+`runs/spare_cells.rst`). Release 1.3 is commit e1d1686. Run 54, `make signoff THREADS=6
+SIGNOFF_JOBS=10` on a fresh clone of it, rebuilt the level from the RTL and gave **SIGNOFF
+PASS** at 800 MHz (`signoff/gypsum_qm.toml`) and at 900 MHz (`signoff/gypsum_qm_900.toml`),
+30 checks passed and frozen, antenna, rebuilt and levels not applicable at each, the record
+check against the figures that run 53 recorded included; every one of the project's own
+scripts, view checks and bad-input cases passed, the equivalence checker proved the final
+netlist equal to the RTL, and the target ended without error (1 h 20 min). Its final DEF equals
+run 53's byte for byte.
 
 Release 1.2 (1045da9, run 45), 1.1.1 (00d268f, run 35), 1.1 (404782c, run 34), 1.0.1
 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay buildable from their commits: `git
 checkout 1045da9` and `make signoff` rebuild release 1.2 with its ECO and its four
-configurations. The figures below come from run 53. The RTL freeze
+configurations. The figures below come from run 54; later commits change documents only. The RTL freeze
 is commit 43e3dbd; release 1.3's RTL change after it is release 1.2's (bd71431). The flow
 ran at six threads; at a fixed thread count it repeats exactly. Runs are recorded in
 `runs/`.
@@ -84,7 +89,7 @@ the project keeps no separate flat-timing script. The project's own scripts (clo
 tree with the spare flops' leaves, lanes, SLVT share, scan shift through all ten
 chains with their new lengths, four-state outputs after reset, the spare report) ran
 with the 900 MHz constraints, and they and the checks of the hand-off views all passed
-in run 53: the Liberty models against flat timing at SS, TT and FF (`make
+in run 54: the Liberty models against flat timing at SS, TT and FF (`make
 views-check`, within 2.1 ps), the delivered constraints against the flow's on every
 port (`make sdc-check`, within 0.01 ps), and the abstract against the final DEF (`make
 abstract-check`). Each is seen to fail on its bad inputs in `tests/cases/` (`make
@@ -104,7 +109,7 @@ What is left, with its reason:
 - The sign-off command's rtl check notes that 272 of 59,259 compare points rest on
   random cycles; the equivalence checker's proof of the final netlist against the RTL
   (`make equiv-final`, part of make signoff) is complete.
-- The route is judged robust on runs 18 to 53, not on a sweep of seeds. Run
+- The route is judged robust on runs 18 to 54, not on a sweep of seeds. Run
   19 needed the ECO stage's extra router pass at a token-memory pin, and run 30 (a
   trial) ended with three router violations.
 - A change mapped onto the spares with a metal-only sign-off (base layers frozen) is
