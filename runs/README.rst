@@ -129,7 +129,7 @@ Records:
   on the routed layout of release 1.1.1, its size against its goals, the worst paths before and
   after, the ports, the trials of held wires, what failed on the way, and the mutants drawn in the
   new logic; excerpts in ``run36/`` (mutant draws with other seeds), ``run37/`` (release 1.2's first
-  build) and ``run45/`` (the release run). ``layout.png`` is now the ECO's final picture of run 45,
+  build) and ``run45/`` (the release run). ``layout.png`` was the ECO's final picture of run 45,
   reduced to 720 pixels by ImageMagick.
 * ``spare_cells.rst``: runs 46 to 53 and the release run of release 1.3: the spare plan, how it was sized
   from release 1.2's change and placed, its measurement, the bad case, the layout before and after the

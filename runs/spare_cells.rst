@@ -203,8 +203,8 @@ Runs
   the before picture and column above.
 - Runs 47 to 52: the trials of the plan at placement in the table above.
 - Run 53: ``make final THREADS=6`` in a working tree holding the content of ce144dd, the
-  sign-off command on both configurations (first without ``--record``, which failed only
-  the record check, whose figures the new layout moves, then with it), ``make -k measure
+  sign-off command at 800 MHz without ``--record`` (it failed only the record check, whose
+  figures the new layout moves), then on both configurations with it, ``make -k measure
   backend-cases spare-cases eco-splice-cases``, the views and their checks, ``make
   equiv-final``, and the ECO stage with no patch (``make eco-patch``, ``make eco-final``;
   ``run53/eco_no_change.txt``).
