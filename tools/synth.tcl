@@ -1,5 +1,5 @@
-# Synthesis of gypsum_qm with gatesyn: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC
-lassign $argv out_dir file_list sdc_file
+# Synthesis of gypsum_qm with gatesyn: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC [CELL_LIST]
+lassign $argv out_dir file_list sdc_file only_cells
 source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count 4
 
@@ -11,7 +11,15 @@ foreach lib [corner_libs SS] {
 foreach lib $macro_libs {
   read_liberty $lib
 }
-set_dont_use $dont_use_cells
+# A change made on spare cells is mapped onto their kinds alone (CELL_LIST); registers, clock gates and ties
+# stay free.
+if {$only_cells eq ""} {
+  set_dont_use $dont_use_cells
+} else {
+  set_dont_use [concat $dont_use_cells *_ASAP7_75t_*]
+  unset_dont_use [concat [string trim [read [open $only_cells]]] DFFHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R \
+    ICGx1_ASAP7_75t_R [lindex $tie_high 0] [lindex $tie_low 0]]
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

@@ -9,9 +9,10 @@ THREADS := 4
 # Layout tool settings read by the model stage after its constraints
 MODEL_SETTINGS := tools/timing_model.tcl
 
-# Synthesis, with the reference and job file for the equivalence check: $(call synthesize,OUT_DIR,FILE_LIST,SDC)
+# Synthesis, with the reference and job file for the equivalence check:
+# $(call synthesize,OUT_DIR,FILE_LIST,SDC[,CELL_LIST]), where CELL_LIST names the only logic cells to use
 define synthesize
-	$(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 	@$(SYNTH) ref --top $(TOP) $(foreach lib,$(KIT_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(1)/ref.v $$(cat $(2)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
