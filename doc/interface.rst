@@ -396,6 +396,12 @@ cleared by a write of any value.
      - RO, W clears
      - 0
      - [15:0] protocol errors on link k, [31:16] window drops on link k
+   * - 0x000B
+     - FREE_LOST
+     - RO, W clears
+     - 0
+     - from release 1.4: [12:0] cells that bad refill words have dropped from the
+       free lists since the last clear; other bits 0. Before release 1.4, unused
    * - 0x0010 + c
      - THRESH c
      - RW
@@ -456,6 +462,37 @@ of any value clears it, and core reset clears it. The other resets leave it alon
 
 ECC_ADDRESS takes a find one cycle before ECC_UNCORRECTED counts it, so a read
 that shows the count also shows the register valid, unless a clear came between.
+
+Cells lost by bad refill words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FREE_LOST (from release 1.4) counts the cells that the free lists have lost since
+the register was last cleared, so that software can judge when the die needs a core
+reset. A free-list refill that reads a bad word (a double-bit error or a state other
+than FREE) drops the rows behind that word in its slice's free list, and those cells
+stay lost until core reset. The bad word's own row goes back to the pool, so a
+one-row free list whose word is bad loses nothing. The count of a drop is the number
+of rows behind the bad word, at most 2,047 in a slice, and since lost rows come back
+only at core reset, which also clears the register, the count never passes 4 x 2,047
+= 8,188. It does not saturate.
+
+A write of any value clears the register, and core reset clears it. The ring reset
+and the lane resets leave it alone. A drop is in the register 3 core cycles after the
+cycle of its refill read, the same cycle in which ECC_UNCORRECTED counts it, so a read
+of FREE_LOST made after a read of ECC_UNCORRECTED that shows the find includes its
+cells, unless a clear came between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - events that meet
+     - outcome
+   * - drops in several slices in the same cycle
+     - all count
+   * - a drop and a clear in the same cycle
+     - the clear acts first, so the drop is counted
+   * - a spill into the slice in the cycle after its drop
+     - the spilled row starts the new free list, which a later refill takes
 
 Register ring
 ~~~~~~~~~~~~~

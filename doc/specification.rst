@@ -182,7 +182,10 @@ return. The pool, the counter and the free list always hold exactly the pointers
 queue, token or scheduler owns, with one exception: a refill that reads a bad word (a
 double-bit error, or a state other than FREE) counts it in ECC_UNCORRECTED and drops the
 rest of the free list, whose next pointer it cannot trust. Those cells are lost until
-core reset.
+core reset. The bad word's own row still returns to the pool through
+``refill_hold_row``, so the cells lost are the rows behind it, which is ``free_count``
+in the refill-read cycle (the refill's grant has already taken one), at most 2,047 in
+a slice. From release 1.4 FREE_LOST counts them (see Cells lost below).
 
 Issue
 ~~~~~
@@ -241,6 +244,39 @@ not timed by the bench, because the issue rules keep an append and a dequeue of 
 slice apart. That case, and the order of finds over all four slices and against a
 clear, are also covered by assertions in the RTL, in every run of the bench and of the
 netlists.
+
+Cells lost
+~~~~~~~~~~
+
+From release 1.4 the register block keeps FREE_LOST (*Gypsum-QM interface*,
+Registers). Neither a spill nor a refill can be granted in a slice's refill-read
+cycle, so ``free_count`` holds through that cycle and clears one cycle later, when the
+registered verdict of the refill (``refill_lost``, read back from the counting pulse
+as for ECC_ADDRESS) is known. A spill in that later cycle starts the new list at one
+row. In that cycle each slice presents ``free_count`` as its drop, and the engine adds
+the four drops, in two rows of full adders and a ripple row, into a 13-bit register.
+One cycle later the register block adds that sum to FREE_LOST, after a clear of the
+same cycle. The count is thus in FREE_LOST 3 cycles after the refill read, in the same
+cycle as the ECC_UNCORRECTED count.
+
+The change adds 26 flops (13 for the sum, 13 for FREE_LOST) and is made on the spare
+cells of release 1.3 (Spare cells), so it is written for their kinds. The full adders
+are or-and products (the majority and, from it, the sum) that map to single OA and
+AO cells, and the released next states of ``free_count``, of ``spill_go`` and of the
+ring's response are kept as nets of their own, so that the change is added beside the
+released logic rather than inside it. Lost rows never pass 4 x 2,047 = 8,188 between
+core resets, so 13 bits hold every count and no saturation is built.
+
+The testbench checks FREE_LOST on the patched RTL in these cases: a one-row free
+list with a bad word (FREE_LOST stays 0 and the row is reused), a longer list dropped
+at its head and one in its middle, the largest drop that the bench can bring about
+in one slice, drops in two slices in one cycle, a drop and a clear in one cycle, a
+spill just after a drop with the new list refilled, a read after ECC_UNCORRECTED
+shows the find, and core, ring and lane resets. The RTL asserts that ``refill_lost``
+is the refill's verdict of the cycle before, that no spill or refill is granted in
+the refill-read cycle, that the list after a drop restarts at the spill, that the
+adder rows agree with the sum of the drops, and that the register block reads zero
+at FREE_LOST's address.
 
 Ledger
 ------

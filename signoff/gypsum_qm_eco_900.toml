@@ -1,0 +1,152 @@
+# Release 1.4: FREE_LOST as a metal-only ECO on release 1.3's spare cells, at 900 MHz
+include = "signoff/gypsum_qm_900.limits.toml"
+design = "design_eco_900.json"
+
+[vars]
+layout = "build/eco/final/6_final"
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gypsum_qm_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gypsum_qm_shift.sdc"]
+
+# Ports beyond the specification's budgets: every driver and load, the scan ports in func, and the shift mode
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["enq_*", "deq_*", "rx*_data", "rx*_valid", "tx*_data", "tx*_valid", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macro_models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macro_models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the ten chains are stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, each released through a reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tx_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the resets are held inactive by the tester and the chains pass through plain muxes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_lane_rx.credit_gray", "u_link*.u_lane_rx.init_toggle",
+        "u_link*.u_rx_fifo.read_gray", "u_link*.u_rx_fifo.write_gray",
+        "u_link*.u_rx_fifo.read_request", "u_link*.u_rx_fifo.read_acknowledge",
+        "u_link*.u_rx_fifo.write_request", "u_link*.u_rx_fifo.write_acknowledge",
+        "u_link*.u_tx_fifo.read_gray", "u_link*.u_tx_fifo.write_gray",
+        "u_link*.u_tx_fifo.read_request", "u_link*.u_tx_fifo.read_acknowledge",
+        "u_link*.u_tx_fifo.write_request", "u_link*.u_tx_fifo.write_acknowledge",
+        "u_ring.request_toggle", "u_ring.acknowledge_toggle", "u_ring.u_registers.die_id"]
+reason = "Gray-coded credit counts and FIFO pointers, the INIT toggle, the FIFO reset handshakes and the ring toggles cross through two-flop synchronizers; the die id is static while its links are down"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link*.u_lane_rx.awake[2]", "u_ring.ring_running"]
+reason = "a lane's and the ring node's running flags, low while their domain is in reset, cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link*.u_rx_fifo.g_word[*].word_data", "u_link*.u_tx_fifo.g_word[*].word_data"]
+reason = "FIFO words are read only behind the synchronized write pointer, after they were written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link*.u_lane_rx.init_die_id", "u_link*.u_lane_rx.init_epoch", "u_link*.u_lane_rx.init_ack",
+        "u_link*.u_lane_rx.init_grant", "u_link*.u_lane_rx.init_phase"]
+reason = "the last INIT's fields are held and read only when the synchronized toggle shows a new INIT, at least 8 core cycles apart"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame_buffer", "u_ring.response_word", "u_ring.response_applied"]
+reason = "the ring access and its response are held and read only after the request or acknowledge toggle has crossed"
+
+[[timing.offset]]
+name = ["u_link*.u_lane_rx.capture_*"]
+reason = "each lane's 33 capture flops sit on a short local spine at their pins, apart from the rest of the lane clock's tree, so that the lane's data-to-clock spread at the pins stays within 60 ps; the rest of the domain is reached through the crossing FIFO"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/refresh_half_rate.patch"
+build = "make eco-sources"
+fails = "bench:run/test=window,seed=6"
+
+[[fault]]
+patch = "tests/faults/free_lost_one_more.patch"
+build = "make eco-sources"
+fails = "bench:run/test=secded,seed=7"
+
+[[fault]]
+patch = "tests/faults/free_lost_second_slice.patch"
+build = "make eco-sources"
+fails = "bench:run/test=secded,seed=7"
+
+# The ECO changes only wires and vias: the cells, their places and the fill are release 1.3's, and so are the
+# clock tree and the pins. The layers that the change leaves are named, so that they are proved unchanged: the
+# nets it routes again had wires up to M7, and their new wires keep to M2 to M5, so M6, M7, V5 and V6 change.
+[frozen]
+start = "build/backend/final/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.4 adds FREE_LOST on release 1.3's spare cells: spare gates and flops are rewired in metal, no cell is added, removed, moved or resized, and the top metal layers stay as they are"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The 708 nets whose pins the patch changes (396 new, 185 that gain pins, 127 that lose them), as
+# flow/eco_spares.py counts them, and the one held neighbour that the route of run 56 had to move
+[[goal]]
+figure = "nets_rerouted"
+max = 709
