@@ -1,18 +1,29 @@
-# The ECO stage: a functional change as an all-layer ECO on the routed layout that flow/backend.mk builds
+# The ECO stage: a functional change on the routed layout that flow/backend.mk builds
 # Included by the top-level Makefile after flow/backend.mk. The released RTL and testbench stay as they are;
-# the patches named by ECO_PATCHES are applied to a copy. Release 1.2 made ECC_ADDRESS this way (its patches
-# and configurations are in the history at release 1.2); release 1.3 has that change in its RTL, and no patch
-# is named, so that the stage's run on the released layout changes nothing but what the resynthesis moves.
+# the patches named by ECO_PATCHES are applied to a copy. Release 1.2 made ECC_ADDRESS this way as an all-layer
+# ECO (its patches and configurations are in the history at release 1.2). Release 1.4 adds FREE_LOST on release
+# 1.3's spare cells: the change's logic is synthesized from the spare kinds, covered again by single spare
+# cells (flow/eco_remap.py) and mapped onto the spares near its pins (flow/eco_spares.py).
 
 ECO := build/eco
+
+# The change's logic is synthesized from the kinds that stand in the dense clusters near the slices and the
+# register block, and then covered again by single spare cells: a kind costs more where the clusters hold fewer
+# of it, and the kinds that only the grid clusters hold cost most.
+ECO_SYNTH_CELLS := $(addsuffix _ASAP7_75t_R,INVx1 BUFx2 NOR2x1 OAI22x1 OA332x1 OA331x1 OA211x2 OA22x2 AO32x1 AO221x1 \
+  AO332x1 AND2x2 AND3x1)
+ECO_SPARE_COSTS := INVx1=1 AND2x2=1 OR2x2=1 NOR2x1=1 AND3x1=1.02 OA21x2=1.02 AO21x1=1.02 AND4x1=1.04 OA22x2=1.04 \
+  OA211x2=1.04 OAI22x1=1.8 AND5x1=1.06 AO221x1=1.06 AO32x1=1.5 OA331x1=1.08 AO332x1=3 OA332x1=1.05 AO22x1=2.5 \
+  AOI21x1=2.5 AOI22x1=2.5 NAND2x1=2.5 OA33x2=2.5 OAI21x1=2.5 OR3x1=2.5 OR5x1=2.5 XNOR2x1=2.5 XOR2x1=2.5
 ECO_SOURCES := $(ECO)/src
-ECO_PATCHES ?=
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_PATCHES ?= eco/free_lost_rtl.patch eco/free_lost_tb.patch
+ECO_RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design_eco.json]]] files]' | tclsh)
 ECO_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS] $$macro_libs]' | tclsh)
 ECO_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 ECO_FINAL := $(ECO)/final/6_final
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-final eco-equiv eco-splice-cases eco-port-change
+.PHONY: eco-sources eco-synth eco-patch eco-remap eco-spares eco-spares-cases eco-layout eco-final eco-equiv \
+  eco-splice-cases eco-port-change eco-picture
 
 # Patched copy of the RTL and testbench
 $(ECO)/sources.stamp: FORCE
@@ -26,49 +37,96 @@ $(ECO_SOURCES)/patched: $(ECO)/sources.stamp
 
 eco-sources: $(ECO_SOURCES)/patched
 
-# Synthesis of the patched RTL, as the released RTL is synthesized
-$(ECO)/synth.stamp: $(ECO_SOURCES)/patched FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/equiv_job.tcl flow/settings.tcl)
+# Synthesis of the patched RTL, as the released RTL is synthesized but from the spare kinds' logic cells
+$(ECO)/synth_cells.txt: FORCE
+	@mkdir -p $(@D) && echo $(ECO_SYNTH_CELLS) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(ECO)/synth.stamp: $(ECO)/synth_cells.txt $(ECO_SOURCES)/patched FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/equiv_job.tcl flow/settings.tcl design_eco.json $(ECO)/synth_cells.txt)
 
 $(ECO)/synth/synth.v: $(ECO)/synth.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	printf '%s\n' $(ECO_RTL_FILES) > $(@D)/files.txt
-	$(call synthesize,$(@D),$(@D)/files.txt,$(FUNC_SDC))
+	$(call synthesize,$(@D),$(@D)/files.txt,$(FUNC_SDC),$(ECO)/synth_cells.txt)
 
 eco-synth: $(ECO)/synth/synth.v
 
 # Netlist patch: the changed ends and the cones to copy into the routed database
 # Nets of the lanes and the forwarded clocks are never taken for new logic, so the lanes stay as released.
 ECO_KEEP_OUT := u_lane_(tx|rx)|tx[0-2]_fclk
+# Nets that the patched RTL keeps as release 1.3's logic, taken for the layout's nets of equal values
+ECO_KEPT := _released|spill_go
 $(ECO)/patch.stamp: $(ECO)/synth/synth.v $(BACKEND)/final/6_final.gds FORCE
 	$(call stamp,$(ECO)/synth/synth.v $(BACKEND)/final/6_final.v flow/eco_netlist.py)
 
 $(ECO)/patch/patch.tcl: $(ECO)/patch.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 flow/eco_netlist.py --lef $(ECO_LEFS) --liberty $(ECO_LIBS) --layout $(BACKEND)/final/6_final.v \
-	  --new $(ECO)/synth/synth.v --keep-out '$(ECO_KEEP_OUT)' --spares spare_ --tcl $@ --report $(@D)/patch_report.txt \
-	  --frozen $(@D)/frozen.toml --mapping $(@D)/mapping.txt
+	  --new $(ECO)/synth/synth.v --keep-out '$(ECO_KEEP_OUT)' --spares spare_ --kept '$(ECO_KEPT)' --tcl $@ \
+	  --report $(@D)/patch_report.txt --frozen $(@D)/frozen.toml --mapping $(@D)/mapping.txt
 
 eco-patch: $(ECO)/patch/patch.tcl
 
-# The ECO on the routed database
-# The chain report is the released layout's, named here and not by SCAN_CHAINS, which make signoff sets to the
-# ECO's own report for the scan shift simulation of the ECO's netlist. The detailed route holds the wires of the
-# ports' paths, the clock trees and the lanes (cells named by ECO_KEEP_OUT); the DEFs before and after it are
-# joined and timed in a session of their own.
+# The patch's gates covered again by single cells of the spare kinds
+$(ECO)/spare_costs.txt: FORCE
+	@mkdir -p $(@D) && echo $(ECO_SPARE_COSTS) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(ECO)/patch/remapped.tcl: $(ECO)/patch/patch.tcl flow/eco_remap.py $(ECO)/spare_costs.txt
+	python3 flow/eco_remap.py --patch $< --liberty $(ECO_LIBS) --lef $(ECO_LEFS) \
+	  --kinds "$$(cat $(ECO)/spare_costs.txt)" --out $@ --report $(@D)/remap_report.txt
+	cat $(@D)/remap_report.txt
+
+eco-remap: $(ECO)/patch/remapped.tcl
+
+# The patch mapped onto the spare cells of the released layout, with the supply near the slices' free lists and
+# the register block counted first. The report fails when a cell finds no spare within the reach.
+ECO_TECH_LEF := $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
+ECO_SUPPLY := $(foreach slice,0 1 2 3,slice$(slice)=u_slice$(slice)\.free_count) registers=^u_ring\.u_registers\.
+eco_spares = python3 flow/eco_spares.py --def $(1) --lef $(ECO_TECH_LEF) $(ECO_LEFS) --liberty $(ECO_LIBS) \
+  --patch $(2) --prefix spare_ --reach $(word 1,$(SPARE_PLAN)) --supply '$(or $(5),$(ECO_SUPPLY))' --tcl $(3) --report $(4) \
+  $(if $(6),--avoid $(6))
+
+# Spares whose pins the metal-only route could not reach are passed over, as eco/spares_avoid.txt gives them.
+ECO_AVOID := eco/spares_avoid.txt
+$(ECO)/spares/spares.tcl: $(ECO)/patch/remapped.tcl $(BACKEND)/final/6_final.def flow/eco_spares.py $(ECO_AVOID)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call eco_spares,$(BACKEND)/final/6_final.def,$<,$@,$(@D)/mapping.txt,,$(ECO_AVOID)) --names $(@D)/registers.txt || { head -12 $(@D)/mapping.txt; exit 1; }
+	head -12 $(@D)/mapping.txt
+
+eco-spares: $(ECO)/spares/spares.tcl
+
+# The mapping must fail where the clusters that it uses near the register block are taken away: on a small
+# layout of tests/cases/eco_spares it maps, and without those clusters a cell finds no spare.
+SPARES_CASES := tests/cases/eco_spares
+SPARES_SUPPLY := registers=^u_ring\.u_registers\.
+eco-spares-cases:
+	@rm -rf $(ECO)/spares_cases && mkdir -p $(ECO)/spares_cases
+	$(call eco_spares,$(SPARES_CASES)/layout.def,$(SPARES_CASES)/patch.tcl,$(ECO)/spares_cases/good.tcl,$(ECO)/spares_cases/good.txt,$(SPARES_SUPPLY)) \
+	  || { cat $(ECO)/spares_cases/good.txt; echo "eco-spares-cases: the good case failed"; exit 1; }
+	sed -f $(SPARES_CASES)/no_clusters.sed $(SPARES_CASES)/layout.def > $(ECO)/spares_cases/no_clusters.def
+	if $(call eco_spares,$(ECO)/spares_cases/no_clusters.def,$(SPARES_CASES)/patch.tcl,$(ECO)/spares_cases/bad.tcl,$(ECO)/spares_cases/bad.txt,$(SPARES_SUPPLY)); then \
+	  echo "eco-spares-cases: the mapping passed without the clusters"; exit 1; fi
+	grep -m 3 "^FAIL" $(ECO)/spares_cases/bad.txt
+	@echo "eco-spares-cases: the mapping fails without the clusters it used"
+
+# The ECO on the routed database, in metal only
+# The spares are rewired as the mapping gives, and the nets whose pins changed are routed again with every other
+# wire held; the DEFs before and after that route are joined and timed in a session of their own. The scan
+# chains are the released layout's, since no spare flop leaves its chain.
 ECO_CHAINS_BASE := $(BUILD)/place/scan_chains.txt
-ECO_LAYOUT_INPUTS := $(ECO)/patch/patch.tcl $(BACKEND)/final/6_final.odb $(ECO_CHAINS_BASE) $(FUNC_SDC) $(SHIFT_SDC) \
-  flow/settings.tcl flow/scan.tcl flow/eco_hold.tcl flow/eco_function.tcl flow/eco_splice.py flow/eco_routed.tcl
-$(ECO)/layout.stamp: $(ECO)/patch/patch.tcl FORCE
+ECO_LAYOUT_INPUTS := $(ECO)/spares/spares.tcl $(BACKEND)/final/6_final.odb $(ECO_CHAINS_BASE) $(FUNC_SDC) $(SHIFT_SDC) \
+  flow/settings.tcl flow/eco_hold.tcl flow/eco_metal.tcl flow/eco_splice.py flow/eco_routed.tcl
+$(ECO)/layout.stamp: $(ECO)/spares/spares.tcl FORCE
 	$(call stamp,$(ECO_LAYOUT_INPUTS))
 
 $(ECO)/layout/7_eco.odb: $(ECO)/layout.stamp
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call layout,flow/eco_function.tcl,$(@D)/eco.log,FLOW_DB=$(BACKEND)/final/6_final.odb ECO_PATCH=$(ECO)/patch/patch.tcl \
-	  ECO_CHAINS_IN=$(ECO_CHAINS_BASE) FLOW_HOLD_CELLS='$(ECO_KEEP_OUT)' $(STAGE_MODES) FLOW_OUT=$(@D))
-	grep "^eco_function:\|^eco_hold:" $(@D)/eco.log
+	$(call layout,flow/eco_metal.tcl,$(@D)/eco.log,FLOW_DB=$(BACKEND)/final/6_final.odb \
+	  ECO_SPARES=$(ECO)/spares/spares.tcl FLOW_OUT=$(@D))
+	grep "^eco_metal:" $(@D)/eco.log
 	python3 flow/eco_splice.py --placed $(@D)/7_placed.def --routed $(@D)/7_routed.def --held $(@D)/held_nets.txt \
 	  --out $(@D)/7_joined.def
+	cp $(ECO_CHAINS_BASE) $(@D)/scan_chains.txt
 	$(call layout,flow/eco_routed.tcl,$(@D)/routed.log,FLOW_DEF=$(@D)/7_joined.def $(STAGE_MODES) FLOW_OUT=$(@D))
 	grep "^eco_routed:" $(@D)/routed.log
 
@@ -86,8 +144,11 @@ $(ECO_FINAL).gds: $(ECO)/final.stamp
 eco-final: $(ECO_FINAL).gds
 
 # The ECO's final netlist against the patched RTL
+# The spare flops that the ECO takes keep their names in the layout; for the proof a copy of the netlist gives
+# them their registers' names, so that the checker pairs them with the RTL's registers.
 eco-equiv: eco-final
-	$(call equivalence,$(realpath build)/eco/equiv,$(ECO_FINAL).v,$(ECO)/synth)
+	python3 flow/eco_rename.py --netlist $(ECO_FINAL).v --names $(ECO)/spares/registers.txt --out $(ECO)/final/equiv_net.v
+	$(call equivalence,$(realpath build)/eco/equiv,$(ECO)/final/equiv_net.v,$(ECO)/synth)
 
 # The joining of the DEFs before and after the ECO's detailed route must stop on each bad routed DEF of
 # tests/cases/eco_splice, with the message that the sed script's first line names.
@@ -130,3 +191,10 @@ eco-port-change: final eco-final
 	done
 	python3 scripts/views/port_change.py --base $(PORT_CHANGE)/base_SS.csv,$(PORT_CHANGE)/base_FF.csv \
 	  --eco $(PORT_CHANGE)/eco_SS.csv,$(PORT_CHANGE)/eco_FF.csv --report $(PORT_CHANGE)/port_change.txt
+
+# Picture of the ECO's layout with the spares that it took marked
+eco-picture: eco-final
+	@mkdir -p $(ECO)/reports
+	@test -n "$(PYTHON_EXE)" || { echo "eco-picture: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	$(PYTHON_EXE) scripts/spares/picture.py --def $(ECO_FINAL).def --lef $(SPARE_LEFS) --prefix spare_ \
+	  --taken $(ECO)/spares/spares.tcl --png $(ECO)/reports/eco_spares.png

@@ -138,7 +138,7 @@ SPARE_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $
 SPARE_CHANGE := eco/release_1.2_change.txt
 spare_report = python3 scripts/spares/spare_report.py --def $(1) --lef $(SPARE_LEFS) --prefix spare_ \
   --reach $(word 1,$(SPARE_PLAN)) --flavour $(word 2,$(SPARE_PLAN)) --masters '$(wordlist 3,999,$(SPARE_PLAN))' \
-  --domains '$(CLOCK_PORTS)' --change $(SPARE_CHANGE) --report $(2)
+  --domains '$(CLOCK_PORTS)' --change $(SPARE_CHANGE) --report $(2) $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN))
 
 spare-report:
 	@mkdir -p $(REPORTS)

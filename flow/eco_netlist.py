@@ -174,9 +174,24 @@ def read_netlist(path):
     return ports, instances
 
 
+REGISTER_KIND = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
+
+
+def register_base(name):
+    """A register's name without the kind of flop that synthesis appends ($_SDFFE_PP0P_ and the like)."""
+    return REGISTER_KIND.sub("", name)
+
+
 class Netlist:
-    def __init__(self, path, lef_pins, functions, sequential, skip_prefix=""):
+    def __init__(self, path, lef_pins, functions, sequential, skip_prefix="", names=None):
         self.ports, self.instances = read_netlist(path)
+        # A register whose enable or reset the change moved gets another kind in its name: it is paired with the
+        # layout's register of the same name otherwise.
+        if names:
+            for name in [name for name in self.instances if name not in names.values()]:
+                base = register_base(name)
+                if base != name and base in names and names[base] not in self.instances:
+                    self.instances[names[base]] = self.instances.pop(name)
         # Spare cells are not the design's logic: they are left out, with their tie cells, so that a spare
         # flop is not taken for a register that the new netlist lacks, nor a spare gate for dead logic, nor a
         # spare tie net for a constant to reuse.
@@ -351,6 +366,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--frozen", required=True, help="TOML of the sign-off's exceptions to the frozen layout")
+    parser.add_argument("--kept", default="", help="regular expression of the new netlist's kept nets that hold "
+                        "released logic, matched to the layout's nets by random values beyond the exact support")
     args = parser.parse_args()
 
     lef_pins = read_lef_pins(args.lef)
@@ -359,7 +376,8 @@ def main():
     layout = Netlist(args.layout, lef_pins, functions, sequential, args.spares)
     if args.spares and not layout.skipped:
         raise SystemExit(f"eco_netlist: the layout has no spare cell named {args.spares}*")
-    new = Netlist(args.new, lef_pins, functions, sequential)
+    layout_registers = {register_base(name): name for name in layout.boundary if register_base(name) != name}
+    new = Netlist(args.new, lef_pins, functions, sequential, names=layout_registers)
 
     # Ends that changed
     layout_ends = layout.ends(lef_pins)
@@ -420,6 +438,19 @@ def main():
         cell, pins = layout.instances[instance]
         stack.extend(pins[name] for name in layout.functions[cell][pin][0])
 
+    # Kept nets of the new netlist that hold released logic are taken for the layout's net of equal values and
+    # inputs, the old nets of the changed ends first. Their support is too wide for an exact comparison, so the
+    # equivalence proof of the final netlist is what shows them right.
+    kept = re.compile(args.kept) if args.kept else None
+    kept_values = {}
+    if kept:
+        for key in changed:
+            if key in layout_ends:
+                net = layout_ends[key]
+                kept_values.setdefault(layout.value(net, boundary_seed), net)
+        for value, net in by_value.items():
+            kept_values.setdefault(value, net)
+
     def exact_match(net):
         support = new.support(net)
         if len(support) > EXACT_SUPPORT:
@@ -453,9 +484,13 @@ def main():
                 match = by_value[value]
             elif instance != "port" and instance not in new.boundary:
                 match = exact_match(current)
+            if not match and kept and kept.search(current) and value in kept_values and \
+                    new.support(current) == layout.support(kept_values[value]):
+                match = kept_values[value]
+                reasons[current] = "kept"
             if match:
                 mapped[current] = match
-                reasons[current] = "equal"
+                reasons.setdefault(current, "equal")
                 stack.pop()
                 continue
             if instance == "port":

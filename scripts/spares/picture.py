@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Picture of a layout's cells from its DEF, with the spare cells marked: macros grey, cells light, spare
-gates red, spare flops blue, their tie cells orange, the lane rows outlined. Needs the klayout module.
+gates red, spare flops blue, their tie cells orange, the lane rows outlined, and the spares that a metal-only ECO
+took (--taken) black and drawn larger. Needs the klayout module.
 
-    picture.py --def final.def --lef A.lef ... --prefix spare_ --png out.png --width 1400
+    picture.py --def final.def --lef A.lef ... --prefix spare_ --png out.png --width 1400 [--taken spares.tcl]
 """
 import argparse
 import re
@@ -19,7 +20,15 @@ def main():
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--taken", default="", help="a metal-only ECO's connections (flow/eco_spares.py)")
     args = parser.parse_args()
+    taken = set()
+    if args.taken:
+        connect = re.search(r"^set eco_connect \{\n(.*?)^\}", open(args.taken).read(), re.M | re.S)
+        if not connect:
+            sys.exit(f"picture: {args.taken} has no list eco_connect")
+        taken = {name for name in re.findall(r"^\s*\{\{(\S+)\} \w+ ", connect.group(1), re.M)
+                 if name.startswith(args.prefix)}
 
     sizes = {}
     for path in args.lef:
@@ -42,7 +51,7 @@ def main():
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("layout")
     layers = {name: layout.layer(index, 0) for index, name in enumerate(
-        ["die", "macro", "cell", "spare_gate", "spare_flop", "tie", "lane"])}
+        ["die", "macro", "cell", "spare_gate", "spare_flop", "tie", "lane", "taken"])}
     if len(points) == 2:
         (x0, y0), (x1, y1) = points
         top.shapes(layers["die"]).insert(db.Box(x0, y0, x1, y1))
@@ -65,6 +74,10 @@ def main():
             layer = "tie" if master.startswith("TIE") else ("spare_flop" if master.startswith("SDF") else "spare_gate")
         else:
             layer = "cell"
+        if name in taken:
+            layer = "taken"
+            margin = int(0.6 * dbu)
+            x, y, w, h = x - margin, y - margin, w + 2 * margin, h + 2 * margin
         counts[layer] = counts.get(layer, 0) + 1
         top.shapes(layers[layer]).insert(db.Box(x, y, x + w, y + h))
     regions = re.search(r"^REGIONS \d+ ;\n(.*?)^END REGIONS", text, re.M | re.S)
@@ -82,7 +95,7 @@ def main():
     style = {"die": ("#000000", "#ffffff", 1, True), "macro": ("#606060", "#a0a0a0", 0, False),
              "cell": ("#c8d0e0", "#c8d0e0", 0, False), "spare_gate": ("#d01010", "#d01010", 0, False),
              "spare_flop": ("#1030e0", "#1030e0", 0, False), "tie": ("#f08000", "#f08000", 0, False),
-             "lane": ("#00a000", "#ffffff", 1, True)}
+             "lane": ("#00a000", "#ffffff", 1, True), "taken": ("#000000", "#000000", 0, False)}
     for name, (frame, fill, pattern, hollow) in style.items():
         node = lay.LayerPropertiesNode()
         node.source = f"{list(layers).index(name)}/0@{index + 1}"

@@ -229,7 +229,22 @@ def main():
     parser.add_argument("--domains", required=True, help="clock ports whose registers need spare flops")
     parser.add_argument("--change", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--taken", default="", help="a metal-only ECO's connections (flow/eco_spares.py): the spares "
+                        "it uses are taken, and the report then gives what is left without a pass mark")
     args = parser.parse_args()
+    taken = set()
+    if args.taken:
+        try:
+            text = open(args.taken).read()
+        except OSError as error:
+            fail_now(f"the ECO's connections {args.taken} cannot be read: {error}", args.report)
+        match = re.search(r"^set eco_connect \{\n(.*?)^\}", text, re.M | re.S)
+        if not match:
+            fail_now(f"{args.taken} has no list eco_connect", args.report)
+        taken = {unescape(name) for name in re.findall(r"^\s*\{\{(\S+)\} \w+ ", match.group(1), re.M)
+                 if unescape(name).startswith(args.prefix)}
+        if not taken:
+            fail_now(f"{args.taken} connects no spare", args.report)
 
     say("spare_report")
     say(f"layout: {args.def_file}")
@@ -288,8 +303,15 @@ def main():
         else:
             tie_nets.add(net)
     domains = {}
+    missing = sorted(taken - set(spares))
+    if missing:
+        fail_now(f"the ECO takes {len(missing)} cells that are no spares of the layout, e.g. {missing[0]}", args.report)
     for name, spare in spares.items():
         pins = pins_of.get(name, {})
+        if name in taken:
+            if spare["kind"] == "SDFH":
+                spare["domain"] = trace_clock(name, components, nets, pins_of)[0]
+            continue
         if spare["kind"] == "SDFH":
             if pins.get("D") not in tie_nets:
                 failures.append(f"spare flop {name} has D not on a spare tie cell")
@@ -353,8 +375,21 @@ def main():
         say(f"  {cluster:10s} at {sum(xs) / len(xs):7.1f} {sum(ys) / len(ys):7.1f}  {len(clusters[cluster]):3d}  {text}")
 
     # Registers and their nearest spare of each kind; spare flops of the register's own domain
+    if taken:
+        say("")
+        say(f"taken by the ECO ({args.taken}): {len(taken)} spares")
+        for label, group in (("taken", sorted(taken)), ("left", sorted(set(spares) - taken))):
+            kinds = {}
+            clusters_of = {}
+            for name in group:
+                kinds[spares[name]["kind"]] = kinds.get(spares[name]["kind"], 0) + 1
+                clusters_of[spares[name]["cluster"]] = clusters_of.get(spares[name]["cluster"], 0) + 1
+            say(f"  {label} by kind: " + " ".join(f"{k}:{v}" for k, v in sorted(kinds.items())))
+            say(f"  {label} by cluster: " + " ".join(f"{k}:{v}" for k, v in sorted(clusters_of.items())))
     points = {}
     for name, spare in spares.items():
+        if name in taken:
+            continue
         key = spare["kind"] if spare["kind"] != "SDFH" else ("SDFH", spare.get("domain"))
         points.setdefault(key, []).append(centre(name) + (name,))
     registers = []
@@ -450,6 +485,15 @@ def main():
     say(f"  found: {found_total} of {sum(len(v) for v in cells.values())}")
 
     say("")
+    if taken:
+        # After an ECO the spares left are listed and not judged: the spare plan's pass mark is the released
+        # layout's.
+        say(f"spare_report: {len(taken)} spares taken by the ECO; what is left is listed, with no pass mark")
+        for failure in failures:
+            say(f"  note: {failure}")
+        write(args.report)
+        print("\n".join(lines_out[:8] + ["..."] + lines_out[-(len(failures) + 1):]))
+        return
     if failures:
         say("spare_report: FAIL")
         for failure in failures:

@@ -1,0 +1,1 @@
+# Spares that the metal-only mapping passes over, each with the reason found in a route
