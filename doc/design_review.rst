@@ -249,3 +249,78 @@ covering runs are named in the record of release 1.3 (``runs/spare_cells.rst``).
      - the clock report (each spare flop on an ungated leaf of its own clock's
        tree), the lane report (spread and transmit alignment within their limits),
        and the spare report per domain
+
+Review of the FREE_LOST change
+------------------------------
+
+The plan of release 1.4 (FREE_LOST as a metal-only change on release 1.3's spare
+cells) was reviewed for failures in ordinary operation, at limits, errors and mode
+changes, and against the budgets of a change made with the base layers frozen. The
+covering runs are named in the record of release 1.4 (``runs/eco_free_lost.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - A drop was counted as the bad word's row and the rows behind it, but the
+       refill's grant already took that row from free_count and it returns to the
+       pool, so a one-row list with a bad word would have counted 1 and lost
+       nothing.
+     - serious
+     - A drop is the rows behind the bad word, which is free_count in the
+       refill-read cycle; the specification states that the bad row returns to the
+       pool.
+     - ``+test=secded`` on the patched RTL: a one-row list with a bad word (FREE_LOST
+       stays 0 and the row is reused), lists dropped at the head and in the middle;
+       the planted fault that counts one row too many fails it
+   * - R17
+     - free_count holds the lost rows only in the refill-read cycle; reading it
+       there behind refill_bad loads the decoder on the list loop's path, and a copy
+       of free_count costs 44 spare flops that the band near the slices does not
+       hold.
+     - serious
+     - free_count holds through the refill-read cycle (no spill or refill can be
+       granted then) and clears one cycle later, a spill then starting the list at
+       one; the drop is read from free_count in that cycle behind a flop-derived
+       verdict. The supply near the slices and the register block is counted before
+       the logic is shaped.
+     - RTL assertions in every run (no grant in the refill-read cycle, the list
+       restarts at the spill); the supply count and mapping report
+       (``make eco-spares``); not yet the timing of the changed paths, which misses
+       (run 56)
+   * - R18
+     - A 16-bit saturating FREE_LOST would spend spares on saturation that can
+       never be reached, since lost rows come back only at core reset, which also
+       clears the register.
+     - moderate
+     - FREE_LOST is [12:0], which holds 4 x 2,047 = 8,188, with no saturation; the
+       specification gives the bound.
+     - ``+test=secded``: a large drop in one slice and drops in two slices in one
+       cycle; the planted fault that loses the second slice's drop fails it
+   * - R19
+     - New wires beside held ones add coupling, which moved port slacks by up to
+       15.5 ps in release 1.2, and FREE_LOST's nets run in the same band as the
+       slices' tree.
+     - serious
+     - Every port within its budget with each change listed; the new wires keep off
+       the tracks beside the core_clk trunk; insertion, skew and FF hold measured
+       after the route.
+     - the metal-only route closes the tracks beside the trunk wires; on the ECO's
+       layout the port-change report moved no data port by more than 8.7 ps and the
+       clock report gives 331.0 ps of insertion and 43.7 ps of skew at SS (run 56)
+   * - R20
+     - Spare outputs left open had no pin access kept, so signals on M2 may run over
+       them, and a chosen gate could make the router move a neighbour, against an
+       exact goal of rerouted nets.
+     - serious
+     - The mapping reads the DEF's M2 wires over every candidate's output pin and
+       passes over a candidate whose tracks are all taken, or names the neighbour;
+       the route names any neighbour it had to move.
+     - the mapping report (10 of 2,686 spares passed over, no neighbour named) and
+       the route of run 56, which moved one held net beside a used spare's inputs

@@ -1,6 +1,29 @@
 Gypsum-QM releases
 ==================
 
+Release 1.4 (in work)
+---------------------
+
+Release 1.4 is to add FREE_LOST (*Gypsum-QM interface*, Registers and Cells lost by bad
+refill words) to release 1.3's layout in metal only, on its spare cells. It is not
+released. The RTL and testbench changes are ``eco/free_lost_rtl.patch`` and
+``eco/free_lost_tb.patch``, applied to a copy as release 1.2's were; on that copy the
+sign-off command's lock, design, bench, coverage and mutant checks pass, and two planted
+faults fail the bench. The change maps onto 422 spares within the reach of 35 um and
+routes in metal with every other wire held: no cell is added, removed, resized or moved,
+709 nets are routed again (the goal) and M8, M9, V7 and V8 are unchanged, which the
+sign-off command's frozen check proves. The masks of M1 to M7 and V1 to V6 change.
+
+A whole run of the sign-off command at 900 MHz on the ECO's layout (run 56) passed 28
+checks and failed slack (setup missed at 74 endpoints by up to 2.27 ns at SS, because the
+count's adders ripple through x1 spare cells), electrical (363 spare inputs over the slew
+limit) and record. The project's own measurements on the ECO's layout passed (core_clk
+insertion 331.0 ps and skew 43.7 ps at SS), and no data port's slack moved by more than
+8.7 ps. Open besides: the project's own equivalence proof of the ECO's netlist, which
+ended undecided, the 800 MHz sign-off and the hand-off views. The record
+(``runs/eco_free_lost.rst``) gives the supply, the shapings, the mapping, the route and the
+next shaping.
+
 Release 1.3
 -----------
 

@@ -168,7 +168,7 @@ eco-splice-cases:
 	done
 	@echo "eco-splice-cases: the join stopped on every bad routed DEF"
 
-# Ports' slacks of the ECO's layout against release 1.1.1's
+# Ports' slacks of the ECO's layout against release 1.3's
 # Both final DEFs are extracted as the views are, and each port's worst setup and hold slack is taken with the
 # clock trees propagated at SS and FF; the report gives the largest change in each port group.
 PORT_CHANGE := $(ECO)/port_change

@@ -68,6 +68,8 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 52    none      placement     -94.3     n/a       +28.2     0.096      n/a       n/a
 53    none      sign-off      +9.1 s    0 s       +4.8 s    n/a        0 r, 0 d  33,046
 54    e1d1686   sign-off      +9.1 s    0 s       +4.8 s    n/a        0 r, 0 d  33,046
+55    none      ECO mapping   n/a       n/a       n/a       n/a        n/a       n/a
+56    none      ECO route     -2574 x   -45.9 x   +4.8 x    n/a        0 r       33,046
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -105,6 +107,11 @@ THREADS=6`` in a working tree holding the content of ce144dd (8a997c3's flow), t
 on both configurations with ``--record``, the project's own measurements, the views and their checks,
 and the ECO stage on it with no change. Run 54 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh
 clone of e1d1686, the release run of release 1.3 (1 h 20 min); its final DEF equals run 53's byte for byte.
+Runs 55 and 56 are release 1.4's, on run 53's database: run 55 was the shaping of the change, ``make
+eco-spares`` and its steps in working trees of 51d5b5e; run 56 was ``make eco-layout eco-final eco-picture
+THREADS=6`` in a working tree with aebb0d3's flow, the equivalence proof, the sign-off command's frozen
+and goals checks and its lock, design, bench, coverage and mutant checks on the ECO configuration, and a
+whole run of the 900 MHz ECO configuration; its figures are the ECO stage's timer's.
 
 Records:
 
@@ -131,6 +138,9 @@ Records:
   new logic; excerpts in ``run36/`` (mutant draws with other seeds), ``run37/`` (release 1.2's first
   build) and ``run45/`` (the release run). ``layout.png`` was the ECO's final picture of run 45,
   reduced to 720 pixels by ImageMagick.
+* ``eco_free_lost.rst``: runs 55 and 56, release 1.4 in work: FREE_LOST as a metal-only change, the
+  spare supply near it, the shapings and the mapping onto the spares, the route with every other wire
+  held, the frozen check and what misses; picture ``eco_free_lost.png``.
 * ``spare_cells.rst``: runs 46 to 53 and the release run of release 1.3: the spare plan, how it was sized
   from release 1.2's change and placed, its measurement, the bad case, the layout before and after the
   spares and what moved with them; pictures ``spare_cells_before.png`` and ``spare_cells.png``; excerpts

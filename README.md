@@ -31,10 +31,22 @@ scripts, view checks and bad-input cases passed, the equivalence checker proved 
 netlist equal to the RTL, and the target ended without error (1 h 20 min). Its final DEF equals
 run 53's byte for byte.
 
+Release 1.4, which adds FREE_LOST (the cells that bad refill words drop from the free lists,
+*Gypsum-QM interface*, Cells lost by bad refill words) as a metal-only change on release
+1.3's spare cells, is in work and not signed off (`runs/eco_free_lost.rst`). Its RTL and
+bench changes are patches in `eco/` applied to a copy. The change maps onto 422 spares
+within the reach and routes in metal with no cell added, removed, moved or resized and
+M8, M9, V7 and V8 unchanged. A whole run of the sign-off command at 900 MHz on that
+layout (run 56) passed 28 checks, the function, equivalence, frozen table, goals,
+planted faults, routing, DRC and LVS among them, and failed slack (setup missed by up to
+2.27 ns at SS), electrical (slew on spare inputs) and record, so the delivered layout
+stays release 1.3's.
+
 Release 1.2 (1045da9, run 45), 1.1.1 (00d268f, run 35), 1.1 (404782c, run 34), 1.0.1
 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay buildable from their commits: `git
 checkout 1045da9` and `make signoff` rebuild release 1.2 with its ECO and its four
-configurations. The figures below come from run 54; later commits change documents only. The RTL freeze
+configurations. The figures of the delivered layout below come from run 54; later commits add release 1.4's ECO
+stage, patches and records, which leave the delivered layout as it is. The RTL freeze
 is commit 43e3dbd; release 1.3's RTL change after it is release 1.2's (bd71431). The flow
 ran at six threads; at a fixed thread count it repeats exactly. Runs are recorded in
 `runs/`.
@@ -59,6 +71,8 @@ ran at six threads; at a fixed thread count it repeats exactly. Runs are recorde
 | die area (bounding box) | <= 76,736 um2 | 76,735 um2 | | as at 800 | |
 | coverage, lines / branches | 90% | 99.5% / 98.8% | | 99.5% / 98.8% | |
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | | 27 / 17 | |
+| FREE_LOST (release 1.4, patched RTL and bench) | bench, coverage, mutants | pass: 12 runs, coverage and mutant bars met (run 56) | | as at 800 | |
+| metal-only ECO (release 1.4, run 56) | no cell added, removed, resized or moved; 709 nets rerouted; setup met | 0 / 0 / 0 / 0; 709 nets (goal 709); 422 spares used (88 OA332, 57 INV, 34 OA211, 26 flops, ...); masks M1 to M7 and V1 to V6 changed | | setup -2.27 ns at SS, -0.52 ns at FF (open) | |
 | spare cells (plan) | 2 to 3% of instances; every register within the reach; release 1.2's change mapped | 2,686 (2.72% of 98,893) and 541 tie cells; 35 um reach met by all 18,974 registers for every kind; 348 of 348 cells of release 1.2's change find their own spare | | as at 800 | |
 
 One layout serves both grades, so every figure that the core clock does not set is
@@ -112,9 +126,16 @@ What is left, with its reason:
 - The route is judged robust on runs 18 to 54, not on a sweep of seeds. Run
   19 needed the ECO stage's extra router pass at a token-memory pin, and run 30 (a
   trial) ended with three router violations.
-- A change mapped onto the spares with a metal-only sign-off (base layers frozen) is
-  not yet made: the ECO stage skips the spares and still makes all-layer ECOs. That is
-  the next release's job.
+- Release 1.4 (FREE_LOST on the spares) is not signed off: at 900 MHz setup misses at 74
+  endpoints by up to 2.27 ns at SS (the new registers, whose sums ripple through 13
+  OA332 majorities on x1 spare cells; the response bits; the slices' free_count), 363
+  spare inputs exceed the slew limit, and the record has no row for it (run 56). The
+  next shaping keeps the count in carry-save form across register stages on spare
+  flops, which needs about 80 flops against 73 in reach (`runs/eco_free_lost.rst`).
+  The project's own equivalence proof of the ECO's netlist ended undecided (the sign-off
+  command's equiv and rtl checks passed); the 800 MHz sign-off and the ECO's hand-off
+  views were not run. The project's own measurements on the ECO's layout passed, and
+  no data port's slack moved by more than 8.7 ps.
 - Release 1.2's pending item, that its ECO moved some ports' slacks by up to -15.5 ps,
   belongs to release 1.2's layout (`runs/eco_ecc_address.rst`); release 1.3's layout is
   built anew and its ports are timed by the sign-off command against their budgets.
@@ -128,25 +149,29 @@ the spare picture), Verilator and ImageMagick for the pictures; `make model` als
 the Debian package rumur.
 
     make ci          # the test command: sign-off of lock, design, bench, coverage and mutants
-                     # (lock, design and bench at 900 MHz too), then the flow through placement with
-                     # equivalence, the early sign-off of both grades, the floorplan check, the spare
-                     # report's bad case and the bad inputs of the ECO stage's DEF join
+                     # (lock, design and bench at 900 MHz and on release 1.4's patched RTL and bench
+                     # too), then the flow through placement with equivalence, the early sign-off of
+                     # both grades, the floorplan check, the spare report's bad case, the bad inputs of
+                     # the ECO stage's DEF join and the ECO mapping's bad case
     make place       # synthesis, floorplan and placement, with the spare cells
     make final       # clock trees, routing, the ECO stage and the final layout with its GDS
     make measure     # the project's own measurements of the final layout, the spare report among them
     make spare-report # spares by kind, cluster and clock domain, every register's distance to each kind,
                      # and release 1.2's change mapped onto them; spare-picture draws them
     make ir-estimate # static IR drop of the placed design, from an earlier sign-off power report
-    make eco-final   # the ECO stage for the next functional change: ECO_PATCHES on a copy of the RTL,
-                     # its synthesis, the netlist patch (spares skipped) and the all-layer ECO on the
-                     # routed layout; with no patch it changes nothing
+    make eco-spares  # release 1.4's change: the patches on a copy of the RTL, its synthesis from the spare
+                     # kinds, the netlist patch, its cover by spare kinds and the mapping onto the spares
+                     # with the supply count (build/eco/spares/mapping.txt); eco-spares-cases fails it
+    make eco-final   # the metal-only ECO on the routed layout: the spares rewired, the changed nets routed
+                     # with every other wire held, and the final DEF, netlist and GDS; eco-equiv proves it
     make eco-port-change # each port group's largest slack change, ECO against the released layout
     make views       # the hand-off views of the delivered layout in build/views (abstract, Liberty, SPEF, ...)
     make views-check # the Liberty models against flat timing at SS, TT and FF; views-cases shows it failing on bad models
     make sdc-check   # the delivered constraints against the flow's, timed on the final layout; sdc-cases for bad files
     make abstract-check # the abstract LEF against the final DEF; abstract-cases for bad abstracts
-    make signoff     # the level from the RTL, the sign-off command at 800 and at 900 MHz, own measurements,
-                     # the bad-input cases, the views and their checks; release runs are
+    make signoff     # the level from the RTL and release 1.4's ECO on it, the sign-off command on both at 800
+                     # and at 900 MHz, own measurements of both, the equivalence proofs, the port-change
+                     # report, the bad-input cases, the views and their checks; release runs are
                      # make signoff THREADS=6 SIGNOFF_JOBS=10
     make model       # the Murphi models, outside CI
 
@@ -158,6 +183,6 @@ CI (`.ci/run`) runs `make ci`.
 - `doc/interface.rst`: ports, registers and message formats
 - `doc/integration.rst`: what the chip must provide, with the pin table and the views
 - `doc/design_review.rst`: review findings and what covers each
-- `doc/release.rst`: what releases 1.0 to 1.3 hold, their figures and what stays open
+- `doc/release.rst`: what releases 1.0 to 1.3 hold, their figures and what stays open, and release 1.4 in work
 - `doc/model_link.rst`, `doc/model_ledger.rst`: the Murphi models
 - `tools/README.rst`: which tool runs each step, with versions
