@@ -158,6 +158,12 @@ mapping names no neighbour.
 Metal-only layout (run 56)
 --------------------------
 
+Used spares keep their names. The sign-off command's frozen check matches cells by name,
+so a renamed spare would count as a cell removed and one added, while its equiv and rtl
+checks pair renamed registers by their behaviour; only the project's own proof is given
+a copy of the netlist in which the 26 taken spare flops carry their registers' names
+(``flow/eco_rename.py``).
+
 ``flow/eco_metal.tcl`` connected 2,278 pins (396 new nets), made the other 97,685 nets
 special with their wires as routed, closed the tracks beside the core_clk trunk wires
 with 450 obstructions, and routed the 708 nets whose pins changed on M2 to M5. The
@@ -268,9 +274,10 @@ row is the failing internal paths.
 
 The project's equivalence proof of the ECO's netlist against the patched RTL
 (``make eco-equiv``, with the taken spare flops given their registers' names) ended
-undecided in both tries, with the ECO synthesis's hints and with release 1.3's: the
-checker found no relation between the registers without a named reset, where release
-1.3's final netlist had proved equal with the same job. The sign-off command's equiv and
+undecided in three tries, with the ECO synthesis's hints, with release 1.3's, and with
+the resets named and held for four cycles: the checker found no relation between the
+registers within its budget, where release 1.3's final netlist had proved equal with the
+same job. The sign-off command's equiv and
 rtl checks above passed. The proof stays open.
 
 Not run: the sign-off at 800 MHz, and the hand-off views of the ECO's layout, which is
