@@ -14,13 +14,13 @@ routes in metal with every other wire held: no cell is added, removed, resized o
 709 nets are routed again (the goal) and M8, M9, V7 and V8 are unchanged, which the
 sign-off command's frozen check proves. The masks of M1 to M7 and V1 to V6 change.
 
-A whole run of the sign-off command at 900 MHz on the ECO's layout (run 56) passed 28
-checks and failed slack (setup missed at 74 endpoints by up to 2.27 ns at SS, because the
-count's adders ripple through x1 spare cells), electrical (363 spare inputs over the slew
-limit) and record. The project's own measurements on the ECO's layout passed (core_clk
+Whole runs of the sign-off command at 900 and at 800 MHz on the ECO's layout (run 56)
+each passed 28 checks and failed slack (setup missed by up to 2.27 and 2.14 ns at SS,
+because the count's adders ripple through x1 spare cells), electrical (363 spare inputs
+over the slew limit) and record. The project's own measurements on the ECO's layout passed (core_clk
 insertion 331.0 ps and skew 43.7 ps at SS), and no data port's slack moved by more than
 8.7 ps. Open besides: the project's own equivalence proof of the ECO's netlist, which
-ended undecided, the 800 MHz sign-off and the hand-off views. The record
+ended undecided, and the hand-off views. The record
 (``runs/eco_free_lost.rst``) gives the supply, the shapings, the mapping, the route and the
 next shaping.
 

@@ -13,7 +13,7 @@ Run 55 is the shaping: ``make eco-spares`` and its steps in working trees of 51d
 on run 53's final database (whose DEF equals release 1.3's of run 54). Run 56 is the
 metal-only layout with aebb0d3's flow on the same database, at six threads: ``make
 eco-layout eco-final eco-equiv eco-picture``, the sign-off command's frozen and goals
-checks (``--only frozen,goals``) and a whole run of its 900 MHz ECO configuration, the
+checks (``--only frozen,goals``) and whole runs of both ECO configurations, the
 project's own measurements and port-change report on the ECO's layout, and a timing of
 the joined DEF at SS with the 900 MHz constraints.
 
@@ -202,8 +202,9 @@ do.
 Function, timing and the measurements (run 56)
 ----------------------------------------------
 
-A whole run of the sign-off command with ``signoff/gypsum_qm_eco_900.toml`` on the ECO's
-layout (excerpt in ``run56/signoff_eco_900.txt``) passed 28 checks, among them lock,
+Whole runs of the sign-off command with ``signoff/gypsum_qm_eco_900.toml`` and
+``signoff/gypsum_qm_eco.toml`` on the ECO's layout (excerpts in ``run56/signoff_eco_900.txt``
+and ``run56/signoff_eco_800.txt``) each passed 28 checks, among them lock,
 design, bench, coverage, mutants (both sets), gatesim, size, structure, crossings, equiv
 (the final netlist against the patched RTL's synthesis), rtl, frozen, goals, faults (both
 planted faults and the refresh fault fail the bench), routing, drc, lvs, power, ir,
@@ -214,12 +215,15 @@ functionally right and physically clean, and its timing is not.
 .. list-table::
    :header-rows: 1
 
-   * - check (900 MHz)
+   * - check
      - result
      - where
-   * - setup, func, SS / TT / FF
+   * - setup, func, SS / TT / FF, 900 MHz
      - -2.27 / -1.15 / -0.52 ns; 74, 22 and 14 endpoints of 39,996
      - the new registers, behind the clear's decode and the ripple of majorities
+   * - setup, func, SS / TT / FF, 800 MHz
+     - -2.14 / -1.01 / -0.38 ns; 37, 20 and 11 endpoints
+     - the same paths
    * - slew
      - 363 pins over 0.32 ns at SS (worst 1.08 ns), 163 at FF
      - inputs of spare gates driven by x1 spares over long nets
@@ -280,5 +284,4 @@ registers within its budget, where release 1.3's final netlist had proved equal 
 same job. The sign-off command's equiv and
 rtl checks above passed. The proof stays open.
 
-Not run: the sign-off at 800 MHz, and the hand-off views of the ECO's layout, which is
-not the delivered one.
+Not run: the hand-off views of the ECO's layout, which is not the delivered one.

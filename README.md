@@ -36,11 +36,11 @@ Release 1.4, which adds FREE_LOST (the cells that bad refill words drop from the
 1.3's spare cells, is in work and not signed off (`runs/eco_free_lost.rst`). Its RTL and
 bench changes are patches in `eco/` applied to a copy. The change maps onto 422 spares
 within the reach and routes in metal with no cell added, removed, moved or resized and
-M8, M9, V7 and V8 unchanged. A whole run of the sign-off command at 900 MHz on that
-layout (run 56) passed 28 checks, the function, equivalence, frozen table, goals,
-planted faults, routing, DRC and LVS among them, and failed slack (setup missed by up to
-2.27 ns at SS), electrical (slew on spare inputs) and record, so the delivered layout
-stays release 1.3's.
+M8, M9, V7 and V8 unchanged. Whole runs of the sign-off command at 900 and at 800 MHz
+on that layout (run 56) each passed 28 checks, the function, equivalence, frozen table,
+goals, planted faults, routing, DRC and LVS among them, and failed slack (setup missed by
+up to 2.27 and 2.14 ns at SS), electrical (slew on spare inputs) and record, so the
+delivered layout stays release 1.3's.
 
 Release 1.2 (1045da9, run 45), 1.1.1 (00d268f, run 35), 1.1 (404782c, run 34), 1.0.1
 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay buildable from their commits: `git
@@ -72,7 +72,7 @@ ran at six threads; at a fixed thread count it repeats exactly. Runs are recorde
 | coverage, lines / branches | 90% | 99.5% / 98.8% | | 99.5% / 98.8% | |
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | | 27 / 17 | |
 | FREE_LOST (release 1.4, patched RTL and bench) | bench, coverage, mutants | pass: 12 runs, coverage and mutant bars met (run 56) | | as at 800 | |
-| metal-only ECO (release 1.4, run 56) | no cell added, removed, resized or moved; 709 nets rerouted; setup met | 0 / 0 / 0 / 0; 709 nets (goal 709); 422 spares used (88 OA332, 57 INV, 34 OA211, 26 flops, ...); masks M1 to M7 and V1 to V6 changed | | setup -2.27 ns at SS, -0.52 ns at FF (open) | |
+| metal-only ECO (release 1.4, run 56) | no cell added, removed, resized or moved; 709 nets rerouted; setup met | 0 / 0 / 0 / 0; 709 nets (goal 709); 422 spares used (88 OA332, 57 INV, 34 OA211, 26 flops, ...); masks M1 to M7 and V1 to V6 changed; setup -2.14 ns at SS (open) | -0.38 ns (open) | setup -2.27 ns at SS (open) | -0.52 ns (open) |
 | spare cells (plan) | 2 to 3% of instances; every register within the reach; release 1.2's change mapped | 2,686 (2.72% of 98,893) and 541 tie cells; 35 um reach met by all 18,974 registers for every kind; 348 of 348 cells of release 1.2's change find their own spare | | as at 800 | |
 
 One layout serves both grades, so every figure that the core clock does not set is
@@ -132,9 +132,9 @@ What is left, with its reason:
   spare inputs exceed the slew limit, and the record has no row for it (run 56). The
   next shaping keeps the count in carry-save form across register stages on spare
   flops, which needs about 80 flops against 73 in reach (`runs/eco_free_lost.rst`).
-  The project's own equivalence proof of the ECO's netlist ended undecided (the sign-off
-  command's equiv and rtl checks passed); the 800 MHz sign-off and the ECO's hand-off
-  views were not run. The project's own measurements on the ECO's layout passed, and
+  At 800 MHz setup misses by up to 2.14 ns. The project's own equivalence proof of the
+  ECO's netlist ended undecided (the sign-off command's equiv and rtl checks passed),
+  and the ECO's hand-off views were not written. The project's own measurements on the ECO's layout passed, and
   no data port's slack moved by more than 8.7 ps.
 - Release 1.2's pending item, that its ECO moved some ports' slacks by up to -15.5 ps,
   belongs to release 1.2's layout (`runs/eco_ecc_address.rst`); release 1.3's layout is
