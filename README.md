@@ -42,6 +42,10 @@ goals, planted faults, routing, DRC and LVS among them, and failed slack (setup 
 up to 2.27 and 2.14 ns at SS), electrical (slew on spare inputs) and record, so the
 delivered layout stays release 1.3's.
 
+At the head, `make signoff` rebuilds release 1.3's database, runs release 1.4's ECO on it
+and signs off all four configurations, so it ends with the ECO's failures above; release
+1.3 alone is built and signed off by `make signoff` on a checkout of e1d1686.
+
 Release 1.2 (1045da9, run 45), 1.1.1 (00d268f, run 35), 1.1 (404782c, run 34), 1.0.1
 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay buildable from their commits: `git
 checkout 1045da9` and `make signoff` rebuild release 1.2 with its ECO and its four
