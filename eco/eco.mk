@@ -13,8 +13,8 @@ ECO := build/eco
 ECO_SYNTH_CELLS := $(addsuffix _ASAP7_75t_R,INVx1 BUFx2 NOR2x1 OAI22x1 OA332x1 OA331x1 OA211x2 OA22x2 AO32x1 AO221x1 \
   AO332x1 AND2x2 AND3x1)
 ECO_SPARE_COSTS := INVx1=1 AND2x2=1 OR2x2=1 NOR2x1=1 AND3x1=1.02 OA21x2=1.02 AO21x1=1.02 AND4x1=1.04 OA22x2=1.04 \
-  OA211x2=1.04 OAI22x1=1.8 AND5x1=1.06 AO221x1=1.06 AO32x1=1.5 OA331x1=1.08 AO332x1=3 OA332x1=1.05 AO22x1=2.5 \
-  AOI21x1=2.5 AOI22x1=2.5 NAND2x1=2.5 OA33x2=2.5 OAI21x1=2.5 OR3x1=2.5 OR5x1=2.5 XNOR2x1=2.5 XOR2x1=2.5
+  OA211x2=1.04 OAI22x1=2.2 AND5x1=1.06 AO221x1=1.5 AO32x1=1.5 OA331x1=1.08 AO332x1=3 OA332x1=1.05 AO22x1=2.5 \
+  AOI21x1=2.5 AOI22x1=2.5 NAND2x1=2.5 OA33x2=2.5 OAI21x1=2.5 OR3x1=1 OR5x1=2.5 XNOR2x1=2.5 XOR2x1=2.5
 ECO_SOURCES := $(ECO)/src
 ECO_PATCHES ?= eco/free_lost_rtl.patch eco/free_lost_tb.patch
 ECO_RTL_FILES := $(shell echo 'package require json; puts [dict get [json::json2dict [read [open design_eco.json]]] files]' | tclsh)
@@ -22,7 +22,7 @@ ECO_LIBS := $(shell echo 'source flow/settings.tcl; puts [concat [corner_libs SS
 ECO_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 ECO_FINAL := $(ECO)/final/6_final
 
-.PHONY: eco-sources eco-synth eco-patch eco-remap eco-spares eco-spares-cases eco-layout eco-final eco-equiv \
+.PHONY: eco-sources eco-synth eco-patch eco-remap eco-spares eco-estimate eco-spares-cases eco-layout eco-final eco-equiv \
   eco-splice-cases eco-port-change eco-picture
 
 # Patched copy of the RTL and testbench
@@ -71,9 +71,19 @@ eco-patch: $(ECO)/patch/patch.tcl
 $(ECO)/spare_costs.txt: FORCE
 	@mkdir -p $(@D) && echo $(ECO_SPARE_COSTS) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-$(ECO)/patch/remapped.tcl: $(ECO)/patch/patch.tcl flow/eco_remap.py $(ECO)/spare_costs.txt
+# Nets that the RTL names (its kept nets and the nets that synthesis leaves under their RTL names) end the
+# cuts, so that each is one cell's output and the cover keeps the depth that the RTL's shape gives; nets that
+# synthesis names itself (_123_) are covered through.
+ECO_BOUNDS := ^\\?[A-Za-z]
+# A net drives at most this many input pins of the patch, so that the single-drive spares keep their slews.
+ECO_MAX_FANOUT := 8
+# Kinds that the clusters hold many of: a gate of these is copied to share a large fanout, another gets inverters.
+ECO_PLENTIFUL := OA332x1 OA331x1 OA211x2 OA22x2 OA21x2 OR2x2 AND2x2 AND3x1 INVx1
+$(ECO)/patch/remapped.tcl: $(ECO)/patch/patch.tcl flow/eco_remap.py $(ECO)/spare_costs.txt eco/eco.mk
 	python3 flow/eco_remap.py --patch $< --liberty $(ECO_LIBS) --lef $(ECO_LEFS) \
-	  --kinds "$$(cat $(ECO)/spare_costs.txt)" --out $@ --report $(@D)/remap_report.txt
+	  --kinds "$$(cat $(ECO)/spare_costs.txt)" --bound '$(ECO_BOUNDS)' --max-fanout $(ECO_MAX_FANOUT) \
+	  --late $(ECO)/patch/mapping.txt --plentiful "$(ECO_PLENTIFUL)" \
+	  --out $@ --report $(@D)/remap_report.txt
 	cat $(@D)/remap_report.txt
 
 eco-remap: $(ECO)/patch/remapped.tcl
@@ -94,6 +104,13 @@ $(ECO)/spares/spares.tcl: $(ECO)/patch/remapped.tcl $(BACKEND)/final/6_final.def
 	head -12 $(@D)/mapping.txt
 
 eco-spares: $(ECO)/spares/spares.tcl
+
+# Setup of the mapping at SS, with wires estimated from the placement, before the metal-only route
+eco-estimate: $(ECO)/spares/spares.tcl
+	rm -rf $(ECO)/estimate && mkdir -p $(ECO)/estimate
+	$(call layout,flow/eco_estimate.tcl,$(ECO)/estimate/estimate.log,FLOW_DB=$(BACKEND)/final/6_final.odb \
+	  ECO_SPARES=$(ECO)/spares/spares.tcl FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(ECO)/estimate)
+	grep -A3 "^eco_estimate:" $(ECO)/estimate/estimate.log
 
 # The mapping must fail where the clusters that it uses near the register block are taken away: on a small
 # layout of tests/cases/eco_spares it maps, and without those clusters a cell finds no spare.
