@@ -477,10 +477,13 @@ only at core reset, which also clears the register, the count never passes 4 x 2
 = 8,188. It does not saturate.
 
 A write of any value clears the register, and core reset clears it. The ring reset
-and the lane resets leave it alone. A drop is in the register 3 core cycles after the
-cycle of its refill read, the same cycle in which ECC_UNCORRECTED counts it, so a read
-of FREE_LOST made after a read of ECC_UNCORRECTED that shows the find includes its
-cells, unless a clear came between.
+and the lane resets leave it alone. A drop is in the register 4 core cycles after the
+cycle of its refill read, one cycle after ECC_UNCORRECTED counts it. The ring node takes
+one access at a time and answers it through the ring_clk handshake before it takes the
+next, so a read of FREE_LOST made after a read of ECC_UNCORRECTED that shows the find
+reaches the register block many core cycles later and includes its cells, unless a clear
+came between. A write's clear reaches the register one core cycle after the write's
+access.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +492,8 @@ cells, unless a clear came between.
      - outcome
    * - drops in several slices in the same cycle
      - all count
-   * - a drop and a clear in the same cycle
+   * - a drop and a clear that reach the register in the same cycle (the drop 4 cycles
+       after its refill read, the clear 1 cycle after its write)
      - the clear acts first, so the drop is counted
    * - a spill into the slice in the cycle after its drop
      - the spilled row starts the new free list, which a later refill takes

@@ -253,19 +253,29 @@ Registers). Neither a spill nor a refill can be granted in a slice's refill-read
 cycle, so ``free_count`` holds through that cycle and clears one cycle later, when the
 registered verdict of the refill (``refill_lost``, read back from the counting pulse
 as for ECC_ADDRESS) is known. A spill in that later cycle starts the new list at one
-row. In that cycle each slice presents ``free_count`` as its drop, and the engine adds
-the four drops, in two rows of full adders and a ripple row, into a 13-bit register.
-One cycle later the register block adds that sum to FREE_LOST, after a clear of the
-same cycle. The count is thus in FREE_LOST 3 cycles after the refill read, in the same
-cycle as the ECC_UNCORRECTED count.
+row. In that cycle each slice presents ``free_count`` and its verdict, and the count is
+summed in three register stages, each one prefix adder deep: the free counts of slices 0
+and 3, and of slices 1 and 2, are added in pairs, and the sum bit of each pair picks the
+sum, the one dropping slice's count or zero by the verdicts, so that the verdicts reach
+only that last cell; the next cycle adds the two pairs into a 13-bit step; the register
+block adds the step into FREE_LOST one cycle later, after a registered clear of the
+same cycle. The count is thus in FREE_LOST 4 cycles after the refill read, one cycle
+after the ECC_UNCORRECTED count. FREE_LOST is held at zero through a core reset and one
+cycle after it, since the two stages in front still carry a drop of the reset's first
+cycle; the reset lasts two cycles at least and the slices show no drop after its first.
 
-The change adds 26 flops (13 for the sum, 13 for FREE_LOST) and is made on the spare
-cells of release 1.3 (Spare cells), so it is written for their kinds. The full adders
-are or-and products (the majority and, from it, the sum) that map to single OA and
-AO cells, and the released next states of ``free_count``, of ``spill_go`` and of the
-ring's response are kept as nets of their own, so that the change is added beside the
-released logic rather than inside it. Lost rows never pass 4 x 2,047 = 8,188 between
-core resets, so 13 bits hold every count and no saturation is built.
+The change adds 52 flops (24 for the pairs, 13 for the step, 13 for FREE_LOST, the clear
+and the held reset) and is made on the spare cells of release 1.3 (Spare cells), so it
+is written for their kinds. The adders (``rtl/qm_prefix_adder.sv``) carry by a prefix
+tree of three-bit spans whose terms are or-and products with complemented generate and
+propagate, which map to single OA331, OA332, OA21 and OR3 cells, so the carry into the
+13th bit is at most three cells from the bits' own terms. ``free_count``'s next state
+is one and-or product a bit behind the released next state (during a refill read that is
+``free_count`` or zero, so or-ing ``free_count`` in holds it), and the released next
+states of ``free_count``, of ``spill_go`` and of the ring's response are kept as nets of
+their own, so that the change is added beside the released logic rather than inside it.
+Lost rows never pass 4 x 2,047 = 8,188 between core resets, so 13 bits hold every count
+and no saturation is built.
 
 The testbench checks FREE_LOST on the patched RTL in these cases: a one-row free
 list with a bad word (FREE_LOST stays 0 and the row is reused), a longer list dropped
@@ -274,9 +284,9 @@ in one slice, drops in two slices in one cycle, a drop and a clear in one cycle,
 spill just after a drop with the new list refilled, a read after ECC_UNCORRECTED
 shows the find, and core, ring and lane resets. The RTL asserts that ``refill_lost``
 is the refill's verdict of the cycle before, that no spill or refill is granted in
-the refill-read cycle, that the list after a drop restarts at the spill, that the
-adder rows agree with the sum of the drops, and that the register block reads zero
-at FREE_LOST's address.
+the refill-read cycle, that the list after a drop restarts at the spill, that each
+adder agrees with the sum of its inputs, that a core reset lasts two cycles at least,
+and that the register block reads zero at FREE_LOST's address.
 
 Ledger
 ------

@@ -623,17 +623,17 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
 +    lost_expect(0, "after a clear");
 +
 +    // Latency against the refill's find, which ECC_ADDRESS shows two cycles after the refill read.
-+    // FREE_LOST shows a drop 3 cycles after the refill read, in the same cycle as ECC_UNCORRECTED.
++    // FREE_LOST shows a drop 4 cycles after the refill read, one cycle after ECC_UNCORRECTED.
 +    lost_offset(3, 0, R_FREE_LOST, "a drop", plain_offset);
 +    lost_offset(3, 0, R_ECC_ADDRESS, "a refill's find", address_offset);
 +    lost_offset(3, 0, R_ECC_UNCORR, "a refill's count", count_offset);
 +    $display("bench: FREE_LOST takes a drop %0d core cycles after its refill read", 2 + address_offset - plain_offset);
 +    lost_offset(0, 1, R_FREE_LOST, "a drop behind a refilled word", chain_offset);
 +
-+    // A clear in the cycle of a drop, one cycle after it and one cycle before it
-+    lost_timed_clear(plain_offset, 1, "drop in the cycle of a clear");
-+    lost_timed_clear(plain_offset + 1, 1, "drop one cycle after a clear");
-+    lost_timed_clear(plain_offset - 1, 0, "drop one cycle before a clear");
++    // A write's clear reaches the count one cycle after its access: a drop in that cycle, one after and one before
++    lost_timed_clear(plain_offset + 1, 1, "drop in the cycle of a clear");
++    lost_timed_clear(plain_offset + 2, 1, "drop one cycle after a clear");
++    lost_timed_clear(plain_offset, 0, "drop one cycle before a clear");
 +
 +    // FREE_LOST read right after the first read of ECC_UNCORRECTED that shows the find
 +    begin
