@@ -293,7 +293,7 @@ covering runs are named in the record of release 1.4 (``runs/eco_free_lost.rst``
      - RTL assertions in every run (no grant in the refill-read cycle, the list
        restarts at the spill); the supply count and mapping report
        (``make eco-spares``); not yet the timing of the changed paths, which misses
-       (run 56)
+       (runs 56 and 57)
    * - R18
      - A 16-bit saturating FREE_LOST would spend spares on saturation that can
        never be reached, since lost rows come back only at core reset, which also

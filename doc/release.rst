@@ -24,6 +24,15 @@ ended undecided, and the hand-off views. The record
 (``runs/eco_free_lost.rst``) gives the supply, the shapings, the mapping, the route and the
 next shaping.
 
+Run 57 reshaped the change: the drops are summed in pairs, then the pairs, then into
+FREE_LOST, each stage one prefix adder of or-and cells deep, so a drop is in FREE_LOST 4
+core cycles after its refill read, one cycle after ECC_UNCORRECTED counts it, and a
+write's clear reaches the register one cycle after the write. The bench and both
+planted faults pass on the patched RTL. On wires estimated from the placement the
+adders meet 1.111 ns and the fanout of the slices' verdicts does not (up to -0.55 ns),
+and the mapping leaves 2 of 706 cells without a spare near the slices; no layout was
+built from it.
+
 Release 1.3
 -----------
 

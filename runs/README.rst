@@ -70,6 +70,7 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 54    e1d1686   sign-off      +9.1 s    0 s       +4.8 s    n/a        0 r, 0 d  33,046
 55    none      ECO mapping   n/a       n/a       n/a       n/a        n/a       n/a
 56    none      ECO route     -2574 x   -45.9 x   +4.8 x    n/a        0 r       33,046
+57    none      ECO mapping   -545 m    n/a       n/a       n/a        n/a       n/a
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -111,7 +112,12 @@ Runs 55 and 56 are release 1.4's, on run 53's database: run 55 was the shaping o
 eco-spares`` and its steps in working trees of 51d5b5e; run 56 was ``make eco-layout eco-final eco-picture
 THREADS=6`` in a working tree with aebb0d3's flow, the equivalence proof, the sign-off command's frozen
 and goals checks and its lock, design, bench, coverage and mutant checks on the ECO configuration, and a
-whole run of the 900 MHz ECO configuration; its figures are the ECO stage's timer's.
+whole run of the 900 MHz ECO configuration; its figures are the ECO stage's timer's. Run 57 was the
+reshaping of the change into prefix adders over register stages, in a working tree of the commit that
+records it: ``make eco-remap``, the mapping with its outputs kept although it failed (2 cells without a
+spare), and ``flow/eco_estimate.tcl``. ``m``: the change's worst setup at SS with the 900 MHz
+constraints on wires estimated from the placement, which reads -38 ps on run 53's database where the
+sign-off command met setup; no layout was built.
 
 Records:
 
@@ -138,7 +144,7 @@ Records:
   new logic; excerpts in ``run36/`` (mutant draws with other seeds), ``run37/`` (release 1.2's first
   build) and ``run45/`` (the release run). ``layout.png`` was the ECO's final picture of run 45,
   reduced to 720 pixels by ImageMagick.
-* ``eco_free_lost.rst``: runs 55 and 56, release 1.4 in work: FREE_LOST as a metal-only change, the
+* ``eco_free_lost.rst``: runs 55 to 57, release 1.4 in work: FREE_LOST as a metal-only change, the
   spare supply near it, the shapings and the mapping onto the spares, the route with every other wire
   held, the frozen check and what misses; picture ``eco_free_lost.png``.
 * ``spare_cells.rst``: runs 46 to 53 and the release run of release 1.3: the spare plan, how it was sized

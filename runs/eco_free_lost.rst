@@ -1,5 +1,5 @@
-Release 1.4: FREE_LOST on the spare cells (runs 55 and 56, in work)
-===================================================================
+Release 1.4: FREE_LOST on the spare cells (runs 55 to 57, in work)
+==================================================================
 
 Release 1.4 adds FREE_LOST (*Gypsum-QM interface*, Cells lost by bad refill words) as
 a metal-only ECO on release 1.3's layout: spare cells that the layout already holds are
@@ -285,3 +285,77 @@ same job. The sign-off command's equiv and
 rtl checks above passed. The proof stays open.
 
 Not run: the hand-off views of the ECO's layout, which is not the delivered one.
+
+Run 57: the count reshaped into prefix adders over register stages
+------------------------------------------------------------------
+
+Run 56 showed that no ripple of majorities meets 1.111 ns on x1 spares. Run 57 reshaped
+the change and judged the shape before any route: ``make eco-remap`` in a working tree
+of this record's commit on run 53's database, the mapping (``flow/eco_spares.py``, as
+``make eco-spares`` runs it, with its outputs kept although it fails) and
+``flow/eco_estimate.tcl``, which rewires the spares on a scratch copy of the database
+and times the change at SS with the 900 MHz constraints and wires estimated from the
+placement. The same estimate on run 53's database without a change gives -38 ps where
+the sign-off command found setup met, so it reads some tens of picoseconds pessimistic.
+
+The shape (``eco/free_lost_rtl.patch`` as committed). The sum takes three register
+stages, each one adder deep, and the clear and the reset reach only the last cell of a
+sum bit:
+
+* the pair stage adds the free counts of slices 0 and 3, and of 1 and 2, whether they
+  drop or not, and picks in the sum bit's own cell the sum (both drop), the dropping
+  slice's count (one drops) or zero, so the slices' verdicts meet the adder only there;
+* the step stage adds the two pairs into 13 bits;
+* FREE_LOST adds the step, with a clear registered from the write and the core reset
+  (held one cycle longer, so that a drop of the reset's first cycle is not counted after
+  it) folded into the sum bit's cell.
+
+Each adder carries by a prefix tree of three-bit spans in complemented terms
+(``rtl/qm_prefix_adder.sv``): or-and products of up to three ors, so the carry into the
+13th bit is three cells from the bits' terms, and with the carry's inverter and the sum
+cell an adder is six cells deep where the ripple was 13 majorities and more. A drop is in
+FREE_LOST 4 core cycles after its refill read, one cycle after ECC_UNCORRECTED; the
+bench (``eco/free_lost_tb.patch``) measures it and times the clear's cases from it, and
+its 12 runs pass on the patched RTL, as do both planted faults (each fails the bench).
+``free_count``'s next state became one and-or cell a bit behind the released next state
+(or-ing ``free_count`` in during the refill read holds it), which takes no reset term.
+
+Covering the synthesized patch with spare kinds (``flow/eco_remap.py``) now chooses the
+least depth first and area second, ends its cuts at the nets that the RTL names, reads a
+layout net in either polarity where the layout holds its inverter, counts the released
+next states as late, and limits each net to 8 input pins by copying plentiful gates or
+adding inverter trees. The mapping gained proved forms for OR2, OR3 and AND2 on OA332,
+OA33, OR5, AO221, AO32 and AO332 spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 57, excerpts in ``run57/``)
+     - result
+   * - gates of the synthesized patch, cells on spare kinds
+     - 1,059 gates covered by 654 cells (14 copies and 42 inverters for fanout) and 52
+       registers
+   * - mapping within 35 um
+     - 704 of 706 cells; an AO332 and an OAI22 find no spare near the slices, and an
+       AO32 and an AO221 stand 35.3 and 35.2 um from their pins: ``make eco-spares``
+       fails
+   * - supply near slice 2's free_count (35 um), taken of present
+     - AO221 8/8, AO32 9/9, AO332 5/5, OAI22 4/4, NOR2 5/5, OA22 7/7, INV 15/16, OA332
+       25/31, OA211 4/15, AND4 0/4, SDFH 0/11 (BUF, XOR2, XNOR2 and AO22 untouched)
+   * - setup at SS, 900 MHz, estimated, by register of the change
+     - step +32 ps; FREE_LOST -89; response bits -183; the slices' free_count -300 to
+       -501; the pairs -545
+
+The adders themselves meet: the step stage, which is an adder and nothing else, has
++32 ps on the estimate. The misses are the control nets that fan out across a word:
+each slice's verdict reaches 11 pick cells, the pairs' "not both" 22 sum cells, and
+``free_count``'s keep 12 cells, and where the driver is a scarce AO kind or a released
+flop (``ecc_uncorrected``, whose output now drives 9 pins at 333 ps of slew) the fanout
+pass adds two inverter levels, so these paths run 8 to 9 cells deep at 150 to 280 ps
+each. Near the slices the AO and inverting kinds are all taken, so copying those
+drivers instead is not open either.
+
+Open: the control nets need drivers with fewer loads and fewer levels, for example the
+refill's verdict registered into spare flops near the slices (11 are free there, and a
+flop of ``refill_bad`` equals ``refill_lost`` one cycle later) and fanned out from them, and the mapping must fit the last cells;
+only then is the metal-only route worth running. No layout was built in run 57.

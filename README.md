@@ -40,11 +40,17 @@ M8, M9, V7 and V8 unchanged. Whole runs of the sign-off command at 900 and at 80
 on that layout (run 56) each passed 28 checks, the function, equivalence, frozen table,
 goals, planted faults, routing, DRC and LVS among them, and failed slack (setup missed by
 up to 2.27 and 2.14 ns at SS), electrical (slew on spare inputs) and record, so the
-delivered layout stays release 1.3's.
+delivered layout stays release 1.3's. Run 57 reshaped the change into prefix adders over
+three register stages (a drop in FREE_LOST 4 core cycles after its refill read; the
+bench's 12 runs and both planted faults pass on the patched RTL): on wires estimated from
+the placement its adders meet 1.111 ns, but the nets that fan a slice's verdict across a
+word miss by up to 0.55 ns, and the mapping leaves 2 of 706 cells without a spare
+near the slices, so no layout was built from it.
 
-At the head, `make signoff` rebuilds release 1.3's database, runs release 1.4's ECO on it
-and signs off all four configurations, so it ends with the ECO's failures above; release
-1.3 alone is built and signed off by `make signoff` on a checkout of e1d1686.
+At the head, `make signoff` rebuilds release 1.3's database and runs release 1.4's ECO on
+it; with run 57's shape the mapping fails (`make eco-spares`), so the target stops there,
+after release 1.3's database is built; release 1.3 alone is built and signed off by
+`make signoff` on a checkout of e1d1686.
 
 Release 1.2 (1045da9, run 45), 1.1.1 (00d268f, run 35), 1.1 (404782c, run 34), 1.0.1
 (51f74aa, run 25) and 1.0 (d17c8d9, run 24) stay buildable from their commits: `git
@@ -75,7 +81,7 @@ ran at six threads; at a fixed thread count it repeats exactly. Runs are recorde
 | die area (bounding box) | <= 76,736 um2 | 76,735 um2 | | as at 800 | |
 | coverage, lines / branches | 90% | 99.5% / 98.8% | | 99.5% / 98.8% | |
 | mutants, all / control | 26 of 30 / 14 of 20 | 27 / 17 | | 27 / 17 | |
-| FREE_LOST (release 1.4, patched RTL and bench) | bench, coverage, mutants | pass: 12 runs, coverage and mutant bars met (run 56) | | as at 800 | |
+| FREE_LOST (release 1.4, patched RTL and bench) | bench, coverage, mutants | bench pass: 12 runs, both planted faults caught (run 57's RTL); coverage and mutant bars met on run 56's RTL | | as at 800 | |
 | metal-only ECO (release 1.4, run 56) | no cell added, removed, resized or moved; 709 nets rerouted; setup met | 0 / 0 / 0 / 0; 709 nets (goal 709); 422 spares used (88 OA332, 57 INV, 34 OA211, 26 flops, ...); masks M1 to M7 and V1 to V6 changed; setup -2.14 ns at SS (open) | -0.38 ns (open) | setup -2.27 ns at SS (open) | -0.52 ns (open) |
 | spare cells (plan) | 2 to 3% of instances; every register within the reach; release 1.2's change mapped | 2,686 (2.72% of 98,893) and 541 tie cells; 35 um reach met by all 18,974 registers for every kind; 348 of 348 cells of release 1.2's change find their own spare | | as at 800 | |
 
@@ -130,13 +136,15 @@ What is left, with its reason:
 - The route is judged robust on runs 18 to 54, not on a sweep of seeds. Run
   19 needed the ECO stage's extra router pass at a token-memory pin, and run 30 (a
   trial) ended with three router violations.
-- Release 1.4 (FREE_LOST on the spares) is not signed off: at 900 MHz setup misses at 74
-  endpoints by up to 2.27 ns at SS (the new registers, whose sums ripple through 13
-  OA332 majorities on x1 spare cells; the response bits; the slices' free_count), 363
-  spare inputs exceed the slew limit, and the record has no row for it (run 56). The
-  next shaping keeps the count in carry-save form across register stages on spare
-  flops, which needs about 80 flops against 73 in reach (`runs/eco_free_lost.rst`).
-  At 800 MHz setup misses by up to 2.14 ns. The project's own equivalence proof of the
+- Release 1.4 (FREE_LOST on the spares) is not signed off. Run 56's layout (ripple
+  adders) missed setup at 900 MHz at 74 endpoints by up to 2.27 ns at SS, and 363 spare
+  inputs exceeded the slew limit; at 800 MHz setup missed by up to 2.14 ns. Run 57's
+  shape (prefix adders over three register stages, 52 spare flops) meets on its adders in
+  a placement estimate, but misses by up to 0.55 ns on the nets that fan a slice's
+  verdict, the pairs' select and `free_count`'s keep across a word (8 to 9 cells deep
+  through inverter trees on x1 spares), and 2 of its 706 cells find no spare within
+  35 um, where the AO and inverting kinds near the slices are all taken
+  (`runs/eco_free_lost.rst`). The record has no row for release 1.4. The project's own equivalence proof of the
   ECO's netlist ended undecided (the sign-off command's equiv and rtl checks passed),
   and the ECO's hand-off views were not written. The project's own measurements on the ECO's layout passed, and
   no data port's slack moved by more than 8.7 ps.
