@@ -113,40 +113,29 @@ include tools/backend.mk
 include flow/backend.mk
 include flow/views.mk
 
-# The ECO stage, for a functional change on the routed layout
-include eco/eco.mk
-
 # The testbench's runs, in Verilator as sign-off builds them and in the simulator
 include tb/bench.mk
 
-# Sign-off: the level rebuilt from the RTL to GDS (release 1.3) and the metal-only ECO of release 1.4 on it, the
-# sign-off command on both layouts at 800 and at 900 MHz, then the project's own measurements of both (the spare
-# report among them), the equivalence of both final netlists with their RTL, the change of the ports' slacks
-# from release 1.3, the pictures, the bad-input cases, and the hand-off views of the ECO's layout with the checks
-# of their models, constraints and abstract.
-# A failure of any part fails the target, after all have run. The sign-off command may take more cores than
-# the layout, whose results depend on its thread count.
+# Sign-off: the level rebuilt from the RTL to GDS, the sign-off command at 800 and at 900 MHz, then the project's
+# own measurements (the spare report among them), the equivalence of the final netlist with the RTL, the
+# pictures, the bad-input cases, and the hand-off views with the checks of their models, constraints and
+# abstract. A failure of any part fails the target, after all have run. The sign-off command may take more
+# cores than the layout, whose results depend on its thread count.
 VIEW_CHECKS := views-check views-cases sdc-check sdc-cases abstract-check abstract-cases
 SIGNOFF_JOBS := $(THREADS)
-ECO_MEASURE := MEASURE_DEF=$(ECO_FINAL).def MEASURE_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(ECO)/layout/scan_chains.txt \
-  REPORTS=$(ECO)/reports SPARE_TAKEN=$(ECO)/spares/spares.tcl
-signoff: final eco-final
+signoff: final
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/$(TOP)_900.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP)_eco_900.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k measure equiv-final spare-picture backend-cases spare-cases eco-splice-cases eco-spares-cases || status=1; \
-	$(MAKE) -k measure eco-equiv eco-port-change eco-picture $(ECO_MEASURE) || status=1; \
+	$(MAKE) -k measure equiv-final spare-picture backend-cases spare-cases || status=1; \
 	$(MAKE) -k views $(VIEW_CHECKS) || status=1; \
 	exit $$status
 
 # Continuous integration
-ci-signoff: eco-sources
+ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	signoff run signoff/$(TOP)_900.toml --only lock,design,bench --out $(BUILD)/signoff_ci_900 -j $(THREADS)
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff_ci_eco -j $(THREADS)
 
-ci-flow: place equiv early check-floorplan check-floorplan-cases spare-cases eco-splice-cases eco-spares-cases
+ci-flow: place equiv early check-floorplan check-floorplan-cases spare-cases
 
 ci: ci-signoff ci-flow

@@ -1,9 +1,9 @@
-# The ECO stage: a functional change on the routed layout that flow/backend.mk builds
-# Included by the top-level Makefile after flow/backend.mk. The released RTL and testbench stay as they are;
-# the patches named by ECO_PATCHES are applied to a copy. Release 1.2 made ECC_ADDRESS this way as an all-layer
-# ECO (its patches and configurations are in the history at release 1.2). Release 1.4 adds FREE_LOST on release
-# 1.3's spare cells: the change's logic is synthesized from the spare kinds, covered again by single spare
-# cells (flow/eco_remap.py) and mapped onto the spares near its pins (flow/eco_spares.py).
+# The metal-only ECO of release 1.4 (FREE_LOST on release 1.3's spare cells), on the routed layout that
+# flow/backend.mk builds. The top-level Makefile no longer includes this file, because the layout is now built
+# anew from the mended RTL; the stage runs as it stood at commit d96528c (git checkout d96528c; make eco-spares).
+# The patches named by ECO_PATCHES are applied to a copy of the RTL and testbench. The change's logic is
+# synthesized from the spare kinds, covered again by single spare cells (flow/eco_remap.py) and mapped onto the
+# spares near its pins (flow/eco_spares.py).
 
 ECO := build/eco
 
