@@ -645,7 +645,10 @@ Resets
 
 Every reset input is asserted asynchronously and released through a two-flop
 reset synchronizer in its own domain. Flops use synchronous resets from the
-synchronizer's output. A reset never reaches another running domain directly: the
+synchronizer's output. The readies enq_ready, deq_ready and deq_free_ready are also
+gated by the core synchronizer's output, so they fall as soon as core_rst_n falls
+and not at the next edge, and no port takes a transfer at an edge at which the core
+reset is asserted. A reset never reaches another running domain directly: the
 other domain sees it only through a two-flop synchronizer of its own, so its
 assertion is synchronous there too. Within its own domain, the synchronizer's output
 asserts at once, which could fall inside the setup window of a flop that another domain

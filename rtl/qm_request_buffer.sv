@@ -18,9 +18,15 @@ module qm_request_buffer #(
 );
 
   logic [1:0] count;
+  logic       ready_registered;
   logic [1:0] kept;
   logic [1:0] count_next;
   logic       take;
+
+  // The ready is also cleared by rst, which the reset synchronizer asserts as soon as the pin
+  // falls. The flop alone would hold it up to the next edge and take a request there that the
+  // reset then drops.
+  assign in_ready = ready_registered && !rst;
 
   assign take = in_valid && in_ready;
   assign kept = count - 2'(pop);
@@ -31,10 +37,10 @@ module qm_request_buffer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
-      in_ready <= 1'b0;
+      ready_registered <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= enable && count_next != 2'd2;
+      ready_registered <= enable && count_next != 2'd2;
     end
   end
 
