@@ -619,9 +619,16 @@ Clocks
 All clocks are asynchronous to one another. Crossings are the Gray-coded FIFO
 pointers (two-flop synchronizers), the FIFO storage (read only behind the
 synchronized pointer), the credit counts (Gray code), the INIT toggle and its held
-fields, the ring handshake and its held data, and the reset handshakes. The
-receive FIFO is the bounded-offset FIFO crossing of "Self-Stabilizing Byzantine
-Fault-Tolerant Clock Distribution in Grids", Section 1.
+fields, the ring handshake and its held data, the die id into the ring node, and the
+reset handshakes. The receive FIFO is the bounded-offset FIFO crossing of
+"Self-Stabilizing Byzantine Fault-Tolerant Clock Distribution in Grids", Section 1.
+
+The die id can change in both bits at once (a core reset returns die 3 to 0), and a
+ring edge that samples the change may resolve the two bits apart. The ring node
+therefore synchronizes each bit and takes a new id only when two ring cycles in a
+row agree on it. A value with its bits resolved apart lasts one ring cycle, so the
+node compares a frame's target only with an id that the core held. A new id reaches
+the compare at the fourth or fifth ring edge after the core changes it.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

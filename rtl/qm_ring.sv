@@ -64,6 +64,8 @@ module qm_ring (
   logic        acknowledge_sync;
   logic        handshake_idle;
   logic [1:0]  ring_die_id;
+  logic [1:0]  die_id_sample;
+  logic [1:0]  node_die_id;
 
   logic        request_sync;
   logic        running_sync;
@@ -84,7 +86,7 @@ module qm_ring (
   assign frame_address = frame_buffer[47:32];
   assign frame_data = frame_buffer[31:0];
 
-  assign frame_ours = frame_target == ring_die_id && !frame_done;
+  assign frame_ours = frame_target == node_die_id && !frame_done;
   assign handshake_idle = acknowledge_sync == request_toggle;
   assign shift_in = (ring_state == RING_IDLE && ring_in_frame) || ring_state == RING_RECEIVE || ring_state == RING_SEND;
 
@@ -95,6 +97,17 @@ module qm_ring (
     .d   (die_id),
     .q   (ring_die_id)
   );
+
+  // Die id filter
+  // A core reset can change both bits of the id at once (3 to 0), and the ring edge that samples
+  // the change may resolve them apart. Such a value lasts one ring cycle, so we take a new id only
+  // when two ring cycles in a row agree on it.
+  always_ff @(posedge ring_clk) begin
+    die_id_sample <= ring_die_id;
+    if (ring_die_id == die_id_sample) begin
+      node_die_id <= ring_die_id;
+    end
+  end
 
   qm_sync #(
     .WIDTH (1)

@@ -75,8 +75,13 @@ from = ["u_link*.u_lane_rx.credit_gray", "u_link*.u_lane_rx.init_toggle",
         "u_link*.u_tx_fifo.read_gray", "u_link*.u_tx_fifo.write_gray",
         "u_link*.u_tx_fifo.read_request", "u_link*.u_tx_fifo.read_acknowledge",
         "u_link*.u_tx_fifo.write_request", "u_link*.u_tx_fifo.write_acknowledge",
-        "u_ring.request_toggle", "u_ring.acknowledge_toggle", "u_ring.u_registers.die_id"]
-reason = "Gray-coded credit counts and FIFO pointers, the INIT toggle, the FIFO reset handshakes and the ring toggles cross through two-flop synchronizers; the die id is static while its links are down"
+        "u_ring.request_toggle", "u_ring.acknowledge_toggle"]
+reason = "Gray-coded credit counts and FIFO pointers, the INIT toggle, the FIFO reset handshakes and the ring toggles cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_registers.die_id"]
+reason = "the die id can change in both bits at once, so each bit crosses through a two-flop synchronizer and the ring node takes a new id only after two equal samples on consecutive ring edges, which a value with its bits resolved apart never gives"
 
 [[crossing]]
 scheme = "reset"
