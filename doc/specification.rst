@@ -619,9 +619,16 @@ Clocks
 All clocks are asynchronous to one another. Crossings are the Gray-coded FIFO
 pointers (two-flop synchronizers), the FIFO storage (read only behind the
 synchronized pointer), the credit counts (Gray code), the INIT toggle and its held
-fields, the ring handshake and its held data, and the reset handshakes. The
-receive FIFO is the bounded-offset FIFO crossing of "Self-Stabilizing Byzantine
-Fault-Tolerant Clock Distribution in Grids", Section 1.
+fields, the ring handshake and its held data, the die id into the ring node, and the
+reset handshakes. The receive FIFO is the bounded-offset FIFO crossing of
+"Self-Stabilizing Byzantine Fault-Tolerant Clock Distribution in Grids", Section 1.
+
+The die id can change in both bits at once (a core reset returns die 3 to 0), and a
+ring edge that samples the change may resolve the two bits apart. The ring node
+therefore synchronizes each bit and takes a new id only when two ring cycles in a
+row agree on it. A value with its bits resolved apart lasts one ring cycle, so the
+node compares a frame's target only with an id that the core held. A new id reaches
+the compare at the fourth or fifth ring edge after the core changes it.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -645,7 +652,10 @@ Resets
 
 Every reset input is asserted asynchronously and released through a two-flop
 reset synchronizer in its own domain. Flops use synchronous resets from the
-synchronizer's output. A reset never reaches another running domain directly: the
+synchronizer's output. The readies enq_ready, deq_ready and deq_free_ready are also
+gated by the core synchronizer's output, so they fall as soon as core_rst_n falls
+and not at the next edge, and no port takes a transfer at an edge at which the core
+reset is asserted. A reset never reaches another running domain directly: the
 other domain sees it only through a two-flop synchronizer of its own, so its
 assertion is synchronous there too. Within its own domain, the synchronizer's output
 asserts at once, which could fall inside the setup window of a flop that another domain
