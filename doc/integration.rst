@@ -126,9 +126,13 @@ Resets
 ------
 
 The six resets are active low. Each may be asserted and released at any time, with
-no regard to any clock, and is released inside the block through a two-flop
+no phase relation to any clock, and is released inside the block through a two-flop
 synchronizer on its own domain's clock. The release takes effect at the second
-rising edge of that clock after the pin rises, so the clock must be running.
+rising edge of that clock after the pin rises, so the clock must be running. A lane
+reset also needs its clock to take effect. It acts by the second rising edge of
+rx_clkK or tx_clk after the pin falls, and while that clock is stopped the link
+stays up. A link whose partner's forwarded clock is lost is taken down by clearing
+its bit of link_enable in CTRL.
 
 .. list-table::
    :header-rows: 1
@@ -733,16 +737,22 @@ Reset of one domain
      - after it ends
    * - core_rst_n
      - enq_ready, deq_ready and deq_free_ready are low, no response is given,
-       and every transmit lane sends nothing. Ring frames for this die come back
-       with done 0 and their data unchanged
+       and the transmit lanes fall silent within 7 tx_clk cycles of the
+       assertion, which can cut the message in flight after its first beat. A
+       ring frame for this die whose access falls in the reset comes back with
+       done 0 and its data unchanged (*Gypsum-QM specification*, Register ring
+       node). Any other frame is carried out as usual, so one carried out just
+       before the reset comes back with done 1 and the reset then clears what
+       its write set
      - the sweep runs for 256 cycles with the readies low. The registers hold their
        reset values, so the master gives the die its id again with a CTRL write to
        target 0, which reaches it before die 0, and then clears LINK_ERRORS on the
        partners
    * - tx_rst_n
-     - tx0_valid to tx2_valid are low and the forwarded clocks keep running. All
-       three links are down, their outstanding tokens are rejected locally, and
-       enqueues to remote queues are refused
+     - tx0_valid to tx2_valid are low and the forwarded clocks keep running. The
+       message in flight can be cut after its first beat. All three links are
+       down, their outstanding tokens are rejected locally, and enqueues to
+       remote queues are refused
      - the links come up again through the INIT exchange
    * - rx_rstK_n
      - beats on lane K are dropped. Link K is down, its outstanding tokens are

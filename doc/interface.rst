@@ -219,8 +219,8 @@ Descriptor
    * - 31:25
      - seq
      - request sequence number; each taken request must carry the previous one's
-       plus one (mod 128), else SEQ_ERRORS counts one. The request is handled as
-       usual either way
+       plus one (mod 128), else SEQ_ERRORS counts one. The first request taken
+       after core reset is not checked. The request is handled as usual either way
    * - 47:32
      - bytes
      - cell length in bytes, added to ADMIT_BYTES when admitted and to REFUSE_BYTES
@@ -238,8 +238,8 @@ A request is admitted when all of the following hold, and refused otherwise:
 * the queue's error bit is clear;
 * the slice has a free pointer for the append: two when the queue is empty, one
   otherwise;
-* for a remote queue, the link to the owner is up and its token tracker has a free
-  token id.
+* for a remote queue, the link to the owner is up and its token tracker has two
+  free token ids and two free places in its token queue of 16.
 
 A refused request changes nothing but REFUSE_BYTES and answers admit 0 with
 pointer 0. Requests are answered in the order taken, exactly one answer each.
@@ -306,9 +306,17 @@ parity error is handled like a double-bit error of that queue.
 
 Dequeue answers have variable latency: 5 cycles after the request is taken when
 the dequeue buffer is empty and the slice is free, plus two cycles for every SKIP
-cell walked. A queue whose error bit is set answers error even when it is empty.
-While a dequeue walks SKIP cells, later dequeues wait in the buffer, so answers
-stay in the order taken.
+cell walked that has a cell behind it. For example, a queue whose only cell is a
+SKIP cell answers empty after 5 cycles, and one with two SKIP cells and nothing
+else after 7. A queue whose error bit is set answers error even when it is empty.
+
+A dequeue that walks SKIP cells reads the first of them two cycles after it is
+issued. Dequeues issued up to that cycle are handled during the walk, and their
+answers wait behind its answer. Later dequeues wait in the buffer until the walk
+ends. With the buffer empty a dequeue is issued in the cycle after it is taken, so
+the dequeues taken up to two cycles after the walking one are handled during its
+walk, and those taken from the third cycle on wait. Answers stay in the order
+taken.
 
 Free return
 ~~~~~~~~~~~
@@ -337,8 +345,12 @@ Registers
 
 Registers are 32 bits wide and addressed by a 16-bit word address. They are
 reached over the ring. Writes to read-only registers and accesses to unused
-addresses are ignored (reads return 0). Counters saturate at their maximum and are
-cleared by a write of any value.
+addresses are ignored (reads return 0). Bits that a register's row does not name
+read 0 and ignore writes (CTRL [31:5], INJECT [31:10], LEDGER_QUERY [30:10]).
+Counters saturate at their maximum and are cleared by a write of any value. When a
+write clears ECC_CORRECTED, ECC_UNCORRECTED, SEQ_ERRORS, ADMIT_BYTES, REFUSE_BYTES
+or LINK_ERRORS in the cycle of an increment, the clear acts first and the increment
+is counted.
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +543,11 @@ forwarded clock from the partner for receive, tx_clk for transmit). A message is
 two beats, sent back to back. Bit 31 of the first beat is 1 and bit 31 of the
 second is 0. The 62 other bits form the message word M[61:0] = {beat0[30:0],
 beat1[30:0]}.
+
+The transmit lanes fall silent within 7 tx_clk cycles after core_rst_n falls, and
+from the second rising edge of tx_clk after tx_rst_n falls. Either reset can cut
+the message in flight after its first beat, which the partner drops at its next
+first beat.
 
 .. list-table::
    :header-rows: 1

@@ -375,10 +375,12 @@ Token ids
 128 token ids, each free or outstanding. The tracker offers the lowest free id to
 the admission. Because two admissions can be decided before the first one's take
 reaches the tracker, id_avail is high only while two ids and two places in the
-token queue (16) are free, so at most 127 tokens are outstanding on a link. When an admission is decided for a remote queue of link k, the
-tracker marks the id outstanding, writes the token word ({cell P, next placeholder
-N, queue, metadata, epoch}) and queues the TOKEN for its link. TOKENs leave in
-admission order.
+token queue (16) are free. Both admissions still get an id, so up to 128 tokens
+can be outstanding on a link, and a request can be refused while one id is free.
+When an admission is decided for a remote queue of link k, the tracker marks the
+id outstanding, writes the token word ({cell P, next placeholder N, queue,
+metadata, epoch}) and queues the TOKEN for its link. TOKENs leave in admission
+order.
 
 Results
 ~~~~~~~
@@ -520,11 +522,11 @@ most.
 Coalescing window
 ~~~~~~~~~~~~~~~~~
 
-Each link has a window of ``COALESCE_QUEUES`` entries (16, allowed 8 to 32). A
-local depth change for a queue that is in the window replaces that entry's depth
-and count. Otherwise it takes a free entry, or, when the window is full, it is
-dropped and counted in LINK_ERRORS. Reports leave from the window oldest first. A
-link that is not UP drops every change without counting.
+Each link has a window of ``COALESCE_QUEUES`` entries (8 in the delivered block,
+allowed 8 to 32). A local depth change for a queue that is in the window replaces
+that entry's depth and count. Otherwise it takes a free entry, or, when the
+window is full, it is dropped and counted in LINK_ERRORS. Reports leave from the
+window oldest first. A link that is not UP drops every change without counting.
 
 Refresh
 ~~~~~~~
@@ -570,8 +572,9 @@ Receive and transmit lanes
 The receive lane captures rx data and valid in one row of 33 flops on rx_clk. A
 beat with bit 31 set starts a message, and the next valid beat with bit 31 clear
 completes it. A beat with bit 31 clear that follows no first beat, or a first beat
-that follows a first beat, drops what was held. A message that finds the receive
-FIFO full is dropped; with credits kept this never happens.
+that follows a first beat, drops what was held. Beats dropped by this rule are not
+counted in LINK_ERRORS. A message that finds the receive FIFO full is dropped; with
+credits kept this never happens.
 
 The transmit lane reads its transmit FIFO (4 messages) on tx_clk and sends the
 two beats of each message in consecutive cycles from one row of 33 flops. Between
@@ -589,6 +592,30 @@ the core side carries it out and returns the read data with the acknowledge. The
 node then sends the frame, changed as *Gypsum-QM interface* says. A frame for
 another die is sent unchanged. The ledger query is answered later: LEDGER_QUERY
 bit 31 tells when the entry has been read.
+
+The node hands an access over at the first rising edge of ring_clk after the edge
+that takes in the frame's last byte. The core side takes it at the third rising
+edge of core_clk after that and carries it out at the fourth, where a write takes
+effect and the response is registered. Core reset is in force from the fall of
+core_rst_n up to and including the second rising edge of core_clk after the pin
+rises, and what it does to an access depends on where that fourth edge falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core reset
+     - ring access
+   * - in force at the fourth edge
+     - no effect; the frame returns with done 0 and its data unchanged
+   * - ended before the fourth edge
+     - carried out as usual
+   * - asserted after the fourth edge
+     - carried out; the frame returns with done 1, and the reset then clears what
+       a write set
+
+For example, a write whose last byte arrives as a short core reset starts is
+handed over one ring_clk cycle later, after the reset has ended, so it returns
+done 1 and takes effect after the reset.
 
 Clocks
 ------
@@ -670,7 +697,8 @@ it, and the link stays DOWN until both sides of both FIFOs run again.
        reset values), links DOWN. After release the ledger and head/tail tables are
        cleared by a sweep of 256 cycles; enq_ready, deq_ready and deq_free_ready
        stay low until it ends. Every crossing FIFO is reset as a unit, the ring node
-       completes a pending access without effect (done stays 0)
+       returns an access that falls in the reset with done 0 and no effect (see
+       Register ring node)
    * - tx_rst_n
      - the three transmit lanes stop (valid low, forwarded clocks keep running) and
        the three transmit FIFOs are reset; all three links go DOWN and purge
@@ -680,6 +708,11 @@ it, and the link stays DOWN until both sides of both FIFOs run again.
    * - ring_rst_n
      - the ring node and its handshake are reset; a frame inside it is lost;
        registers keep their values
+
+A lane reset acts on the edges of its own clock. It takes effect by the second
+rising edge of rx_clkK or tx_clk after the pin falls, and does nothing while that
+clock is stopped. A link whose partner's forwarded clock is lost is therefore taken
+down by clearing its bit of link_enable in CTRL.
 
 A partner that sees our link go down sees either nothing (our lane in reset) or
 our unacknowledged INITs, and restarts its side of the link.
