@@ -1013,6 +1013,7 @@ module gypsum_qm_tb;
         wait_cycles(400);
       end
 
+      reset_first_edge_wait();
       #0.37;
       core_rst_n = 0;
       reset_edges = 0;
@@ -1437,6 +1438,169 @@ module gypsum_qm_tb;
     for (int i = 0; i < 3; i++)
       ledger_check(queue_set[i].items[i], "after refresh");
     counters_check("window");
+    refresh_slot_test();
+  endtask
+
+  // Refresh pairs on the transmit lanes
+  bit          refresh_watch = 0;
+  bit          refresh_held[3];
+  logic [30:0] refresh_first_beat[3];
+  int          refresh_since[3];
+  int          refresh_last[3];
+  int          refresh_gaps[3];
+  int          refresh_late[3];
+  int          refresh_longest[3];
+
+  // A refresh pair is a DEPTH of an even queue and the next one. The test's own traffic changes
+  // only odd queues, so no window report can look like one.
+  function automatic void refresh_lane(int k, logic valid, logic [31:0] data);
+    logic [61:0] m;
+    int queue, expected;
+    if (!refresh_watch || valid !== 1'b1) begin
+      refresh_held[k] = 0;
+      return;
+    end
+    if (data[31]) begin
+      refresh_first_beat[k] = data[30:0];
+      refresh_held[k] = 1;
+      return;
+    end
+    if (!refresh_held[k])
+      return;
+    refresh_held[k] = 0;
+    m = {refresh_first_beat[k], data[30:0]};
+    refresh_since[k]++;
+    if (m[61:59] != M_DEPTH || !m[52] || m[42] || m[25:16] != m[51:42] + 10'd1)
+      return;
+
+    queue = m[51:42];
+    if (refresh_last[k] >= 0) begin
+      expected = (refresh_last[k] + 2) & 1023;
+      refresh_gaps[k]++;
+      if (refresh_since[k] > refresh_longest[k])
+        refresh_longest[k] = refresh_since[k];
+      if (!passed(refresh_since[k] == 8 && queue == expected)) begin
+        refresh_late[k]++;
+        if (refresh_late[k] <= 2)
+          fail($sformatf("TEST refresh_slot: lane tx%0d sent the pair of 0x%03h %0d messages after 0x%03h, expected 0x%03h after 8",
+                         k, queue, refresh_since[k], refresh_last[k], expected));
+      end
+    end
+    refresh_last[k] = queue;
+    refresh_since[k] = 0;
+  endfunction
+
+  always @(negedge tx0_fclk) refresh_lane(0, tx0_valid, tx0_data);
+  always @(negedge tx1_fclk) refresh_lane(1, tx1_valid, tx1_data);
+  always @(negedge tx2_fclk) refresh_lane(2, tx2_valid, tx2_data);
+
+  // Watches the lanes until each has shown the given number of gaps between pairs
+  task automatic refresh_gaps_check(string label, int pairs);
+    int limit, waited, fewest;
+    for (int k = 0; k < 3; k++) begin
+      refresh_since[k] = 0;
+      refresh_last[k] = -1;
+      refresh_gaps[k] = 0;
+      refresh_late[k] = 0;
+      refresh_longest[k] = 0;
+    end
+    refresh_watch = 1;
+
+    // Twice the time that the pairs take at 8 messages of 2 ns each
+    limit = $rtoi((pairs + 1) * 32.0 / core_period);
+    waited = 0;
+    do begin
+      wait_cycles(16);
+      waited += 16;
+      fewest = refresh_gaps[0];
+      for (int k = 1; k < 3; k++)
+        if (refresh_gaps[k] < fewest)
+          fewest = refresh_gaps[k];
+    end while (fewest < pairs && waited < limit);
+    refresh_watch = 0;
+
+    for (int k = 0; k < 3; k++) begin
+      $display("TEST refresh_slot: %s, lane tx%0d: %0d of %0d gaps not 8 messages, longest %0d", label, k,
+               refresh_late[k], refresh_gaps[k], refresh_longest[k]);
+      if (!passed(refresh_gaps[k] >= pairs))
+        fail($sformatf("TEST refresh_slot: %s, lane tx%0d showed %0d gaps between refresh pairs in %0d cycles, expected %0d",
+                       label, k, refresh_gaps[k], waited, pairs));
+      if (!passed(refresh_late[k] == 0))
+        fail($sformatf("TEST refresh_slot: %s, lane tx%0d: %0d of %0d pairs missed their slot (longest gap %0d), expected every gap 8",
+                       label, k, refresh_late[k], refresh_gaps[k], refresh_longest[k]));
+    end
+  endtask
+
+  // Every refresh pair in its slot, idle and under local traffic, at the core period of the run
+  task automatic refresh_slot_test();
+    $display("TEST refresh_slot: every refresh pair 8 messages after the one before on all three lanes, core_clk %0.3f ns",
+             core_period);
+    gen_enq = GEN_OFF;
+    gen_deq = GEN_OFF;
+    drain();
+    partners_traffic(0, 0, 0);
+    wait_links(7, 4000);
+    refresh_gaps_check("idle", 64);
+
+    // Local queues of odd classes only, so that no TOKEN holds a pair back by its count
+    for (int s = 0; s < 4; s++) begin
+      set_clear(s);
+      for (int i = 0; i < 6; i++)
+        set_add(s, local_queue(s, i, 2 * (i & 3) + 1));
+    end
+    gen_enq = GEN_RANDOM;
+    gen_deq = GEN_RANDOM;
+    enq_permille = 600;
+    deq_permille = 550;
+    wait_cycles(100);
+    refresh_gaps_check("enqueues and dequeues", 64);
+    gen_enq = GEN_OFF;
+    gen_deq = GEN_OFF;
+    drain();
+    drain_frees();
+  endtask
+
+  // Transfers at a core edge with core_rst_n asserted
+  function automatic void reset_transfer(string port, string ready);
+    fail($sformatf("TEST reset_first_edge: %s transfer at the core_clk edge at %0.3f ns in core reset (%s 1, expected 0)",
+                   port, $realtime, ready));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      if (enq_valid === 1'b1 && enq_ready === 1'b1)
+        reset_transfer("enqueue", "enq_ready");
+      if (deq_valid === 1'b1 && deq_ready === 1'b1)
+        reset_transfer("dequeue", "deq_ready");
+      if (deq_free_valid === 1'b1 && deq_free_ready === 1'b1)
+        reset_transfer("free-return", "deq_free_ready");
+    end
+  end
+
+  // Holds the core reset back to a cycle in which all three request ports are about to transfer,
+  // so that it falls between two edges with every valid and ready high
+  task automatic reset_first_edge_wait();
+    int saved_enq, saved_deq, waited;
+    bit ready_all;
+    saved_enq = enq_permille;
+    saved_deq = deq_permille;
+    enq_permille = 1000;
+    deq_permille = 1000;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      #0.05;
+      ready_all = enq_valid === 1'b1 && enq_ready === 1'b1 && deq_valid === 1'b1 && deq_ready === 1'b1 &&
+                  deq_free_valid === 1'b1 && deq_free_ready === 1'b1;
+      waited++;
+    end while (!ready_all && waited < 400);
+    enq_permille = saved_enq;
+    deq_permille = saved_deq;
+    if (!passed(ready_all))
+      fail("TEST reset_first_edge: no cycle in 400 with enqueue, dequeue and free return all about to transfer");
+    else
+      $display("TEST reset_first_edge: core_rst_n falls at %0.3f ns between two core_clk edges, every valid and ready high",
+               $realtime + 0.37);
   endtask
 
   // SEC-DED injection through INJECT, and the register map
