@@ -7,9 +7,9 @@ BENCH_MODELS := $(wildcard rtl/macro_models/*.sv)
 BENCH_SOURCES := $(shell echo 'package require json; set d [json::json2dict [read [open design.json]]]; puts [concat [dict get $$d files] [dict get $$d bench files]]' | tclsh)
 BENCH_RUNS_TCL := package require json; foreach run [dict get [json::json2dict [read [open design.json]]] bench plusargs] { puts $$run }
 
-.PHONY: bench bench-build bench-verilator bench-sim
+.PHONY: bench bench-build bench-verilator bench-sim bench-ring-die-id
 
-bench: bench-verilator bench-sim
+bench: bench-verilator bench-sim bench-ring-die-id
 
 $(BENCH_OUT)/verilator/obj/bench: $(BENCH_MODELS) $(BENCH_SOURCES) design.json
 	rm -rf $(BENCH_OUT)/verilator && mkdir -p $(BENCH_OUT)/verilator
@@ -43,3 +43,14 @@ bench-sim:
 	  echo "simulator $$args: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) echo "  see $$log"; touch $(BENCH_OUT)/sim/failed;; esac; \
 	done; test ! -e $(BENCH_OUT)/sim/failed || { rm -f $(BENCH_OUT)/sim/failed; exit 1; }
+
+# Unit bench of the ring node, whose die id check needs a forced synchronizer output that the top-level bench may not reach
+RING_BENCH_OUT := $(BENCH_OUT)/ring_die_id
+
+bench-ring-die-id:
+	@mkdir -p $(RING_BENCH_OUT)
+	@printf '%s\n' $(abspath $(BENCH_MODELS) $(RTL_FILES) tb/qm_ring_die_id_tb.sv) > $(RING_BENCH_OUT)/files.f
+	@$(call simulate,$(RING_BENCH_OUT)/files.f,qm_ring_die_id_tb) > $(RING_BENCH_OUT)/run.log 2>&1; status=$$?; \
+	  grep -E "^TEST|BENCH (PASS|FAIL)" $(RING_BENCH_OUT)/run.log; \
+	  test $$status -eq 0 && tail -1 $(RING_BENCH_OUT)/run.log | grep -q "^BENCH PASS" \
+	  || { echo "ring die id bench failed, see $(RING_BENCH_OUT)/run.log"; exit 1; }

@@ -165,6 +165,8 @@ the Debian package rumur.
                      # too), then the flow through placement with equivalence, the early sign-off of
                      # both grades, the floorplan check, the spare report's bad case, the bad inputs of
                      # the ECO stage's DEF join and the ECO mapping's bad case
+    make bench       # the testbench's runs in Verilator and in the simulator, and the ring node's unit bench
+                     # of a die id caught mid-change (bench-ring-die-id)
     make place       # synthesis, floorplan and placement, with the spare cells
     make final       # clock trees, routing, the ECO stage and the final layout with its GDS
     make measure     # the project's own measurements of the final layout, the spare report among them
