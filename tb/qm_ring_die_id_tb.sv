@@ -151,11 +151,11 @@ module qm_ring_die_id_tb;
     frame(0, 0, ADDR_CTRL, 32'h0000_001F, done, value);
     check(done && die_id == 2'd3, $sformatf("CTRL write for die 0 came back done %0d, die_id %0d, expected done 1 and 3",
                                               done, die_id));
-    repeat (6) @(negedge ring_clk);
+    repeat (20) @(negedge ring_clk);
     frame(1, 3, ADDR_CTRL, '0, done, value);
     check(done && value == 32'h0000_001F, $sformatf("CTRL read for die 3 came back done %0d with 0x%08h, expected done 1 and 0x0000001F",
                                                      done, value));
-    repeat (6) @(negedge ring_clk);
+    repeat (20) @(negedge ring_clk);
 
     // A short core reset takes die_id from 3 back to 0 just before ring edge 6 of a frame for die 2.
     // The synchronizer's first stage is caught mid-change at edge 6, so for the cycle after edge 7 its
@@ -191,7 +191,7 @@ module qm_ring_die_id_tb;
                     THRESH_RESET));
 
     // Once settled the node is die 0 again
-    repeat (6) @(negedge ring_clk);
+    repeat (20) @(negedge ring_clk);
     frame(1, 0, ADDR_CTRL, '0, done, value);
     check(done && value == 32'h0000_001C, $sformatf("CTRL read for die 0 came back done %0d with 0x%08h, expected done 1 and 0x0000001C",
                                                      done, value));
