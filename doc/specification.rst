@@ -796,7 +796,7 @@ Engine and token trackers
      - meaning
    * - id_avail[k]
      - tracker k
-     - a token id is free, the token queue has room and no purge runs
+     - two token ids are free, the token queue has two free places and no purge runs
    * - take_valid[k], take_cell[12:0], take_next[12:0], take_queue[9:0],
        take_meta[13:0]
      - engine, cycle t+2
