@@ -68,24 +68,24 @@ module qm_ledger
 
   assign adm_thresh = adm_de ? thresh_de[adm_queue[2:0]] : thresh[adm_queue[2:0]];
 
-  // Refresh read, one at a time
-  logic       ref_busy;
+  // Refresh reads
+  // A new read is taken as soon as the last one is granted, so two can be in a bank's pipeline.
+  // The answer comes two cycles after the grant, when ref_queue_held may already name the next
+  // read, so it takes its queue from a copy one cycle behind.
   logic       ref_pending;
   logic [9:0] ref_queue_held;
+  logic [9:0] ref_queue_delayed;
   logic [7:0] ref_grant;
   logic [7:0] ref_done;
 
-  assign ref_ready = sweep_done && !ref_busy;
+  assign ref_ready = sweep_done && !ref_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_busy <= 1'b0;
       ref_pending <= 1'b0;
     end else if (ref_valid && ref_ready) begin
-      ref_busy <= 1'b1;
       ref_pending <= 1'b1;
     end else begin
-      ref_busy <= ref_busy && ref_done == 8'd0;
       ref_pending <= ref_pending && ref_grant == 8'd0;
     end
   end
@@ -94,6 +94,7 @@ module qm_ledger
     if (ref_valid && ref_ready) begin
       ref_queue_held <= ref_queue;
     end
+    ref_queue_delayed <= ref_queue_held;
   end
 
   // Query, a new one replaces one that has not been read yet
@@ -248,7 +249,7 @@ module qm_ledger
 
   always_ff @(posedge clk) begin
     if (ref_done != 8'd0) begin
-      refd_queue <= ref_queue_held;
+      refd_queue <= ref_queue_delayed;
       refd_depth <= ref_depth;
     end
     if (qry_hit != 8'd0) begin

@@ -1,6 +1,7 @@
 // Refresh walk: reads the local depths of queues 0 to 1,023 in pairs and offers each pair to the
-// links until every link that is up has sent it. The next pair is read while the current one is
-// offered, so a link finds a new pair ready at its next refresh slot.
+// links until every link that is up has sent it. The two reads of a pair go to the ledger back to
+// back, and up to two pairs are read ahead of the one on offer. A slot is only 12.8 core cycles at
+// 800 MHz, so the next pair must already be waiting when the last link takes the current one.
 module qm_refresh (
   input  logic            clk,
   input  logic            rst,
@@ -21,18 +22,20 @@ module qm_refresh (
   input  logic [2:0]      pair_taken
 );
 
-  logic [8:0]       read_pair;
-  logic             second;
-  logic             waiting;
-  logic             next_valid;
-  logic [8:0]       next_pair;
-  logic [15:0]      next_depth0;
-  logic [15:0]      next_depth1;
-  logic [2:0][7:0]  next_count;
-  logic [8:0]       pair;
-  logic [2:0]       sent;
-  logic             pair_sent;
-  logic             advance;
+  logic [8:0]           read_pair;
+  logic                 second;
+  logic                 read_taken;
+  logic [1:0]           ahead;
+  logic [1:0]           ahead_next;
+  logic [1:0]           filled;
+  logic [15:0]          ahead_depth0 [2];
+  logic [15:0]          ahead_depth1 [2];
+  logic [2:0][7:0]      ahead_count [2];
+  logic [8:0]           next_pair;
+  logic [8:0]           pair;
+  logic [2:0]           sent;
+  logic                 pair_sent;
+  logic                 advance;
 
   assign ref_queue = {read_pair, second};
   assign pair_queue0 = {pair, 1'b0};
@@ -41,49 +44,57 @@ module qm_refresh (
   // A link that goes down no longer holds the walk, but a pair waits while every link is down.
   assign pair_sent = pair_valid && link_up != 3'd0 && (sent | pair_taken | ~link_up) == 3'b111;
   // A new pair goes on offer a cycle after the last one left, so that each link sees the pair change.
-  assign advance = next_valid && !pair_valid;
+  assign advance = filled[next_pair[0]] && !pair_valid;
 
-  // Reads into the next pair
+  // Reads
+  // A pair read ahead waits in the entry named by its lowest bit. At most two pairs are started and
+  // not yet on offer, so a pair never lands in an entry that is still waiting.
+  assign read_taken = ref_valid && ref_ready;
+  assign ahead_next = ahead + 2'(read_taken && !second) - 2'(advance);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pair <= '0;
       second <= 1'b0;
+      ahead <= '0;
       ref_valid <= 1'b0;
-      waiting <= 1'b0;
-      next_valid <= 1'b0;
     end else begin
-      if (ref_valid && ref_ready) begin
-        ref_valid <= 1'b0;
-        waiting <= 1'b1;
-      end else if (!ref_valid && !waiting && !next_valid) begin
-        ref_valid <= 1'b1;
-      end
-
-      if (refd_valid && waiting) begin
-        waiting <= 1'b0;
+      if (read_taken) begin
         second <= !second;
         if (second) begin
           read_pair <= read_pair + 9'd1;
         end
       end
+      ahead <= ahead_next;
+      ref_valid <= (read_taken ? !second : second) || ahead_next != 2'd2;
+    end
+  end
 
-      if (refd_valid && waiting && second) begin
-        next_valid <= 1'b1;
-      end else if (advance) begin
-        next_valid <= 1'b0;
+  // Answers, in the order of the reads
+  // The counts are taken at the pair's second answer, which also covers the first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filled <= '0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (refd_valid && refd_queue[0] && refd_queue[1] == 1'(entry)) begin
+          filled[entry] <= 1'b1;
+        end else if (advance && next_pair[0] == 1'(entry)) begin
+          filled[entry] <= 1'b0;
+        end
       end
     end
   end
 
-  // The counts are taken at the pair's second read, which also covers the first.
   always_ff @(posedge clk) begin
-    if (refd_valid && waiting) begin
-      if (refd_queue[0]) begin
-        next_depth1 <= refd_depth;
-        next_count <= admitted_count;
-        next_pair <= read_pair;
-      end else begin
-        next_depth0 <= refd_depth;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (refd_valid && refd_queue[1] == 1'(entry)) begin
+        if (refd_queue[0]) begin
+          ahead_depth1[entry] <= refd_depth;
+          ahead_count[entry] <= admitted_count;
+        end else begin
+          ahead_depth0[entry] <= refd_depth;
+        end
       end
     end
   end
@@ -91,9 +102,11 @@ module qm_refresh (
   // The pair on offer
   always_ff @(posedge clk) begin
     if (rst) begin
+      next_pair <= '0;
       pair_valid <= 1'b0;
       sent <= '0;
     end else if (advance) begin
+      next_pair <= next_pair + 9'd1;
       pair_valid <= 1'b1;
       sent <= '0;
     end else if (pair_sent) begin
@@ -107,9 +120,9 @@ module qm_refresh (
   always_ff @(posedge clk) begin
     if (advance) begin
       pair <= next_pair;
-      pair_depth0 <= next_depth0;
-      pair_depth1 <= next_depth1;
-      pair_count <= next_count;
+      pair_depth0 <= ahead_depth0[next_pair[0]];
+      pair_depth1 <= ahead_depth1[next_pair[0]];
+      pair_count <= ahead_count[next_pair[0]];
     end
   end
 
