@@ -533,10 +533,22 @@ The refresh walk reads the local depth of queues 0 to 1,023 in turn, two at a
 time, through the ledger's refresh source, and offers each pair to all three links
 together with each link's admitted-token count as it was at the pair's second read.
 A pair that was read before a link last went down leaves that link without waiting for
-the count, because the purge takes unsent tokens back from it. The walk reads the next pair when
-every link that is UP has sent the current one. A link sends the pair in its
-refresh slot, one message in eight, so each partner's shadows are rewritten within
-512 x 8 messages x 2 ns = 8.2 us of any change, whatever the load.
+the count, because the purge takes unsent tokens back from it. A link sends the pair in
+its refresh slot, one message in eight, so each partner's shadows are rewritten within
+512 x 8 messages x 2 ns = 8.2 us of any change, whatever the load. Every gap between two
+refresh reports on a lane is exactly 8 messages at any core_clk period from 1.111 to
+1.25 ns, and a walk takes 8,192 ns.
+
+A slot lasts 16 ns, which is only 12.8 core cycles at 1.25 ns, so the walk must never be
+the one that waits. It reads ahead: the ledger takes the second read of a pair as soon
+as the first has been granted, and up to two read pairs wait behind the one on offer.
+Uncontended, a pair is ready 7 cycles after its first read is taken, and a new pair can
+be started every 4 cycles, so bank contention only uses up the read-ahead. The next
+pair goes on offer two cycles after every link that is UP has sent the current one (one
+cycle with no pair, so that each link sees the change), and a link can send it in the
+cycle after that. Because of the read-ahead, a depth can be read up to three slots
+(48 ns) before it leaves, which the allowance for reports in flight in the testbench's
+bound covers (see Speed grades).
 
 Owner side
 ~~~~~~~~~~
