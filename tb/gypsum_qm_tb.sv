@@ -2342,10 +2342,80 @@ module gypsum_qm_tb;
     for (int i = 0; i < 7; i++)
       dequeue(queue);
     drain();
+    queue_pace_case();
     drain_frees();
     wait_cycles(100);
     counters_check("empty");
     status_check(7);
+  endtask
+
+  // One queue dequeued back to back while the scheduler returns each cell in the cycle after its answer
+  bit pace_on = 0;
+  int pace_answers[$];
+
+  always @(negedge core_clk)
+    if (pace_on && deq_resp_valid === 1'b1)
+      pace_answers.push_back(cycle);
+
+  task automatic queue_pace_case();
+    int queue, saved_min, saved_span, saved_depth, saved_tokens, saved_dequeues, late, largest, gap;
+    bit saved_auto;
+    queue = local_queue(2, 7, 4);
+    $display("TEST queue_pace: 300 cells of queue 0x%03h dequeued back to back, each returned in the cycle after its answer",
+             queue);
+    for (int i = 0; i < 300; i++)
+      enqueue(queue);
+    drain();
+    if (!passed(model.cell_count(queue) == 300)) begin
+      fail($sformatf("queue_pace: queue 0x%03h holds %0d cells, expected 300", queue, model.cell_count(queue)));
+      return;
+    end
+
+    // The partners keep quiet, because their depth writes can hold back the dequeues' decrements
+    saved_depth = u_partner0.depth_permille;
+    saved_tokens = u_partner0.token_permille;
+    saved_dequeues = u_partner0.own_dequeue_permille;
+    partners_traffic(0, 0, 0);
+    u_partner0.refresh_on = 0;
+    u_partner1.refresh_on = 0;
+    u_partner2.refresh_on = 0;
+    saved_auto = auto_free;
+    saved_min = free_delay_min;
+    saved_span = free_delay_span;
+    auto_free = 1;
+    free_delay_min = 1;
+    free_delay_span = 0;
+    pace_answers.delete();
+    pace_on = 1;
+    for (int i = 0; i < 300; i++)
+      dequeue(queue);
+    drain();
+    pace_on = 0;
+    auto_free = saved_auto;
+    free_delay_min = saved_min;
+    free_delay_span = saved_span;
+    partners_traffic(saved_depth, saved_tokens, saved_dequeues);
+    u_partner0.refresh_on = 1;
+    u_partner1.refresh_on = 1;
+    u_partner2.refresh_on = 1;
+
+    // The first hundred answers fill the pool, the rest show the steady pace
+    late = 0;
+    largest = 0;
+    for (int i = 100; i < pace_answers.size(); i++) begin
+      gap = pace_answers[i] - pace_answers[i - 1];
+      if (gap > 2)
+        late++;
+      if (gap > largest)
+        largest = gap;
+    end
+    if (pace_answers.size() > 0)
+      $display("bench: queue_pace: %0d answers from cycle %0d to %0d", pace_answers.size(), pace_answers[0],
+               pace_answers[pace_answers.size() - 1]);
+    if (!passed(pace_answers.size() == 300 && late == 0))
+      fail($sformatf("queue_pace: %0d answers, and %0d of the last 200 of queue 0x%03h came more than 2 cycles %s %0d), %s",
+                     pace_answers.size(), late, queue, "after the one before (largest gap", largest,
+                     "expected 300 answers 2 cycles apart"));
   endtask
 
   // A ledger bank swamped by every link while an enqueue burst goes to it
