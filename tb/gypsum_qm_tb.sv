@@ -1952,6 +1952,52 @@ module gypsum_qm_tb;
       fail($sformatf("queue 0x%03h still holds %0d cells", remote, model.cell_count(remote)));
     ledger_check(remote, "after token exhaustion");
     counters_check("exhaustion");
+    pool_refill_case();
+  endtask
+
+  // Appends to empty queues while the free list holds the pointers. The phase above used every
+  // fresh row of slice 1, so once its cells are back the pool can only refill from the list.
+  task automatic pool_refill_case();
+    int before_admits, before_refusals, admitted, start;
+    free_req_t f;
+    $display("TEST pool_refill: 48 enqueues to empty queues of slice 1, one every second cycle, %s",
+             "with every pointer in the pool or the free list");
+
+    // Every cell of slice 1 back
+    for (int queue = 0; queue < 1024; queue++)
+      if (queue_slice(queue) == 1)
+        for (int i = model.cell_count(queue); i > 0; i--)
+          dequeue(queue);
+    drain(8000);
+    for (int ptr = 1; ptr < 8192; ptr += 4) begin
+      if (model.owner[ptr] == P_SCHED) begin
+        f.ptr = ptr;
+        f.not_before = cycle;
+        free_script.push_back(f);
+      end
+    end
+    drain_frees(6000);
+    wait_cycles(50);
+    if (!passed(model.n_cells[1] == 0 && model.n_sched[1] == 0 && free_script.size() == 0 && !free_have)) begin
+      fail($sformatf("pool_refill: slice 1 still holds %0d cells and %0d unreturned pointers", model.n_cells[1],
+                     model.n_sched[1] + free_script.size()));
+      return;
+    end
+
+    // Two pointers an append, one append every second cycle
+    before_admits = model.admits;
+    before_refusals = model.refusals;
+    start = cycle + 4;
+    for (int i = 0; i < 48; i++)
+      enqueue(local_queue(1, i >> 3, i & 7), -1, 0, -1, start + 2 * i);
+    drain();
+    admitted = model.admits - before_admits;
+    $display("bench: pool_refill: the 48 enqueues were taken over %0d cycles (95 at one every second cycle)",
+             last_enq_take - start);
+    if (!passed(admitted == 48))
+      fail($sformatf("pool_refill: %0d of 48 enqueues to empty queues of slice 1 admitted and %0d refused, %s",
+                     admitted, model.refusals - before_refusals, "expected 48 admitted with 2048 pointers free"));
+    counters_check("pool_refill");
   endtask
 
   // Owner-side checks at the threshold, discard-eligible cells, protocol errors and rejects
