@@ -2296,6 +2296,88 @@ module gypsum_qm_tb;
     wait_cycles(200);
     status_check(7);
     counters_check("reject");
+    reject_release_case();
+  endtask
+
+  // A series of admission races on one remote queue, each ended by the owner's rejects. X keeps a
+  // confirmed head that is never dequeued, so no walk can return the rejected cells. The partner's
+  // DEPTH (X, 0) before each round clears the 0xFFFF shadow that the last round's rejects set.
+  task automatic reject_release_case();
+    int queue, spare_queue, admits_before, admitted, short_rounds, waited;
+    logic [52:0] body;
+    logic [61:0] m;
+    queue = remote_queue(2, 3, 7, 1);
+    spare_queue = local_queue(3, 7, 1);
+    $display("TEST reject_release: 18 rounds of 120 cells of queue 0x%03h rejected by partner 2, %s 0x%03h of slice 3",
+             queue, "then 8 enqueues to empty queue", spare_queue);
+
+    // Confirmed head
+    enqueue(queue);
+    drain();
+    links_settle();
+    if (!passed(model.cell_count(queue) == 1)) begin
+      fail($sformatf("reject_release: queue 0x%03h holds %0d cells after its first enqueue, expected 1", queue,
+                     model.cell_count(queue)));
+      return;
+    end
+
+    u_partner2.reject_queue = queue;
+    short_rounds = 0;
+    for (int round = 1; round <= 18; round++) begin
+      body = '0;
+      body[51:42] = queue;
+      m = make_msg(M_DEPTH, u_partner2.read_count[5:0], body);
+      u_partner2.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+      u_partner2.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+      model.partner_depth_sent(2, queue, 0);
+      wait_cycles(40);
+
+      // Every token checked and held before the first reject leaves
+      u_partner2.hold_results = 1;
+      admits_before = model.admits;
+      for (int i = 0; i < 120; i++)
+        enqueue(queue, -1, 0, -1, cycle + 2 + 2 * i);
+      drain();
+      admitted = model.admits - admits_before;
+      if (!passed(admitted == 120)) begin
+        short_rounds++;
+        if (short_rounds <= 3)
+          fail($sformatf("reject_release round %0d: %0d of 120 enqueues to queue 0x%03h admitted, expected 120 %s",
+                         round, admitted, queue, $sformatf("(%0d cells rejected so far)", u_partner2.rejects_sent)));
+      end
+      waited = 0;
+      while ((u_partner2.results.size() < admitted || u_partner2.pshadow[queue] != 1 + admitted) && waited < 1000) begin
+        wait_cycles(10);
+        waited += 10;
+      end
+      u_partner2.hold_results = 0;
+
+      // The last back-out brings the local depth of X, as the partner hears it, back to 1
+      while ((u_partner2.results.size() > 0 || u_partner2.pshadow[queue] != 1) && waited < 3000) begin
+        wait_cycles(10);
+        waited += 10;
+      end
+      if (!passed(waited < 3000)) begin
+        fail($sformatf("reject_release round %0d: partner 2 owes %0d results and hears depth %0d of queue 0x%03h %s",
+                       round, u_partner2.results.size(), u_partner2.pshadow[queue], queue, "after 3000 cycles"));
+        break;
+      end
+      wait_cycles(20);
+    end
+    u_partner2.reject_queue = -1;
+    if (short_rounds > 3)
+      fail($sformatf("reject_release: %0d of 18 rounds were short", short_rounds));
+
+    // The slice must have the rejected pointers back
+    admits_before = model.admits;
+    for (int i = 0; i < 8; i++)
+      enqueue(spare_queue);
+    drain();
+    admitted = model.admits - admits_before;
+    if (!passed(admitted == 8))
+      fail($sformatf("reject_release: %0d of 8 enqueues to empty queue 0x%03h admitted after %0d rejects of %s",
+                     admitted, spare_queue, u_partner2.rejects_sent, $sformatf("queue 0x%03h, expected 8", queue)));
+    counters_check("reject_release");
   endtask
 
   // Empty and PENDING heads, and enqueues right behind the dequeue that empties a queue
