@@ -2116,6 +2116,52 @@ module gypsum_qm_tb;
       fail($sformatf("queue 0x%03h still holds %0d cells", remote, model.cell_count(remote)));
     ledger_check(remote, "after token exhaustion");
     counters_check("exhaustion");
+    pool_refill_case();
+  endtask
+
+  // Appends to empty queues while the free list holds the pointers. The phase above used every
+  // fresh row of slice 1, so once its cells are back the pool can only refill from the list.
+  task automatic pool_refill_case();
+    int before_admits, before_refusals, admitted, start;
+    free_req_t f;
+    $display("TEST pool_refill: 48 enqueues to empty queues of slice 1, one every second cycle, %s",
+             "with every pointer in the pool or the free list");
+
+    // Every cell of slice 1 back
+    for (int queue = 0; queue < 1024; queue++)
+      if (queue_slice(queue) == 1)
+        for (int i = model.cell_count(queue); i > 0; i--)
+          dequeue(queue);
+    drain(8000);
+    for (int ptr = 1; ptr < 8192; ptr += 4) begin
+      if (model.owner[ptr] == P_SCHED) begin
+        f.ptr = ptr;
+        f.not_before = cycle;
+        free_script.push_back(f);
+      end
+    end
+    drain_frees(6000);
+    wait_cycles(50);
+    if (!passed(model.n_cells[1] == 0 && model.n_sched[1] == 0 && free_script.size() == 0 && !free_have)) begin
+      fail($sformatf("pool_refill: slice 1 still holds %0d cells and %0d unreturned pointers", model.n_cells[1],
+                     model.n_sched[1] + free_script.size()));
+      return;
+    end
+
+    // Two pointers an append, one append every second cycle
+    before_admits = model.admits;
+    before_refusals = model.refusals;
+    start = cycle + 4;
+    for (int i = 0; i < 48; i++)
+      enqueue(local_queue(1, i >> 3, i & 7), -1, 0, -1, start + 2 * i);
+    drain();
+    admitted = model.admits - before_admits;
+    $display("bench: pool_refill: the 48 enqueues were taken over %0d cycles (95 at one every second cycle)",
+             last_enq_take - start);
+    if (!passed(admitted == 48))
+      fail($sformatf("pool_refill: %0d of 48 enqueues to empty queues of slice 1 admitted and %0d refused, %s",
+                     admitted, model.refusals - before_refusals, "expected 48 admitted with 2048 pointers free"));
+    counters_check("pool_refill");
   endtask
 
   // Owner-side checks at the threshold, discard-eligible cells, protocol errors and rejects
@@ -2414,6 +2460,88 @@ module gypsum_qm_tb;
     wait_cycles(200);
     status_check(7);
     counters_check("reject");
+    reject_release_case();
+  endtask
+
+  // A series of admission races on one remote queue, each ended by the owner's rejects. X keeps a
+  // confirmed head that is never dequeued, so no walk can return the rejected cells. The partner's
+  // DEPTH (X, 0) before each round clears the 0xFFFF shadow that the last round's rejects set.
+  task automatic reject_release_case();
+    int queue, spare_queue, admits_before, admitted, short_rounds, waited;
+    logic [52:0] body;
+    logic [61:0] m;
+    queue = remote_queue(2, 3, 7, 1);
+    spare_queue = local_queue(3, 7, 1);
+    $display("TEST reject_release: 18 rounds of 120 cells of queue 0x%03h rejected by partner 2, %s 0x%03h of slice 3",
+             queue, "then 8 enqueues to empty queue", spare_queue);
+
+    // Confirmed head
+    enqueue(queue);
+    drain();
+    links_settle();
+    if (!passed(model.cell_count(queue) == 1)) begin
+      fail($sformatf("reject_release: queue 0x%03h holds %0d cells after its first enqueue, expected 1", queue,
+                     model.cell_count(queue)));
+      return;
+    end
+
+    u_partner2.reject_queue = queue;
+    short_rounds = 0;
+    for (int round = 1; round <= 18; round++) begin
+      body = '0;
+      body[51:42] = queue;
+      m = make_msg(M_DEPTH, u_partner2.read_count[5:0], body);
+      u_partner2.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+      u_partner2.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+      model.partner_depth_sent(2, queue, 0);
+      wait_cycles(40);
+
+      // Every token checked and held before the first reject leaves
+      u_partner2.hold_results = 1;
+      admits_before = model.admits;
+      for (int i = 0; i < 120; i++)
+        enqueue(queue, -1, 0, -1, cycle + 2 + 2 * i);
+      drain();
+      admitted = model.admits - admits_before;
+      if (!passed(admitted == 120)) begin
+        short_rounds++;
+        if (short_rounds <= 3)
+          fail($sformatf("reject_release round %0d: %0d of 120 enqueues to queue 0x%03h admitted, expected 120 %s",
+                         round, admitted, queue, $sformatf("(%0d cells rejected so far)", u_partner2.rejects_sent)));
+      end
+      waited = 0;
+      while ((u_partner2.results.size() < admitted || u_partner2.pshadow[queue] != 1 + admitted) && waited < 1000) begin
+        wait_cycles(10);
+        waited += 10;
+      end
+      u_partner2.hold_results = 0;
+
+      // The last back-out brings the local depth of X, as the partner hears it, back to 1
+      while ((u_partner2.results.size() > 0 || u_partner2.pshadow[queue] != 1) && waited < 3000) begin
+        wait_cycles(10);
+        waited += 10;
+      end
+      if (!passed(waited < 3000)) begin
+        fail($sformatf("reject_release round %0d: partner 2 owes %0d results and hears depth %0d of queue 0x%03h %s",
+                       round, u_partner2.results.size(), u_partner2.pshadow[queue], queue, "after 3000 cycles"));
+        break;
+      end
+      wait_cycles(20);
+    end
+    u_partner2.reject_queue = -1;
+    if (short_rounds > 3)
+      fail($sformatf("reject_release: %0d of 18 rounds were short", short_rounds));
+
+    // The slice must have the rejected pointers back
+    admits_before = model.admits;
+    for (int i = 0; i < 8; i++)
+      enqueue(spare_queue);
+    drain();
+    admitted = model.admits - admits_before;
+    if (!passed(admitted == 8))
+      fail($sformatf("reject_release: %0d of 8 enqueues to empty queue 0x%03h admitted after %0d rejects of %s",
+                     admitted, spare_queue, u_partner2.rejects_sent, $sformatf("queue 0x%03h, expected 8", queue)));
+    counters_check("reject_release");
   endtask
 
   // Empty and PENDING heads, and enqueues right behind the dequeue that empties a queue
@@ -2506,10 +2634,80 @@ module gypsum_qm_tb;
     for (int i = 0; i < 7; i++)
       dequeue(queue);
     drain();
+    queue_pace_case();
     drain_frees();
     wait_cycles(100);
     counters_check("empty");
     status_check(7);
+  endtask
+
+  // One queue dequeued back to back while the scheduler returns each cell in the cycle after its answer
+  bit pace_on = 0;
+  int pace_answers[$];
+
+  always @(negedge core_clk)
+    if (pace_on && deq_resp_valid === 1'b1)
+      pace_answers.push_back(cycle);
+
+  task automatic queue_pace_case();
+    int queue, saved_min, saved_span, saved_depth, saved_tokens, saved_dequeues, late, largest, gap;
+    bit saved_auto;
+    queue = local_queue(2, 7, 4);
+    $display("TEST queue_pace: 300 cells of queue 0x%03h dequeued back to back, each returned in the cycle after its answer",
+             queue);
+    for (int i = 0; i < 300; i++)
+      enqueue(queue);
+    drain();
+    if (!passed(model.cell_count(queue) == 300)) begin
+      fail($sformatf("queue_pace: queue 0x%03h holds %0d cells, expected 300", queue, model.cell_count(queue)));
+      return;
+    end
+
+    // The partners keep quiet, because their depth writes can hold back the dequeues' decrements
+    saved_depth = u_partner0.depth_permille;
+    saved_tokens = u_partner0.token_permille;
+    saved_dequeues = u_partner0.own_dequeue_permille;
+    partners_traffic(0, 0, 0);
+    u_partner0.refresh_on = 0;
+    u_partner1.refresh_on = 0;
+    u_partner2.refresh_on = 0;
+    saved_auto = auto_free;
+    saved_min = free_delay_min;
+    saved_span = free_delay_span;
+    auto_free = 1;
+    free_delay_min = 1;
+    free_delay_span = 0;
+    pace_answers.delete();
+    pace_on = 1;
+    for (int i = 0; i < 300; i++)
+      dequeue(queue);
+    drain();
+    pace_on = 0;
+    auto_free = saved_auto;
+    free_delay_min = saved_min;
+    free_delay_span = saved_span;
+    partners_traffic(saved_depth, saved_tokens, saved_dequeues);
+    u_partner0.refresh_on = 1;
+    u_partner1.refresh_on = 1;
+    u_partner2.refresh_on = 1;
+
+    // The first hundred answers fill the pool, the rest show the steady pace
+    late = 0;
+    largest = 0;
+    for (int i = 100; i < pace_answers.size(); i++) begin
+      gap = pace_answers[i] - pace_answers[i - 1];
+      if (gap > 2)
+        late++;
+      if (gap > largest)
+        largest = gap;
+    end
+    if (pace_answers.size() > 0)
+      $display("bench: queue_pace: %0d answers from cycle %0d to %0d", pace_answers.size(), pace_answers[0],
+               pace_answers[pace_answers.size() - 1]);
+    if (!passed(pace_answers.size() == 300 && late == 0))
+      fail($sformatf("queue_pace: %0d answers, and %0d of the last 200 of queue 0x%03h came more than 2 cycles %s %0d), %s",
+                     pace_answers.size(), late, queue, "after the one before (largest gap", largest,
+                     "expected 300 answers 2 cycles apart"));
   endtask
 
   // A ledger bank swamped by every link while an enqueue burst goes to it
