@@ -132,7 +132,7 @@ signoff: final
 	exit $$status
 
 # Continuous integration
-ci-signoff: bench-ring-die-id
+ci-signoff: bench-ring-die-id bench-misses
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j $(THREADS)
 	signoff run signoff/$(TOP)_900.toml --only lock,design,bench --out $(BUILD)/signoff_ci_900 -j $(THREADS)
 

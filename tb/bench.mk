@@ -7,7 +7,7 @@ BENCH_MODELS := $(wildcard rtl/macro_models/*.sv)
 BENCH_SOURCES := $(shell echo 'package require json; set d [json::json2dict [read [open design.json]]]; puts [concat [dict get $$d files] [dict get $$d bench files]]' | tclsh)
 BENCH_RUNS_TCL := package require json; foreach run [dict get [json::json2dict [read [open design.json]]] bench plusargs] { puts $$run }
 
-.PHONY: bench bench-build bench-verilator bench-sim bench-ring-die-id
+.PHONY: bench bench-build bench-verilator bench-sim bench-ring-die-id bench-misses
 
 bench: bench-verilator bench-sim bench-ring-die-id
 
@@ -54,3 +54,21 @@ bench-ring-die-id:
 	  grep -E "^TEST|BENCH (PASS|FAIL)" $(RING_BENCH_OUT)/run.log; \
 	  test $$status -eq 0 && tail -1 $(RING_BENCH_OUT)/run.log | grep -q "^BENCH PASS" \
 	  || { echo "ring die id bench failed, see $(RING_BENCH_OUT)/run.log"; exit 1; }
+
+# Listed misses: runs of the bench that fail on the present RTL and stay out of the sign-off runs until the
+# RTL is mended (signoff/pending names each). The target fails when a miss passes, so that its listing is
+# removed, and when a run gives no verdict.
+BENCH_MISSES := +test=reject_release +seed=9
+bench-misses: $(BENCH_OUT)/verilator/obj/bench
+	@for args in "$(BENCH_MISSES)"; do \
+	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_'); \
+	  log=$(BENCH_OUT)/verilator/miss.$$name.log; \
+	  $< +verilator+seed+1 $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	  grep "BENCH FAIL" $$log | head -5; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  case "$$verdict" in \
+	    "BENCH FAIL"*) echo "miss $$args: still fails, as listed";; \
+	    "BENCH PASS") echo "miss $$args: passes, so its listing must go"; exit 1;; \
+	    *) echo "miss $$args: no verdict, see $$log"; exit 1;; \
+	  esac; \
+	done

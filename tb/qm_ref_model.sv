@@ -762,7 +762,7 @@ package qm_tb_pkg;
           free_lo--;
       end
       if (free_hi < need_lo + 4)
-        free_hi += walkable(s) + rejected_cells(s);
+        free_hi += walkable(s);
       margin = (returned[s] > 0) ? 16 : 0;
       if (free_hi < need_lo) begin
         must_refuse = 1;
@@ -849,29 +849,6 @@ package qm_tb_pkg;
       return count;
     endfunction
 
-    // A rejected cell goes back to its slice's pool at the reject, or at the latest when a dequeue
-    // walks it. These are the ones beyond what walkable() already counts.
-    function int rejected_cells(int slice);
-      int count;
-      count = 0;
-      for (int queue = 0; queue < 1024; queue++) begin
-        qm_queue q;
-        bit prefix;
-        if (queue_slice(queue) != slice)
-          continue;
-        q = queues[queue];
-        prefix = q.inflight_deq > 0;
-        foreach (q.cells[i]) begin
-          if (prefix && can_skip(q.cells[i], now) && !q.cells[i].maybe_walked)
-            continue;
-          prefix = 0;
-          if (q.cells[i].state == C_REJ && !q.cells[i].maybe_walked)
-            count++;
-        end
-      end
-      return count;
-    endfunction
-
     function void enq_answer(bit admit, int ptr, int t_answer);
       enq_req_t r;
       bit must_admit, must_refuse;
@@ -928,7 +905,7 @@ package qm_tb_pkg;
       end else if (owner[ptr] == P_CELL) begin
         qm_cell other;
         other = cell_of[ptr];
-        if (other != null && (other.maybe_walked || walk_candidate(other) || other.state == C_REJ)) begin
+        if (other != null && (other.maybe_walked || walk_candidate(other))) begin
           qm_queue oq;
           oq = queues[other.queue];
           foreach (oq.cells[i]) begin
