@@ -324,3 +324,37 @@ covering runs are named in the record of release 1.4 (``runs/eco_free_lost.rst``
        the route names any neighbour it had to move.
      - the mapping report (10 of 2,686 spares passed over, no neighbour named) and
        the route of run 56, which moved one held net beside a used spare's inputs
+
+Rejected cells after a series of races
+--------------------------------------
+
+S5's fix bounds the SKIP cells of one admission race, but not of a series of
+them. This finding is open: the RTL still frees a rejected cell only when a
+dequeue walks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S7
+     - Remote queue X of slice s keeps a confirmed head that is never dequeued.
+       In each of 18 rounds the owner reports depth 0 for X, 120 enqueues to X
+       are admitted and all 120 tokens are rejected. Every rejected cell stays in
+       X's list as SKIP, so after about 2,000 rejects the slice has no pointer
+       left and enqueues to an empty local queue of slice s are refused.
+     - serious
+     - None in the RTL yet. Freeing the cell at its reject means taking it out of
+       the middle of its list, which needs the queue's last cell at every append.
+       The 256x34 head/tail word is 2 bits short of holding it, unless it gives
+       up its parity bit. A proposal on that basis (one unlink operation per
+       reject in the slice, the predecessor kept in the token word) was reviewed
+       and left seven serious faults open: the empty and error coding, a confirm
+       write overtaken by an unlink, result intake slowed to one reject in about
+       8 cycles (which breaks the refresh bound), pool room for unlink returns,
+       bad words met by an unlink read, and the token id in the PENDING word.
+     - listed miss ``+test=reject_release`` (``make bench-misses``)
