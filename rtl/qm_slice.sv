@@ -60,9 +60,12 @@ module qm_slice #(
 
   import qm_pkg::*;
 
-  // The pool spills from 10 rows on and not at 16. A dequeue can return two rows in one
-  // cycle and two dequeues can be under way, and those returns cannot wait.
-  localparam logic [4:0] POOL_SPILL = 5'd10;
+  // Dequeues and free returns stop at 10 rows and not at 16. A dequeue can return two rows
+  // in one cycle and two dequeues can be under way, and those returns cannot wait. Spills
+  // start one row below the stop, so that a queue dequeued every second cycle, whose cells
+  // come back one every second cycle, never meets the stop.
+  localparam logic [4:0] POOL_STOP = 5'd10;
+  localparam logic [4:0] POOL_SPILL = 5'd9;
   localparam logic [4:0] POOL_REFILL = 5'd8;
 
   // Empty, with its parity bit
@@ -290,7 +293,7 @@ module qm_slice #(
     end
   end
 
-  assign free_room = pool_count < POOL_SPILL && !release_head && !release_tail && !refill_hold_valid;
+  assign free_room = pool_count < POOL_STOP && !release_head && !release_tail && !refill_hold_valid;
 
   // Append pointers in t+2
   logic [12:0] first_ptr, second_ptr;
@@ -344,14 +347,19 @@ module qm_slice #(
   assign refill_bad = refill_inflight && (read_double || read_data[4:3] != STATE_FREE);
 
   // Spare link cycles
-  // A high pool spills first, then confirms and refills take turns.
+  // A pool at the stop spills first, then confirms and refills take turns. One row below the
+  // stop a confirm left waiting goes first, because the spills of a dequeue stream would
+  // otherwise take every spare cycle of the slice. That confirm is known from a flop, to keep
+  // the confirm ports out of the pool's multiplexers.
   logic       port_busy, spare;
   logic [3:0] request, grant;
   logic [1:0] turn;
+  logic       confirm_waiting;
 
   assign port_busy = (s1_valid && s1_dequeue) || skip_step || (s2_valid && !s2_dequeue);
   assign spare = !port_busy && !sweep_active;
-  assign spill_go = spare && pool_count >= POOL_SPILL && !refill_inflight;
+  assign spill_go = spare && !refill_inflight &&
+                    (pool_count >= POOL_STOP || (pool_count >= POOL_SPILL && !confirm_waiting));
   assign request = {refill_want, confirm_valid};
 
   always_comb begin
@@ -425,7 +433,7 @@ module qm_slice #(
   assign skip_now = s2_step && !read_double && read_data[4:3] == STATE_SKIP;
 
   assign walking = skip_step || defer_pending || s1_walk || s2_walk || s3_walk;
-  assign deq_room = pool_count < POOL_SPILL && (!dec_valid || dec_grant);
+  assign deq_room = pool_count < POOL_STOP && (!dec_valid || dec_grant);
 
   // Issue and walk control
   always_ff @(posedge clk) begin
@@ -434,10 +442,12 @@ module qm_slice #(
       skip_step <= 1'b0;
       defer_pending <= 1'b0;
       turn <= 2'd0;
+      confirm_waiting <= 1'b0;
     end else begin
       issued_last <= issue;
       skip_step <= skip_now;
       defer_pending <= walk_later;
+      confirm_waiting <= (confirm_valid & ~confirm_grant) != 3'd0;
       if (grant != 4'd0) begin
         for (int index = 0; index < 4; index++) begin
           if (grant[index]) begin
