@@ -171,7 +171,7 @@ module qm_engine (
   end
 
   // Slice status
-  logic [3:0]       slice_op_ready, slice_deq_room, slice_killed, slice_walking;
+  logic [3:0]       slice_op_ready, slice_deq_room, slice_enq_room, slice_killed, slice_walking;
   logic [3:0]       slice_pointers_ok;
   logic [3:0]       slice_op_valid, slice_op_dequeue;
   logic [3:0][7:0]  slice_op_addr;
@@ -202,7 +202,7 @@ module qm_engine (
   assign enq_target = enq_head[9:0];
   assign enq_slice = enq_target[4:3];
   assign enq_addr = {enq_target[9:5], enq_target[2:0]};
-  assign enq_want = enq_head_valid && swept && slice_op_ready[enq_slice];
+  assign enq_want = enq_head_valid && swept && slice_op_ready[enq_slice] && slice_enq_room[enq_slice];
 
   // Dequeue candidate
   logic       retry_valid;
@@ -603,6 +603,7 @@ module qm_engine (
     .sweep_addr        (sweep_addr),
     .op_ready          (slice_op_ready[0]),
     .deq_room          (slice_deq_room[0]),
+    .enq_room          (slice_enq_room[0]),
     .op_valid          (slice_op_valid[0]),
     .op_dequeue        (slice_op_dequeue[0]),
     .op_addr           (slice_op_addr[0]),
@@ -646,6 +647,7 @@ module qm_engine (
     .sweep_addr        (sweep_addr),
     .op_ready          (slice_op_ready[1]),
     .deq_room          (slice_deq_room[1]),
+    .enq_room          (slice_enq_room[1]),
     .op_valid          (slice_op_valid[1]),
     .op_dequeue        (slice_op_dequeue[1]),
     .op_addr           (slice_op_addr[1]),
@@ -689,6 +691,7 @@ module qm_engine (
     .sweep_addr        (sweep_addr),
     .op_ready          (slice_op_ready[2]),
     .deq_room          (slice_deq_room[2]),
+    .enq_room          (slice_enq_room[2]),
     .op_valid          (slice_op_valid[2]),
     .op_dequeue        (slice_op_dequeue[2]),
     .op_addr           (slice_op_addr[2]),
@@ -732,6 +735,7 @@ module qm_engine (
     .sweep_addr        (sweep_addr),
     .op_ready          (slice_op_ready[3]),
     .deq_room          (slice_deq_room[3]),
+    .enq_room          (slice_enq_room[3]),
     .op_valid          (slice_op_valid[3]),
     .op_dequeue        (slice_op_dequeue[3]),
     .op_addr           (slice_op_addr[3]),

@@ -21,7 +21,8 @@ module qm_pool (
   output logic        has_one,
   output logic        has_two,
   output logic [10:0] oldest_row,
-  output logic [4:0]  count
+  output logic [4:0]  count,
+  output logic        has_four
 );
 
   localparam int DEPTH = qm_pkg::POOL_DEPTH;
@@ -136,6 +137,9 @@ module qm_pool (
       has_two <= (!fill_next[0] && !fill_next[1]) || (fill_next[1] && fresh_left_one_next) || fresh_left_two_next;
     end
   end
+
+  // Read from flops only, for the issue logic
+  assign has_four = count >= 5'd4 || fresh_row <= 12'd2044;
 
   // Pool bounds
   always_ff @(posedge clk) begin

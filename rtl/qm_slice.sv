@@ -16,6 +16,7 @@ module qm_slice #(
 
   output logic                 op_ready,
   output logic                 deq_room,
+  output logic                 enq_room,
   input  logic                 op_valid,
   input  logic                 op_dequeue,
   input  logic [7:0]           op_addr,
@@ -242,7 +243,7 @@ module qm_slice #(
   end
 
   // Resource check of an append in t+1
-  logic has_one, has_two;
+  logic has_one, has_two, has_four;
 
   assign pointers_ok = s1_valid && !s1_dequeue && !s1_error && !s1_parity && (s1_empty ? has_two : has_one);
 
@@ -271,6 +272,7 @@ module qm_slice #(
     .second_row        (second_row),
     .has_one           (has_one),
     .has_two           (has_two),
+    .has_four          (has_four),
     .oldest_row        (oldest_row),
     .count             (pool_count)
   );
@@ -435,6 +437,15 @@ module qm_slice #(
   assign walking = skip_step || defer_pending || s1_walk || s2_walk || s3_walk;
   assign deq_room = pool_count < POOL_STOP && (!dec_valid || dec_grant);
 
+  // An append waits at issue while the pool is short and the free list still holds rows,
+  // because a refill brings one row every second cycle at most and an append to an empty
+  // queue takes two. Only a slice whose free list is dry refuses for pointers. enq_room is
+  // registered below from the pool of the cycle before, which is safe because appends in two
+  // cycles running take two rows at most and a spill only starts from nine.
+  logic append_near;
+
+  assign append_near = (s1_valid && !s1_dequeue) || (s2_valid && !s2_dequeue);
+
   // Issue and walk control
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -442,11 +453,13 @@ module qm_slice #(
       skip_step <= 1'b0;
       defer_pending <= 1'b0;
       turn <= 2'd0;
+      enq_room <= 1'b1;
       confirm_waiting <= 1'b0;
     end else begin
       issued_last <= issue;
       skip_step <= skip_now;
       defer_pending <= walk_later;
+      enq_room <= has_four || (has_two && !append_near) || (free_empty && !refill_inflight && !refill_hold_valid);
       confirm_waiting <= (confirm_valid & ~confirm_grant) != 3'd0;
       if (grant != 4'd0) begin
         for (int index = 0; index < 4; index++) begin
@@ -666,6 +679,9 @@ module qm_slice #(
       assert (!(op_valid && !op_ready)) else $error("issue to a busy slice");
       assert (!(decrement_now && dec_valid && !dec_grant)) else $error("decrement overwritten");
       assert (!(free_valid && !free_room)) else $error("free return without room");
+      assert (!(s1_valid && !s1_dequeue && !s1_error && !s1_parity && !(s1_empty ? has_two : has_one) &&
+                !(free_empty && !refill_inflight && !refill_hold_valid)))
+        else $error("append short of pointers while the free list holds rows");
       assert (!(s2_valid && s3_valid)) else $error("stages two and three both busy");
       assert (!(walk_now && s2_valid)) else $error("walk step on a busy stage");
     end
