@@ -170,15 +170,37 @@ Free pool
 ~~~~~~~~~
 
 Each slice has a pool of 16 pointers in flops, a fresh-row counter and a free list
-in its link memory. A new placeholder comes from the pool, else from the fresh-row
-counter (rows never used since reset, 0 to 2,047), else nowhere: the pool is
-refilled from the free list in spare link-memory cycles whenever it holds fewer
-than 8 pointers and the free list is not empty, and an append that finds too few
-pointers in pool and counter together is refused. Free returns from deq_free, SKIP
-cells and released placeholders enter the pool, and when it holds 10 or more the oldest
-is spilled to the free list in a spare cycle. deq_free and new dequeues wait while the
-pool holds 10, so the 6 spare places take the pointers that dequeues under way still
-return. The pool, the counter and the free list always hold exactly the pointers that no
+in its link memory. A new placeholder comes from the pool, or from the fresh-row
+counter (rows never used since reset, 0 to 2,047) when the pool is empty. The pool
+is refilled from the free list in spare link-memory cycles whenever it holds fewer
+than 8 pointers and the free list is not empty. Each refill brings one row and
+reads its link word for the next head of the list, so refills come every second
+cycle at most.
+
+Free returns from deq_free, SKIP cells and released placeholders enter the pool.
+When it holds 9 or more, the oldest is spilled to the free list in a spare cycle.
+deq_free and new dequeues wait while the pool holds 10, so the 6 places above
+take the pointers that dequeues under way still return. A spill at 10 goes ahead
+of confirm writes and refills. At 9, a confirm write that has already waited a
+cycle goes first, so that a long dequeue stream cannot hold off the confirms of
+its slice. For example, when a queue is dequeued every second cycle and the
+scheduler returns its cells at the same rate, each return is spilled before the
+pool reaches the stop, so the dequeues keep their rate.
+
+An append to an empty queue needs two pointers and any other append one
+(*Gypsum-QM interface*, Admission). The issue logic sends an enqueue to a slice
+only when one of these held in the cycle before: the pool and counter together
+held 4 or more pointers, they held 2 or more and no append was in the slice's
+pipeline, or the free list was empty with no refill under way. Otherwise the
+enqueue waits in its buffer while the pool refills. An append therefore never
+finds the pool short while the free list holds rows, and it is refused for
+pointers only when pool, counter and free list together lack them. The wait comes
+with load on the slice.
+Appends to empty queues at the slice's own rate, for example, ask for two
+pointers every second cycle, and once the pool is empty they follow the refill
+at one every fourth cycle.
+
+The pool, the counter and the free list always hold exactly the pointers that no
 queue, token or scheduler owns, with one exception: a refill that reads a bad word (a
 double-bit error, or a state other than FREE) counts it in ECC_UNCORRECTED and drops the
 rest of the free list, whose next pointer it cannot trust. Those cells are lost until
