@@ -16,6 +16,7 @@ module qm_slice #(
 
   output logic                 op_ready,
   output logic                 deq_room,
+  output logic                 enq_room,
   input  logic                 op_valid,
   input  logic                 op_dequeue,
   input  logic [7:0]           op_addr,
@@ -60,9 +61,12 @@ module qm_slice #(
 
   import qm_pkg::*;
 
-  // The pool spills from 10 rows on and not at 16. A dequeue can return two rows in one
-  // cycle and two dequeues can be under way, and those returns cannot wait.
-  localparam logic [4:0] POOL_SPILL = 5'd10;
+  // Dequeues and free returns stop at 10 rows and not at 16. A dequeue can return two rows
+  // in one cycle and two dequeues can be under way, and those returns cannot wait. Spills
+  // start one row below the stop, so that a queue dequeued every second cycle, whose cells
+  // come back one every second cycle, never meets the stop.
+  localparam logic [4:0] POOL_STOP = 5'd10;
+  localparam logic [4:0] POOL_SPILL = 5'd9;
   localparam logic [4:0] POOL_REFILL = 5'd8;
 
   // Empty, with its parity bit
@@ -239,7 +243,7 @@ module qm_slice #(
   end
 
   // Resource check of an append in t+1
-  logic has_one, has_two;
+  logic has_one, has_two, has_four;
 
   assign pointers_ok = s1_valid && !s1_dequeue && !s1_error && !s1_parity && (s1_empty ? has_two : has_one);
 
@@ -268,6 +272,7 @@ module qm_slice #(
     .second_row        (second_row),
     .has_one           (has_one),
     .has_two           (has_two),
+    .has_four          (has_four),
     .oldest_row        (oldest_row),
     .count             (pool_count)
   );
@@ -290,7 +295,7 @@ module qm_slice #(
     end
   end
 
-  assign free_room = pool_count < POOL_SPILL && !release_head && !release_tail && !refill_hold_valid;
+  assign free_room = pool_count < POOL_STOP && !release_head && !release_tail && !refill_hold_valid;
 
   // Append pointers in t+2
   logic [12:0] first_ptr, second_ptr;
@@ -344,14 +349,19 @@ module qm_slice #(
   assign refill_bad = refill_inflight && (read_double || read_data[4:3] != STATE_FREE);
 
   // Spare link cycles
-  // A high pool spills first, then confirms and refills take turns.
+  // A pool at the stop spills first, then confirms and refills take turns. One row below the
+  // stop a confirm left waiting goes first, because the spills of a dequeue stream would
+  // otherwise take every spare cycle of the slice. That confirm is known from a flop, to keep
+  // the confirm ports out of the pool's multiplexers.
   logic       port_busy, spare;
   logic [3:0] request, grant;
   logic [1:0] turn;
+  logic       confirm_waiting;
 
   assign port_busy = (s1_valid && s1_dequeue) || skip_step || (s2_valid && !s2_dequeue);
   assign spare = !port_busy && !sweep_active;
-  assign spill_go = spare && pool_count >= POOL_SPILL && !refill_inflight;
+  assign spill_go = spare && !refill_inflight &&
+                    (pool_count >= POOL_STOP || (pool_count >= POOL_SPILL && !confirm_waiting));
   assign request = {refill_want, confirm_valid};
 
   always_comb begin
@@ -425,7 +435,16 @@ module qm_slice #(
   assign skip_now = s2_step && !read_double && read_data[4:3] == STATE_SKIP;
 
   assign walking = skip_step || defer_pending || s1_walk || s2_walk || s3_walk;
-  assign deq_room = pool_count < POOL_SPILL && (!dec_valid || dec_grant);
+  assign deq_room = pool_count < POOL_STOP && (!dec_valid || dec_grant);
+
+  // An append waits at issue while the pool is short and the free list still holds rows,
+  // because a refill brings one row every second cycle at most and an append to an empty
+  // queue takes two. Only a slice whose free list is dry refuses for pointers. enq_room is
+  // registered below from the pool of the cycle before, which is safe because appends in two
+  // cycles running take two rows at most and a spill only starts from nine.
+  logic append_near;
+
+  assign append_near = (s1_valid && !s1_dequeue) || (s2_valid && !s2_dequeue);
 
   // Issue and walk control
   always_ff @(posedge clk) begin
@@ -434,10 +453,14 @@ module qm_slice #(
       skip_step <= 1'b0;
       defer_pending <= 1'b0;
       turn <= 2'd0;
+      enq_room <= 1'b1;
+      confirm_waiting <= 1'b0;
     end else begin
       issued_last <= issue;
       skip_step <= skip_now;
       defer_pending <= walk_later;
+      enq_room <= has_four || (has_two && !append_near) || (free_empty && !refill_inflight && !refill_hold_valid);
+      confirm_waiting <= (confirm_valid & ~confirm_grant) != 3'd0;
       if (grant != 4'd0) begin
         for (int index = 0; index < 4; index++) begin
           if (grant[index]) begin
@@ -656,6 +679,9 @@ module qm_slice #(
       assert (!(op_valid && !op_ready)) else $error("issue to a busy slice");
       assert (!(decrement_now && dec_valid && !dec_grant)) else $error("decrement overwritten");
       assert (!(free_valid && !free_room)) else $error("free return without room");
+      assert (!(s1_valid && !s1_dequeue && !s1_error && !s1_parity && !(s1_empty ? has_two : has_one) &&
+                !(free_empty && !refill_inflight && !refill_hold_valid)))
+        else $error("append short of pointers while the free list holds rows");
       assert (!(s2_valid && s3_valid)) else $error("stages two and three both busy");
       assert (!(walk_now && s2_valid)) else $error("walk step on a busy stage");
     end
