@@ -252,9 +252,11 @@ next admission to that queue sees it.
 The answer comes at most 5 core_clk cycles after the request is taken (the cycle
 in which enq_valid and enq_ready are both high counts as cycle 0, the answer is
 registered out by the end of cycle 4) whenever the enqueue buffer is empty when the
-request arrives and no dequeue or other enqueue to the same slice was issued in the
-cycle before. Under load an answer waits for its slice, without any bound beyond
-the order of taking.
+request arrives, no dequeue or other enqueue to the same slice was issued in the
+cycle before, and the slice's free pool holds at least four pointers. Under load an
+answer waits for its slice, without any bound beyond the order of taking. A slice
+whose pool a burst of appends has drained holds its next request while it refills
+the pool from its free list, so such a request waits and is not refused.
 
 Local and remote cells
 ~~~~~~~~~~~~~~~~~~~~~~
