@@ -1,8 +1,9 @@
 // Each cycle the engine sends the oldest enqueue and the oldest dequeue to their slices
 // when those slices are free and differ. Enqueue answers leave at a fixed offset and stay
 // in order by themselves, while dequeue answers are put back in order by tag because a
-// SKIP walk makes one dequeue late. New dequeues wait while a walk runs, so only the one
-// dequeue that the walk pushed out of its slot can be waiting to be reissued.
+// SKIP walk makes one dequeue late. Dequeues issued before a walk's first SKIP read go on
+// during it, and later ones wait until it ends, so only the one dequeue that the walk pushed
+// out of its slot can be waiting to be reissued.
 module qm_engine (
   input  logic             clk,
   input  logic             rst,
