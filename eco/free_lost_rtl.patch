@@ -31,7 +31,7 @@ diff -ruN a/rtl/gypsum_qm.sv b/rtl/gypsum_qm.sv
 diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
 --- a/rtl/qm_engine.sv
 +++ b/rtl/qm_engine.sv
-@@ -65,6 +65,7 @@
+@@ -66,6 +66,7 @@
    output logic             ecc_find,
    output logic             ecc_find_refill,
    output logic [12:0]      ecc_find_pointer,
@@ -39,7 +39,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    output logic             seq_error,
  
    output logic             admit_bytes_valid,
-@@ -192,6 +193,8 @@
+@@ -193,6 +194,8 @@
    logic [3:0]       slice_ecc_find;
    logic [3:0]       slice_ecc_find_refill;
    logic [3:0][12:0] slice_ecc_find_pointer;
@@ -48,7 +48,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
  
    // Enqueue candidate
    logic [9:0] enq_target;
-@@ -585,6 +588,88 @@
+@@ -586,6 +589,88 @@
      end
    end
  
@@ -137,7 +137,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    // Lowest slice first, whatever finds meet
    for (genvar slice = 0; slice < 4; slice++) begin : g_find_order
      assert property (@(posedge clk) disable iff (rst)
-@@ -635,7 +720,9 @@
+@@ -637,7 +722,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[0]),
      .ecc_find          (slice_ecc_find[0]),
      .ecc_find_refill   (slice_ecc_find_refill[0]),
@@ -148,7 +148,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    );
  
    qm_slice #(.SLICE(2'd1)) u_slice1 (
-@@ -678,7 +765,9 @@
+@@ -681,7 +768,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[1]),
      .ecc_find          (slice_ecc_find[1]),
      .ecc_find_refill   (slice_ecc_find_refill[1]),
@@ -159,7 +159,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    );
  
    qm_slice #(.SLICE(2'd2)) u_slice2 (
-@@ -721,7 +810,9 @@
+@@ -725,7 +814,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[2]),
      .ecc_find          (slice_ecc_find[2]),
      .ecc_find_refill   (slice_ecc_find_refill[2]),
@@ -170,7 +170,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    );
  
    qm_slice #(.SLICE(2'd3)) u_slice3 (
-@@ -764,7 +855,9 @@
+@@ -769,7 +860,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[3]),
      .ecc_find          (slice_ecc_find[3]),
      .ecc_find_refill   (slice_ecc_find_refill[3]),
@@ -259,7 +259,7 @@ diff -ruN a/rtl/qm_ring.sv b/rtl/qm_ring.sv
    input  logic             seq_error,
    input  logic             admit_bytes_valid,
    input  logic             refuse_bytes_valid,
-@@ -242,13 +243,31 @@
+@@ -255,13 +256,31 @@
    end
  
    // Response, held until the next access
@@ -292,7 +292,7 @@ diff -ruN a/rtl/qm_ring.sv b/rtl/qm_ring.sv
    qm_ring_registers u_registers (
      .clk                (clk),
      .rst                (rst),
-@@ -277,6 +296,8 @@
+@@ -290,6 +309,8 @@
      .ecc_find           (ecc_find),
      .ecc_find_refill    (ecc_find_refill),
      .ecc_find_pointer   (ecc_find_pointer),
@@ -380,7 +380,7 @@ diff -ruN a/rtl/qm_ring_registers.sv b/rtl/qm_ring_registers.sv
 diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
 --- a/rtl/qm_slice.sv
 +++ b/rtl/qm_slice.sv
-@@ -55,7 +55,9 @@
+@@ -56,7 +56,9 @@
    output logic [1:0]           ecc_uncorrected,
    output logic                 ecc_find,
    output logic                 ecc_find_refill,
@@ -391,7 +391,7 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
  );
  
    import qm_pkg::*;
-@@ -246,7 +248,8 @@
+@@ -250,7 +252,8 @@
    // Free pool
    logic [10:0] first_row, second_row, oldest_row;
    logic [4:0]  pool_count;
@@ -401,7 +401,7 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
    logic        push_first_valid, push_second_valid;
    logic [10:0] push_first_row;
    logic        release_head, release_tail;
-@@ -339,6 +342,7 @@
+@@ -344,6 +347,7 @@
    logic        refill_inflight;
    logic        refill_want, refill_go;
    logic        refill_bad;
@@ -409,7 +409,7 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
  
    assign refill_want = pool_count < POOL_REFILL && !free_empty && !refill_inflight && !refill_hold_valid;
    assign refill_bad = refill_inflight && (read_double || read_data[4:3] != STATE_FREE);
-@@ -567,9 +571,59 @@
+@@ -590,9 +594,59 @@
    end
  
    // Free list and refill
@@ -470,7 +470,7 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
        free_empty <= 1'b1;
        refill_inflight <= 1'b0;
        refill_hold_valid <= 1'b0;
-@@ -577,13 +631,10 @@
+@@ -600,13 +654,10 @@
        refill_inflight <= refill_go;
        refill_hold_valid <= refill_go || (refill_hold_valid && (release_head || release_tail));
        if (refill_bad) begin
@@ -484,7 +484,7 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
          free_empty <= free_count == 12'd1;
        end
      end
-@@ -647,6 +698,26 @@
+@@ -670,6 +721,26 @@
      else $error("a refill's find took the place of a dequeue's");
  
    assign ecc_find = find_dequeue || ecc_uncorrected != {1'b0, find_counted};

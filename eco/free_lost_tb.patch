@@ -1,7 +1,7 @@
 FREE_LOST checks of the testbench and the reference model, for release 1.4.
 Applied with patch -p1 to a copy of the released testbench.
 
-diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
+diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
 --- a/tb/gypsum_qm_tb.sv
 +++ b/tb/gypsum_qm_tb.sv
 @@ -704,6 +704,9 @@
@@ -34,7 +34,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
          plant_find(local_queue(3, 5, 6), 30, "before the second core reset", value);
          gen_enq = GEN_RANDOM;
          gen_deq = GEN_RANDOM;
-@@ -1040,12 +1047,12 @@
+@@ -1041,12 +1048,12 @@
          fail($sformatf("ring write during core reset came back with status %0d, expected not done", status));
        wait_cycles(20);
  
@@ -52,7 +52,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
          begin
            @(posedge ring_in_frame);
            repeat (8) @(posedge ring_clk);
-@@ -1066,10 +1073,11 @@
+@@ -1067,10 +1074,11 @@
          end
        join
        if (!passed(status == 0))
@@ -67,7 +67,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
  
        // The sweep plus the reset synchronizer, with a few cycles to spare
        while (free_probe && cycle < release_cycle + 256 + 16)
-@@ -1088,6 +1096,14 @@
+@@ -1089,6 +1097,14 @@
      wait_cycles(100);
      reg_expect(R_CTRL, 32'h1C, "CTRL after core reset");
      reg_expect(R_THRESH + 3, 32'h1000_2000, "THRESH 3 after core reset");
@@ -82,7 +82,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      counters_check("after core reset");
      status_check(7);
    endtask
-@@ -1140,6 +1156,7 @@
+@@ -1141,6 +1157,7 @@
      partners_token_queues(8);
      partners_traffic(250, 40, 60);
      startup(0);
@@ -90,7 +90,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      build_queue_set(3, 2);
      plant_find(local_queue(1, 5, 6), 11, "before the lane resets", planted);
      gen_enq = GEN_RANDOM;
-@@ -1156,6 +1173,7 @@
+@@ -1157,6 +1174,7 @@
        fail($sformatf("tx1_fclk gave %0d edges in 80 ns of tx_rst_n", fclk_in_reset));
      wait_links(7, 4000);
      address_expect(planted, "after the transmit reset");
@@ -98,7 +98,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      wait_cycles(800);
  
      // Receive resets, one lane at a time
-@@ -1165,6 +1183,7 @@
+@@ -1166,6 +1184,7 @@
        wait_cycles(600);
      end
      address_expect(planted, "after the receive resets");
@@ -106,7 +106,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
  
      gen_enq = GEN_OFF;
      gen_deq = GEN_OFF;
-@@ -1184,6 +1203,7 @@
+@@ -1185,6 +1204,7 @@
      partners_token_queues(8);
      partners_traffic(200, 30, 60);
      startup(0);
@@ -114,7 +114,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      build_queue_set(3, 2);
      plant_find(local_queue(2, 5, 6), 23, "before the ring reset", planted);
      gen_enq = GEN_RANDOM;
-@@ -1228,6 +1248,7 @@
+@@ -1229,6 +1249,7 @@
      reg_expect(R_THRESH + 2, 32'h0400_0800, "THRESH 2 after ring reset");
      reg_expect(R_THRESH + 5, 32'h0300_0900, "THRESH 5 after ring reset");
      address_expect(planted, "after ring reset");
@@ -122,7 +122,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      reg_read(R_THRESH + 6, value);
      if (!passed(value == 32'h1000_2000 || value == 32'h0055_0066))
        fail($sformatf("THRESH 6 reads 0x%08h after a write cut by ring reset", value));
-@@ -1510,6 +1531,7 @@
+@@ -1674,6 +1695,7 @@
      // Returns up to a full pool, with the first spill injected
      armed = (slice << 8) | (bit_index << 2) | 3;
      reg_write(R_INJECT, armed);
@@ -130,7 +130,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      foreach (taken[i]) begin
        f.ptr = taken[i];
        f.not_before = cycle;
-@@ -1617,6 +1639,7 @@
+@@ -1781,6 +1803,7 @@
  
      armed = (slice << 8) | (9 << 2) | 3;
      reg_write(R_INJECT, armed);
@@ -138,7 +138,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      returned = 0;
      value = armed;
      while (value[0] && returned < count) begin
-@@ -1788,6 +1811,10 @@
+@@ -1952,6 +1975,10 @@
      reg_expect(R_ECC_ADDRESS, 0, "ECC_ADDRESS");
      reg_write(R_ECC_ADDRESS, 32'hFFFF_FFFF);
      reg_expect(R_ECC_ADDRESS, 0, "ECC_ADDRESS after a write");
@@ -149,7 +149,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      reg_write(16'h0030, 32'hFFFF_FFFF);
      reg_expect(16'h0030, 0, "unused 0x0030");
      reg_expect(16'h8421, 0, "unused 0x8421");
-@@ -1852,6 +1879,9 @@
+@@ -2016,6 +2043,9 @@
      model.refuse_bytes = 0;
      model.seq_errors = 0;
      counters_check("cleared");
@@ -159,7 +159,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
    endtask
  
    // Pool exhaustion over many non-empty queues, and token-id exhaustion
-@@ -2474,6 +2504,507 @@
+@@ -2835,6 +2865,507 @@
      status_check(7);
    endtask
  
@@ -667,7 +667,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
    // Run limit, in simulated time
    real watchdog_us = 60.0;
  
-@@ -2501,6 +3032,8 @@
+@@ -2862,6 +3393,8 @@
        last_free_take[s] = -100;
      end
      $display("bench: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
@@ -676,7 +676,7 @@ diff --git a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      case (test_name)
        "workload",
        "reset_core",
-diff --git a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
+diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
 --- a/tb/qm_ref_model.sv
 +++ b/tb/qm_ref_model.sv
 @@ -52,6 +52,7 @@
