@@ -1439,6 +1439,7 @@ module gypsum_qm_tb;
       ledger_check(queue_set[i].items[i], "after refresh");
     counters_check("window");
     refresh_slot_test();
+    refresh_snapshot_test();
   endtask
 
   // Refresh pairs on the transmit lanes
@@ -1556,6 +1557,167 @@ module gypsum_qm_tb;
     refresh_gaps_check("enqueues and dequeues", 64);
     gen_enq = GEN_OFF;
     gen_deq = GEN_OFF;
+    drain();
+    drain_frees();
+  endtask
+
+  // Refresh pairs read as one snapshot
+  bit          snapshot_watch = 0;
+  int          snapshot_queue = -1;
+  int          snapshot_offset;
+  int          snapshot_walk;
+  bit          snapshot_held[3];
+  logic [30:0] snapshot_first_beat[3];
+  int          snapshot_count[3];
+  int          snapshot_recent0[3][8];
+  int          snapshot_recent1[3][8];
+  int          snapshot_report0[3];
+  int          snapshot_report1[3];
+  int          snapshot_judged;
+  int          snapshot_worst;
+
+  // Every DEPTH that carries both queues of the pair is judged, window reports included. The one
+  // sent 8 messages before the next pair of the walk is the refresh report.
+  function automatic void snapshot_lane(int k, logic valid, logic [31:0] data);
+    logic [61:0] m;
+    int queue, lead, slot, before0, before1;
+    if (!snapshot_watch || valid !== 1'b1) begin
+      snapshot_held[k] = 0;
+      return;
+    end
+    if (data[31]) begin
+      snapshot_first_beat[k] = data[30:0];
+      snapshot_held[k] = 1;
+      return;
+    end
+    if (!snapshot_held[k])
+      return;
+    snapshot_held[k] = 0;
+    m = {snapshot_first_beat[k], data[30:0]};
+    slot = snapshot_count[k] % 8;
+    snapshot_count[k]++;
+    before0 = snapshot_recent0[k][slot];
+    before1 = snapshot_recent1[k][slot];
+    snapshot_recent0[k][slot] = -1;
+    snapshot_recent1[k][slot] = -1;
+    if (m[61:59] != M_DEPTH || !m[52] || m[42] || m[25:16] != m[51:42] + 10'd1)
+      return;
+
+    queue = m[51:42];
+    if (k == 0)
+      snapshot_walk = queue;
+    if (snapshot_queue < 0)
+      return;
+    if (queue == snapshot_queue) begin
+      lead = int'(m[15:0]) - int'(m[41:26]) - snapshot_offset;
+      snapshot_judged++;
+      if (lead > snapshot_worst)
+        snapshot_worst = lead;
+      if (!passed(lead >= 0 && lead <= 2))
+        fail($sformatf("TEST refresh_snapshot: lane tx%0d reported 0x%03h at %0d and 0x%03h at %0d, the odd queue %0d ahead, expected 0 to 2",
+                       k, queue, m[41:26], queue + 1, m[15:0], lead));
+      snapshot_recent0[k][slot] = m[41:26];
+      snapshot_recent1[k][slot] = m[15:0];
+    end else if (queue == snapshot_queue + 2 && before0 >= 0) begin
+      snapshot_report0[k] = before0;
+      snapshot_report1[k] = before1;
+    end
+  endfunction
+
+  always @(negedge tx0_fclk) snapshot_lane(0, tx0_valid, tx0_data);
+  always @(negedge tx1_fclk) snapshot_lane(1, tx1_valid, tx1_data);
+  always @(negedge tx2_fclk) snapshot_lane(2, tx2_valid, tx2_data);
+
+  // The two reads of a pair go to the ledger back to back. We fill both queues of a local pair in
+  // step, odd queue first, while the walk passes it, so their depths never differ by more than one
+  // decision. A slice takes one request every second cycle, so the odd queue can gain at most one
+  // more between the two reads and may lead by 2 at most. A second read taken a slot (12.8 cycles at
+  // 1.25 ns) after the first would show a lead of 3 or more.
+  task automatic refresh_snapshot_test();
+    int target, depth0, depth1, final0, final1, waited, limit, reported;
+    bit exact0, exact1;
+    $display("TEST refresh_snapshot: both depths of a refresh pair read together, core_clk %0.3f ns", core_period);
+    gen_enq = GEN_OFF;
+    gen_deq = GEN_OFF;
+    drain();
+    partners_traffic(0, 0, 0);
+    wait_links(7, 4000);
+    for (int k = 0; k < 3; k++) begin
+      snapshot_count[k] = 0;
+      snapshot_report0[k] = -1;
+      snapshot_report1[k] = -1;
+      for (int i = 0; i < 8; i++) begin
+        snapshot_recent0[k][i] = -1;
+        snapshot_recent1[k][i] = -1;
+      end
+    end
+    snapshot_walk = -1;
+    snapshot_queue = -1;
+    snapshot_judged = 0;
+    snapshot_worst = 0;
+    snapshot_watch = 1;
+
+    // A local pair at least 8 pairs ahead of the walk, skipping pairs whose depth the model is unsure of
+    limit = $rtoi(2.0 * REFRESH_BOUND_NS / core_period);
+    waited = 0;
+    target = -1;
+    while (target < 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      if (snapshot_walk < 0 || queue_owner(snapshot_walk) != model.die_id)
+        continue;
+      for (int queue = snapshot_walk + 16; queue < snapshot_walk + 48 && target < 0; queue += 2) begin
+        if (queue_owner(queue) != model.die_id)
+          break;
+        if (model.local_exact(queue, depth0) && model.local_exact(queue + 1, depth1))
+          target = queue;
+      end
+    end
+    if (!passed(target >= 0)) begin
+      fail($sformatf("TEST refresh_snapshot: the walk reached no settled local pair in %0d cycles", limit));
+      snapshot_watch = 0;
+      return;
+    end
+    snapshot_offset = depth1 - depth0;
+    snapshot_queue = target;
+
+    // Fill until every lane has sent the next pair of the walk
+    limit = $rtoi(40 * 16.0 / core_period);
+    waited = 0;
+    do begin
+      if (enq_script.size() < 2) begin
+        enqueue(target + 1);
+        enqueue(target);
+      end
+      wait_cycles(1);
+      waited++;
+      reported = 0;
+      for (int k = 0; k < 3; k++)
+        reported += snapshot_report0[k] >= 0;
+    end while (reported < 3 && waited < limit);
+    drain();
+    wait_cycles(100);
+    snapshot_watch = 0;
+    snapshot_queue = -1;
+
+    exact0 = model.local_exact(target, final0);
+    exact1 = model.local_exact(target + 1, final1);
+    if (!passed(exact0 && exact1))
+      fail($sformatf("TEST refresh_snapshot: depths of 0x%03h and 0x%03h not settled after the ramp", target, target + 1));
+    $display("TEST refresh_snapshot: 0x%03h and 0x%03h filled from %0d %0d to %0d %0d, %0d reports judged, largest lead %0d",
+             target, target + 1, depth0, depth1, final0, final1, snapshot_judged, snapshot_worst);
+    for (int k = 0; k < 3; k++) begin
+      $display("TEST refresh_snapshot: lane tx%0d refresh report %0d %0d", k, snapshot_report0[k], snapshot_report1[k]);
+      if (!passed(snapshot_report0[k] > depth0 && snapshot_report1[k] >= 0 && snapshot_report1[k] < final1))
+        fail($sformatf("TEST refresh_snapshot: lane tx%0d refresh report of 0x%03h %0d %0d not read while it filled (%0d %0d to %0d %0d)",
+                       k, target, snapshot_report0[k], snapshot_report1[k], depth0, depth1, final0, final1));
+    end
+
+    // Cells back
+    for (int i = depth0; i < final0; i++)
+      dequeue(target);
+    for (int i = depth1; i < final1; i++)
+      dequeue(target + 1);
     drain();
     drain_frees();
   endtask
