@@ -437,6 +437,19 @@ def main():
         change_lines = [line.split() for line in open(args.change) if line.strip() and not line.startswith("#")]
     except OSError as error:
         fail_now(f"change list {args.change} cannot be read: {error}", args.report)
+    # The list names gates of the synthesis that made it. A synthesis of other RTL numbers its gates anew, so
+    # a name can stand for an unrelated gate: where named gates mostly have another kind here, the change
+    # cannot be located in this layout and the mapping is not judged.
+    named = [fields for fields in change_lines if len(fields) == 4 and fields[0] == "gate" and fields[1] in components]
+    other_kind = [fields[1] for fields in named
+                  if not (kind_of(components[fields[1]]["master"]) or "").startswith(fields[2])]
+    if named and len(other_kind) * 2 > len(named):
+        say("")
+        say(f"change: {args.change}, {len(change_lines)} cells; not located: {len(other_kind)} of the {len(named)} "
+            f"gates that this layout has by name are of another kind here, e.g. {other_kind[0]}")
+        failures.append(f"the change list does not describe this layout's netlist ({len(other_kind)} of "
+                        f"{len(named)} named gates are of another kind), so the change cannot be mapped")
+        change_lines = []
     cells = {}
     by_nets = 0
     for fields in change_lines:
@@ -460,29 +473,30 @@ def main():
             continue
         key = kind if kind != "SDFH" else ("SDFH", domain_of.get(name))
         cells.setdefault(key, []).append((x, y, name))
-    if not cells:
+    if not cells and change_lines:
         fail_now(f"{args.change} names no cell", args.report)
-    say("")
-    say(f"change: {args.change}, {len(change_lines)} cells; each mapped onto a spare of its own kind within the reach")
-    say(f"  {by_nets} gates that the layout no longer has by name are placed at the centre of their nets' pins")
-    say(f"  {'kind':16s} {'cells':>5s} {'spares':>6s} {'found':>5s} {'farthest':>9s}")
-    found_total = 0
-    for key in sorted(cells, key=str):
-        label = key if isinstance(key, str) else f"SDFH on {key[1]}"
-        spare_points = points.get(key, [])
-        matched, chosen = match_kind([(x, y) for x, y, _ in cells[key]], spare_points, args.reach)
-        farthest = 0.0
-        for cell, index in chosen.items():
-            x, y, _ = cells[key][cell]
-            sx, sy, _ = spare_points[index]
-            farthest = max(farthest, abs(x - sx) + abs(y - sy))
-        found_total += matched
-        say(f"  {label:16s} {len(cells[key]):5d} {len(spare_points):6d} {matched:5d} {farthest:8.1f}")
-        if matched < len(cells[key]):
-            missing = [cells[key][i][2] for i in range(len(cells[key])) if i not in chosen]
-            failures.append(f"{len(cells[key]) - matched} change cells of kind {label} find no spare of their own "
-                            f"within the reach, e.g. {missing[0]}")
-    say(f"  found: {found_total} of {sum(len(v) for v in cells.values())}")
+    if cells:
+        say("")
+        say(f"change: {args.change}, {len(change_lines)} cells; each mapped onto a spare of its own kind within the reach")
+        say(f"  {by_nets} gates that the layout no longer has by name are placed at the centre of their nets' pins")
+        say(f"  {'kind':16s} {'cells':>5s} {'spares':>6s} {'found':>5s} {'farthest':>9s}")
+        found_total = 0
+        for key in sorted(cells, key=str):
+            label = key if isinstance(key, str) else f"SDFH on {key[1]}"
+            spare_points = points.get(key, [])
+            matched, chosen = match_kind([(x, y) for x, y, _ in cells[key]], spare_points, args.reach)
+            farthest = 0.0
+            for cell, index in chosen.items():
+                x, y, _ = cells[key][cell]
+                sx, sy, _ = spare_points[index]
+                farthest = max(farthest, abs(x - sx) + abs(y - sy))
+            found_total += matched
+            say(f"  {label:16s} {len(cells[key]):5d} {len(spare_points):6d} {matched:5d} {farthest:8.1f}")
+            if matched < len(cells[key]):
+                missing = [cells[key][i][2] for i in range(len(cells[key])) if i not in chosen]
+                failures.append(f"{len(cells[key]) - matched} change cells of kind {label} find no spare of their own "
+                                f"within the reach, e.g. {missing[0]}")
+        say(f"  found: {found_total} of {sum(len(v) for v in cells.values())}")
 
     say("")
     if taken:
