@@ -1,12 +1,62 @@
 Gypsum-QM releases
 ==================
 
-Release 1.4 (in work)
----------------------
+Release 1.3.1
+-------------
 
-Release 1.4 is to add FREE_LOST (*Gypsum-QM interface*, Registers and Cells lost by bad
+Release 1.3.1 is release 1.3's function with six defects of the RTL mended and the clock
+report's skew taken with the OCV, laid out anew from the RTL. It is commit ec2d596. Run 61,
+``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of that commit, rebuilt the
+level and gave SIGNOFF PASS at 800 MHz and at 900 MHz (29 checks passed and frozen, antenna, rebuilt and levels not applicable at each; the lock check was not applicable there, because the fresh clone stood outside the workspace that holds the locked limits, and it passed on the same limit files in run 60), with the record check
+against run 60's figures. The equivalence checker proved the final netlist equal to the
+RTL, and every one of the project's own scripts, view checks and bad-input cases passed
+but the spare report (see Open). The README's table gives the figures; against release
+1.3, setup at SS is +11.3 ps (+9.1), hold at FF +8.6 ps (+7.9), core_clk insertion at SS
+301.9 ps (330.9), and the skew with OCV 70.7 ps at SS, which release 1.3's layout, rebuilt
+on this machine (run 58), gives as 78.3 ps.
+
+What changed, each with the test that fails on release 1.3's RTL and passes now:
+
+- One queue dequeued back to back answers every second cycle again. The pool spills to
+  the free list from 9 rows on while dequeues and returns still stop at 10, so a return
+  no longer holds off the next dequeue (``queue_pace`` in the empty run).
+- An append to an empty queue is no longer refused while the slice's free list holds
+  the pointers. A slice whose pool a burst has drained holds the next enqueue at issue
+  until the pool has refilled (``pool_refill`` in the exhaust run).
+- The refresh walk reads ahead, so every refresh pair leaves in its slot, one message
+  in eight, at 800 and at 900 MHz, and a walk of the 1,024 queues takes 8,192 ns
+  (``refresh_slot`` in the window run).
+- The enqueue, dequeue and free-return readies fall with the asynchronous assertion of
+  core reset, so no port takes a transfer at an edge in reset (``reset_first_edge``, a
+  check in every run, which the reset_core run provokes).
+- The ring node compares a frame's target only with a die id that two ring edges agree
+  on, so a die id caught mid-change is never taken for a third one
+  (``ring_die_id_mixed``, the ring node's unit bench, ``make bench-ring-die-id``). The
+  crossing waiver of the die id says so.
+- The clock report gives core_clk skew with the 5% OCV applied (the late arrival at one
+  sink against the early arrival at another, less the common path's spread), where it
+  took each sink midway between its arrivals. The bad input
+  ``tests/cases/clock_report/ocv_skew.def`` passed the old report and fails the new one.
+
+Open:
+
+- A rejected remote cell still returns to its pool only when a dequeue walks it (design
+  review S7). The test ``reject_release`` fails as listed (``make bench-misses``), and
+  ``signoff/pending`` names it.
+- The spare report fails: the ring reset synchronizer's two flops stand 43.9 and 42.7 um
+  from the nearest ring_clk spare flop (reach 35 um), because the spare placement
+  measures a domain's reach over its scan flops only, and release 1.2's change list names
+  gates of release 1.2's synthesis, which the mended RTL's synthesis numbers anew, so the
+  change cannot be located. ``signoff/pending`` names both.
+
+Release 1.4 (not signed off)
+----------------------------
+
+Release 1.4 was to add FREE_LOST (*Gypsum-QM interface*, Registers and Cells lost by bad
 refill words) to release 1.3's layout in metal only, on its spare cells. It is not
-released. The RTL and testbench changes are ``eco/free_lost_rtl.patch`` and
+released, and its stage runs at commit d96528c, since make signoff now builds release
+1.3.1's layout. Its patches apply to release 1.3.1's RTL and testbench, where the patched
+bench fails three runs on ECC_ADDRESS (the row next to the expected one). The RTL and testbench changes are ``eco/free_lost_rtl.patch`` and
 ``eco/free_lost_tb.patch``, applied to a copy as release 1.2's were; on that copy the
 sign-off command's lock, design, bench, coverage and mutant checks pass, and two planted
 faults fail the bench. The change maps onto 422 spares within the reach of 35 um and

@@ -71,6 +71,10 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 55    none      ECO mapping   n/a       n/a       n/a       n/a        n/a       n/a
 56    none      ECO route     -2574 x   -45.9 x   +4.8 x    n/a        0 r       33,046
 57    none      ECO mapping   -545 m    n/a       n/a       n/a        n/a       n/a
+58    none      layout        +8.8 x    0 x       +4.8 x    n/a        0 r       n/a
+59    none      layout        +9.1 x    0 x       +3.9 x    n/a        0 r       n/a
+60    9c9aa29   sign-off      +11.3 s   0 s       +8.6 s    n/a        0 r, 0 d  32,981
+61    ec2d596   sign-off      +11.3 s   0 s       +8.6 s    n/a        0 r, 0 d  32,981
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -117,7 +121,12 @@ reshaping of the change into prefix adders over register stages, in a working tr
 records it: ``make eco-remap``, the mapping with its outputs kept although it failed (2 cells without a
 spare), and ``flow/eco_estimate.tcl``. ``m``: the change's worst setup at SS with the 900 MHz
 constraints on wires estimated from the placement, which reads -38 ps on run 53's database where the
-sign-off command met setup; no layout was built.
+sign-off command met setup; no layout was built. Runs 58 to 61 are release 1.3.1's, the mended RTL laid out anew: run 58 was ``make final
+THREADS=4`` at d96528c, release 1.3's RTL on this machine, which repeats run 54's timing, with the clock
+report's new skew; run 59 was ``make final THREADS=4`` in a working tree with the readies and the die id
+mended; run 60 was ``make final THREADS=6`` in the working tree of 9c9aa29 (its RTL and flow), then both
+sign-off configurations with ``--record``, the project's own measurements, the views and their checks;
+run 61 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of ec2d596, the release run; its final DEF equals run 60's byte for byte.
 
 Records:
 
@@ -150,8 +159,12 @@ Records:
 * ``spare_cells.rst``: runs 46 to 53 and the release run of release 1.3: the spare plan, how it was sized
   from release 1.2's change and placed, its measurement, the bad case, the layout before and after the
   spares and what moved with them; pictures ``spare_cells_before.png`` and ``spare_cells.png``; excerpts
-  in ``run53/`` (the ECO stage with no change) and ``run54/`` (the release run). ``layout.png`` is now
-  the final picture of run 54, reduced to 720 pixels by ImageMagick.
+  in ``run53/`` (the ECO stage with no change) and ``run54/`` (the release run). ``layout.png`` was
+  the final picture of run 54 until release 1.3.1.
+* ``mended_rtl.rst``: runs 58 to 61, release 1.3.1: the tests of the six mends and their failing lines
+  on release 1.3's RTL, the clock report's skew with OCV, the layout of the mended RTL, the spare report's
+  two misses, and the release run; excerpts in ``run61/``. ``layout.png`` is now the final picture of run
+  61, reduced to 720 pixels by ImageMagick.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.
