@@ -7,8 +7,10 @@ Release 1.3.1
 Release 1.3.1 is release 1.3's function with six defects of the RTL mended and the clock
 report's skew taken with the OCV, laid out anew from the RTL. It is commit ec2d596. Run 61,
 ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of that commit, rebuilt the
-level and gave SIGNOFF PASS at 800 MHz and at 900 MHz (29 checks passed and frozen, antenna, rebuilt and levels not applicable at each; the lock check was not applicable there, because the fresh clone stood outside the workspace that holds the locked limits, and it passed on the same limit files in run 60), with the record check
-against run 60's figures. The equivalence checker proved the final netlist equal to the
+level and gave SIGNOFF PASS at 800 MHz and at 900 MHz, 29 checks passed at each, the record
+check against run 60's figures among them. The lock check was not applicable in that clone,
+which stood outside the workspace that holds the locked limits, and it passed on the same
+limit files in run 60. The equivalence checker proved the final netlist equal to the
 RTL, and every one of the project's own scripts, view checks and bad-input cases passed
 but the spare report (see Open). The README's table gives the figures; against release
 1.3, setup at SS is +11.3 ps (+9.1), hold at FF +8.6 ps (+7.9), core_clk insertion at SS

@@ -21,8 +21,11 @@ The delivered layout is release 1.3.1's (`doc/release.rst`): release 1.3's funct
 six defects of the RTL mended and the clock report's skew taken with the OCV, laid out anew
 from the RTL. Release 1.3.1 is commit ec2d596. Run 61, `make signoff THREADS=6
 SIGNOFF_JOBS=10` on a fresh clone of it, rebuilt the level and gave **SIGNOFF PASS** at
-800 MHz (`signoff/gypsum_qm.toml`) and at 900 MHz (`signoff/gypsum_qm_900.toml`), 29 checks passed and frozen, antenna, rebuilt and levels not applicable at each; the lock check was not applicable there, because the fresh clone stood outside the workspace that holds the locked limits, and it passed on the same limit files in run 60,
-the record check against the figures that run 60 recorded included. The equivalence
+800 MHz (`signoff/gypsum_qm.toml`) and at 900 MHz (`signoff/gypsum_qm_900.toml`), 29
+checks passed at each, the record check against run 60's figures among them, with frozen,
+antenna, rebuilt and levels not applicable. The lock check was not applicable in that clone,
+which stood outside the workspace that holds the locked limits, and it passed on the same
+limit files in run 60. The equivalence
 checker proved the final netlist equal to the RTL, and every one of the project's own
 scripts, view checks and bad-input cases passed except the spare report, which
 `signoff/pending` lists with its cause (below). The target ended with an error after 78
