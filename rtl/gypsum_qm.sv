@@ -81,15 +81,31 @@ module gypsum_qm #(
 
   // Engine and token trackers
   logic [2:0]             id_avail;
+  logic [2:0][6:0]        offer;
+  logic [2:0]             fix_wait;
   logic [2:0]             take_valid;
   logic [12:0]            take_cell;
   logic [12:0]            take_next;
+  logic [12:0]            take_prev;
   logic [9:0]             take_queue;
   logic [13:0]            take_meta;
   logic [2:0]             cw_valid;
   logic [2:0][12:0]       cw_ptr;
   logic [2:0][31:0]       cw_word;
   logic [2:0]             cw_ready;
+  logic [2:0]             ul_valid;
+  logic [2:0][12:0]       ul_cell;
+  logic [2:0][12:0]       ul_next;
+  logic [2:0][12:0]       ul_prev;
+  logic [2:0][9:0]        ul_queue;
+  logic [2:0]             ul_ready;
+  logic [2:0]             ul_done;
+  logic [2:0]             fix_next_valid;
+  logic [6:0]             fix_next_id;
+  logic [12:0]            fix_next_value;
+  logic [2:0]             fix_prev_valid;
+  logic [6:0]             fix_prev_id;
+  logic [12:0]            fix_prev_value;
 
   // Ledger and token trackers
   logic [2:0]             bo_valid;
@@ -256,16 +272,32 @@ module gypsum_qm #(
     .dec_room           (dec_room),
     .ledger_sweep_done  (ledger_sweep_done),
     .id_avail           (id_avail),
+    .offer              (offer),
+    .fix_wait           (fix_wait),
     .link_up            (link_up),
     .take_valid         (take_valid),
     .take_cell          (take_cell),
     .take_next          (take_next),
+    .take_prev          (take_prev),
     .take_queue         (take_queue),
     .take_meta          (take_meta),
     .cw_valid           (cw_valid),
     .cw_ptr             (cw_ptr),
     .cw_word            (cw_word),
     .cw_ready           (cw_ready),
+    .ul_valid           (ul_valid),
+    .ul_cell            (ul_cell),
+    .ul_next            (ul_next),
+    .ul_prev            (ul_prev),
+    .ul_queue           (ul_queue),
+    .ul_ready           (ul_ready),
+    .ul_done            (ul_done),
+    .fix_next_valid     (fix_next_valid),
+    .fix_next_id        (fix_next_id),
+    .fix_next_value     (fix_next_value),
+    .fix_prev_valid     (fix_prev_valid),
+    .fix_prev_id        (fix_prev_id),
+    .fix_prev_value     (fix_prev_value),
     .die_id             (die_id),
     .inject_arm         (inject_arm),
     .inject_double      (inject_double),
@@ -362,9 +394,12 @@ module gypsum_qm #(
     .purge_req      (purge_req[0]),
     .purge_done     (purge_done[0]),
     .id_avail       (id_avail[0]),
+    .offer          (offer[0]),
+    .fix_wait       (fix_wait[0]),
     .take_valid     (take_valid[0]),
     .take_cell      (take_cell),
     .take_next      (take_next),
+    .take_prev      (take_prev),
     .take_queue     (take_queue),
     .take_meta      (take_meta),
     .admitted_count (admitted_count[0]),
@@ -386,6 +421,19 @@ module gypsum_qm #(
     .bo_queue       (bo_queue[0]),
     .bo_reject      (bo_reject[0]),
     .bo_ready       (bo_ready[0]),
+    .ul_valid       (ul_valid[0]),
+    .ul_cell        (ul_cell[0]),
+    .ul_next        (ul_next[0]),
+    .ul_prev        (ul_prev[0]),
+    .ul_queue       (ul_queue[0]),
+    .ul_ready       (ul_ready[0]),
+    .ul_done        (ul_done[0]),
+    .fix_next_valid (fix_next_valid[0]),
+    .fix_next_id    (fix_next_id),
+    .fix_next_value (fix_next_value),
+    .fix_prev_valid (fix_prev_valid[0]),
+    .fix_prev_id    (fix_prev_id),
+    .fix_prev_value (fix_prev_value),
     .proto_error    (token_proto_error[0])
   );
 
@@ -455,9 +503,12 @@ module gypsum_qm #(
     .purge_req      (purge_req[1]),
     .purge_done     (purge_done[1]),
     .id_avail       (id_avail[1]),
+    .offer          (offer[1]),
+    .fix_wait       (fix_wait[1]),
     .take_valid     (take_valid[1]),
     .take_cell      (take_cell),
     .take_next      (take_next),
+    .take_prev      (take_prev),
     .take_queue     (take_queue),
     .take_meta      (take_meta),
     .admitted_count (admitted_count[1]),
@@ -479,6 +530,19 @@ module gypsum_qm #(
     .bo_queue       (bo_queue[1]),
     .bo_reject      (bo_reject[1]),
     .bo_ready       (bo_ready[1]),
+    .ul_valid       (ul_valid[1]),
+    .ul_cell        (ul_cell[1]),
+    .ul_next        (ul_next[1]),
+    .ul_prev        (ul_prev[1]),
+    .ul_queue       (ul_queue[1]),
+    .ul_ready       (ul_ready[1]),
+    .ul_done        (ul_done[1]),
+    .fix_next_valid (fix_next_valid[1]),
+    .fix_next_id    (fix_next_id),
+    .fix_next_value (fix_next_value),
+    .fix_prev_valid (fix_prev_valid[1]),
+    .fix_prev_id    (fix_prev_id),
+    .fix_prev_value (fix_prev_value),
     .proto_error    (token_proto_error[1])
   );
 
@@ -548,9 +612,12 @@ module gypsum_qm #(
     .purge_req      (purge_req[2]),
     .purge_done     (purge_done[2]),
     .id_avail       (id_avail[2]),
+    .offer          (offer[2]),
+    .fix_wait       (fix_wait[2]),
     .take_valid     (take_valid[2]),
     .take_cell      (take_cell),
     .take_next      (take_next),
+    .take_prev      (take_prev),
     .take_queue     (take_queue),
     .take_meta      (take_meta),
     .admitted_count (admitted_count[2]),
@@ -572,6 +639,19 @@ module gypsum_qm #(
     .bo_queue       (bo_queue[2]),
     .bo_reject      (bo_reject[2]),
     .bo_ready       (bo_ready[2]),
+    .ul_valid       (ul_valid[2]),
+    .ul_cell        (ul_cell[2]),
+    .ul_next        (ul_next[2]),
+    .ul_prev        (ul_prev[2]),
+    .ul_queue       (ul_queue[2]),
+    .ul_ready       (ul_ready[2]),
+    .ul_done        (ul_done[2]),
+    .fix_next_valid (fix_next_valid[2]),
+    .fix_next_id    (fix_next_id),
+    .fix_next_value (fix_next_value),
+    .fix_prev_valid (fix_prev_valid[2]),
+    .fix_prev_id    (fix_prev_id),
+    .fix_prev_value (fix_prev_value),
     .proto_error    (token_proto_error[2])
   );
 

@@ -1,9 +1,8 @@
 // Each cycle the engine sends the oldest enqueue and the oldest dequeue to their slices
-// when those slices are free and differ. Enqueue answers leave at a fixed offset and stay
-// in order by themselves, while dequeue answers are put back in order by tag because a
-// SKIP walk makes one dequeue late. Dequeues issued before a walk's first SKIP read go on
-// during it, and later ones wait until it ends, so only the one dequeue that the walk pushed
-// out of its slot can be waiting to be reissued.
+// when those slices are free and differ, and one unlink of a rejected cell from a token
+// tracker to the slice of that cell. Answers leave at a fixed offset from issue, so they
+// stay in order by themselves. Where an unlink and new work wait for one slice they take
+// turns, so neither can hold the slice for long.
 module qm_engine (
   input  logic             clk,
   input  logic             rst,
@@ -41,10 +40,13 @@ module qm_engine (
   input  logic             ledger_sweep_done,
 
   input  logic [2:0]       id_avail,
+  input  logic [2:0][6:0]  offer,
+  input  logic [2:0]       fix_wait,
   input  logic [2:0]       link_up,
   output logic [2:0]       take_valid,
   output logic [12:0]      take_cell,
   output logic [12:0]      take_next,
+  output logic [12:0]      take_prev,
   output logic [9:0]       take_queue,
   output logic [13:0]      take_meta,
 
@@ -52,6 +54,20 @@ module qm_engine (
   input  logic [2:0][12:0] cw_ptr,
   input  logic [2:0][31:0] cw_word,
   output logic [2:0]       cw_ready,
+
+  input  logic [2:0]       ul_valid,
+  input  logic [2:0][12:0] ul_cell,
+  input  logic [2:0][12:0] ul_next,
+  input  logic [2:0][12:0] ul_prev,
+  input  logic [2:0][9:0]  ul_queue,
+  output logic [2:0]       ul_ready,
+  output logic [2:0]       ul_done,
+  output logic [2:0]       fix_next_valid,
+  output logic [6:0]       fix_next_id,
+  output logic [12:0]      fix_next_value,
+  output logic [2:0]       fix_prev_valid,
+  output logic [6:0]       fix_prev_id,
+  output logic [12:0]      fix_prev_value,
 
   input  logic [1:0]       die_id,
 
@@ -172,16 +188,19 @@ module qm_engine (
   end
 
   // Slice status
-  logic [3:0]       slice_op_ready, slice_deq_room, slice_enq_room, slice_killed, slice_walking;
+  logic [3:0]       slice_op_ready, slice_deq_room, slice_enq_room, slice_unlink_room;
   logic [3:0]       slice_pointers_ok;
-  logic [3:0]       slice_op_valid, slice_op_dequeue;
+  logic [3:0]       slice_op_valid, slice_op_dequeue, slice_op_unlink;
   logic [3:0][7:0]  slice_op_addr;
-  logic [3:0][1:0]  slice_op_tag;
   logic [3:0]       slice_append_admit;
-  logic [3:0][12:0] slice_append_cell, slice_append_next;
+  logic [3:0][12:0] slice_append_cell, slice_append_next, slice_append_prev;
   logic [3:0]       slice_answer_valid;
-  logic [3:0][1:0]  slice_answer_tag;
   logic [3:0][28:0] slice_answer_data;
+  logic [3:0]       slice_unlink_done;
+  logic [3:0][1:0]  slice_unlink_link;
+  logic [3:0]       slice_fix_next_valid, slice_fix_prev_valid;
+  logic [3:0][6:0]  slice_fix_next_id, slice_fix_prev_id;
+  logic [3:0][12:0] slice_fix_next_value, slice_fix_prev_value;
   logic [3:0]       slice_dec_valid, slice_dec_grant;
   logic [3:0][9:0]  slice_dec_queue;
   logic [3:0]       slice_free_room, slice_free_valid;
@@ -194,37 +213,68 @@ module qm_engine (
   logic [3:0]       slice_ecc_find_refill;
   logic [3:0][12:0] slice_ecc_find_pointer;
 
+  // Unlink candidate, the trackers in turn
+  // An unlink that waited while new work took its slice goes first at that slice the next
+  // time, and new work goes first after an unlink.
+  logic [1:0]  unlink_turn;
+  logic [3:0]  new_turn;
+  logic        unlink_want;
+  logic [1:0]  unlink_link;
+  logic [1:0]  unlink_slice;
+  logic [3:0]  unlink_claim;
+  logic        unlink_go;
+
+  always_comb begin
+    unlink_want = 1'b0;
+    unlink_link = 2'd0;
+    for (int offset = 2; offset >= 0; offset--) begin
+      automatic logic [2:0] sum = 3'(unlink_turn) + 3'(offset);
+      automatic logic [1:0] link = sum >= 3'd3 ? 2'(sum - 3'd3) : 2'(sum);
+      if (ul_valid[link] && slice_op_ready[ul_cell[link][1:0]] && slice_unlink_room[ul_cell[link][1:0]]) begin
+        unlink_want = 1'b1;
+        unlink_link = link;
+      end
+    end
+  end
+
+  assign unlink_slice = ul_cell[unlink_link][1:0];
+
+  always_comb begin
+    unlink_claim = '0;
+    unlink_claim[unlink_slice] = swept && unlink_want && !new_turn[unlink_slice];
+  end
+
   // Enqueue candidate
+  // A remote enqueue waits while its tracker has a fix for a token word to write, so that the
+  // fix finds a cycle without a take.
   logic [9:0] enq_target;
   logic [1:0] enq_slice;
   logic [7:0] enq_addr;
+  logic [1:0] enq_link_now;
+  logic       enq_remote_now;
+  logic       enq_fix_hold;
   logic       enq_want;
 
   assign enq_target = enq_head[9:0];
   assign enq_slice = enq_target[4:3];
   assign enq_addr = {enq_target[9:5], enq_target[2:0]};
-  assign enq_want = enq_head_valid && swept && slice_op_ready[enq_slice] && slice_enq_room[enq_slice];
+  assign enq_link_now = enq_target[9:8] - die_id - 2'd1;
+  assign enq_remote_now = enq_target[9:8] != die_id;
+  assign enq_fix_hold = enq_remote_now && enq_link_now != 2'd3 && fix_wait[enq_link_now];
+  assign enq_want = enq_head_valid && swept && slice_op_ready[enq_slice] && !unlink_claim[enq_slice]
+                    && slice_enq_room[enq_slice] && !enq_fix_hold;
 
   // Dequeue candidate
-  logic       retry_valid;
-  logic [9:0] retry_queue;
-  logic [1:0] retry_tag;
-  logic [1:0] next_tag;
-  logic [2:0] in_flight;
-  logic       deq_candidate;
   logic [9:0] deq_target;
-  logic [1:0] deq_tag;
   logic [1:0] deq_slice;
   logic [7:0] deq_addr;
   logic       deq_want;
 
-  assign deq_candidate = retry_valid || (deq_head_valid && slice_walking == 4'd0 && in_flight != 3'd4);
-  assign deq_target = retry_valid ? retry_queue : deq_head;
-  assign deq_tag = retry_valid ? retry_tag : next_tag;
+  assign deq_target = deq_head;
   assign deq_slice = deq_target[4:3];
   assign deq_addr = {deq_target[9:5], deq_target[2:0]};
-  assign deq_want = deq_candidate && swept && slice_op_ready[deq_slice] && slice_deq_room[deq_slice]
-                    && dec_room[deq_target[5:3]];
+  assign deq_want = deq_head_valid && swept && slice_op_ready[deq_slice] && !unlink_claim[deq_slice]
+                    && slice_deq_room[deq_slice] && dec_room[deq_target[5:3]];
 
   // Age order at one slice
   logic deq_older;
@@ -232,10 +282,37 @@ module qm_engine (
   logic conflict;
 
   assign conflict = enq_want && deq_want && enq_slice == deq_slice;
-  assign enq_go = enq_want && !(conflict && (retry_valid || deq_older));
-  assign deq_go = deq_want && !(conflict && !(retry_valid || deq_older));
+  assign enq_go = enq_want && !(conflict && deq_older);
+  assign deq_go = deq_want && !(conflict && !deq_older);
   assign enq_pop = enq_go;
-  assign deq_pop = deq_go && !retry_valid;
+  assign deq_pop = deq_go;
+
+  assign unlink_go = swept && unlink_want && !(enq_go && enq_slice == unlink_slice)
+                     && !(deq_go && deq_slice == unlink_slice);
+
+  always_comb begin
+    for (int link = 0; link < 3; link++) begin
+      ul_ready[link] = unlink_go && unlink_link == 2'(link);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unlink_turn <= 2'd0;
+      new_turn <= '0;
+    end else begin
+      if (unlink_go) begin
+        unlink_turn <= unlink_link == 2'd2 ? 2'd0 : unlink_link + 2'd1;
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (unlink_go && unlink_slice == 2'(slice)) begin
+          new_turn[slice] <= 1'b1;
+        end else if ((enq_go && enq_slice == 2'(slice)) || (deq_go && deq_slice == 2'(slice))) begin
+          new_turn[slice] <= 1'b0;
+        end
+      end
+    end
+  end
 
   logic enq_head_new, deq_head_new;
 
@@ -252,12 +329,16 @@ module qm_engine (
     end
   end
 
+  logic [7:0] unlink_addr;
+
+  assign unlink_addr = {ul_queue[unlink_link][9:5], ul_queue[unlink_link][2:0]};
+
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      slice_op_valid[slice] = (enq_go && enq_slice == 2'(slice)) || (deq_go && deq_slice == 2'(slice));
+      slice_op_unlink[slice] = unlink_go && unlink_slice == 2'(slice);
       slice_op_dequeue[slice] = deq_go && deq_slice == 2'(slice);
-      slice_op_addr[slice] = slice_op_dequeue[slice] ? deq_addr : enq_addr;
-      slice_op_tag[slice] = deq_tag;
+      slice_op_valid[slice] = (enq_go && enq_slice == 2'(slice)) || slice_op_dequeue[slice] || slice_op_unlink[slice];
+      slice_op_addr[slice] = slice_op_unlink[slice] ? unlink_addr : (slice_op_dequeue[slice] ? deq_addr : enq_addr);
     end
   end
 
@@ -331,6 +412,7 @@ module qm_engine (
   assign admit = enq2_valid && adm_admit;
   assign take_cell = slice_append_cell[enq2_slice];
   assign take_next = slice_append_next[enq2_slice];
+  assign take_prev = slice_append_prev[enq2_slice];
   assign take_queue = enq2_queue;
   assign take_meta = enq2_meta;
 
@@ -362,90 +444,48 @@ module qm_engine (
     bytes <= enq2_bytes;
   end
 
-  // Dequeue tags and the reissue register
-  logic       kill;
-  logic [9:0] last_deq_queue;
-  logic [1:0] last_deq_tag;
-
-  assign kill = slice_killed != 4'd0;
-
-  always_ff @(posedge clk) begin
-    if (deq_go) begin
-      last_deq_queue <= deq_target;
-      last_deq_tag <= deq_tag;
-    end
-    if (kill) begin
-      retry_queue <= last_deq_queue;
-      retry_tag <= last_deq_tag;
-    end
-  end
-
-  // Answers back in order
-  logic [3:0]       slot_valid;
-  logic [3:0][28:0] slot_data;
-  logic [1:0]       out_tag;
-  logic             out_valid;
-  logic [28:0]      out_data;
-  logic [3:0]       arriving;
-  logic [3:0][28:0] arriving_data;
-
-  always_comb begin
-    arriving = '0;
-    arriving_data = '0;
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int tag = 0; tag < 4; tag++) begin
-        if (slice_answer_valid[slice] && slice_answer_tag[slice] == 2'(tag)) begin
-          arriving[tag] = 1'b1;
-          arriving_data[tag] = slice_answer_data[slice];
-        end
-      end
-    end
-  end
-
-  assign out_valid = slot_valid[out_tag] || arriving[out_tag];
-
-  // The answer decision comes late, so both counts are ready for it.
-  logic [2:0] in_flight_same, in_flight_less;
-  logic [1:0] out_tag_next;
-
-  assign in_flight_same = in_flight + 3'(deq_pop);
-  assign in_flight_less = in_flight_same - 3'd1;
-  assign out_tag_next = out_tag + 2'd1;
-  assign out_data = slot_valid[out_tag] ? slot_data[out_tag] : arriving_data[out_tag];
-
+  // Answers, one slice at a time
   always_ff @(posedge clk) begin
     if (rst) begin
-      retry_valid <= 1'b0;
-      next_tag <= 2'd0;
-      in_flight <= 3'd0;
-      out_tag <= 2'd0;
-      slot_valid <= '0;
       deq_resp_valid <= 1'b0;
     end else begin
-      retry_valid <= kill || (retry_valid && !deq_go);
-      if (deq_pop) begin
-        next_tag <= next_tag + 2'd1;
-      end
-      in_flight <= out_valid ? in_flight_less : in_flight_same;
-      out_tag <= out_valid ? out_tag_next : out_tag;
-      for (int tag = 0; tag < 4; tag++) begin
-        if (out_valid && out_tag == 2'(tag)) begin
-          slot_valid[tag] <= 1'b0;
-        end else if (arriving[tag]) begin
-          slot_valid[tag] <= 1'b1;
-        end
-      end
-      deq_resp_valid <= out_valid;
+      deq_resp_valid <= slice_answer_valid != 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int tag = 0; tag < 4; tag++) begin
-      if (arriving[tag]) begin
-        slot_data[tag] <= arriving_data[tag];
+    deq_resp_data <= '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice_answer_valid[slice]) begin
+        deq_resp_data <= slice_answer_data[slice];
       end
     end
-    deq_resp_data <= out_data;
+  end
+
+  // Unlink reports back to their trackers
+  logic [6:0] append_id;
+
+  assign append_id = offer[enq2_link];
+
+  always_comb begin
+    ul_done = '0;
+    fix_next_valid = '0;
+    fix_prev_valid = '0;
+    fix_next_id = slice_fix_next_id[0];
+    fix_next_value = slice_fix_next_value[0];
+    fix_prev_id = slice_fix_prev_id[0];
+    fix_prev_value = slice_fix_prev_value[0];
+    for (int slice = 3; slice >= 0; slice--) begin
+      if (slice_unlink_done[slice]) begin
+        ul_done[slice_unlink_link[slice]] = 1'b1;
+        fix_next_valid[slice_unlink_link[slice]] = slice_fix_next_valid[slice];
+        fix_prev_valid[slice_unlink_link[slice]] = slice_fix_prev_valid[slice];
+        fix_next_id = slice_fix_next_id[slice];
+        fix_next_value = slice_fix_next_value[slice];
+        fix_prev_id = slice_fix_prev_id[slice];
+        fix_prev_value = slice_fix_prev_value[slice];
+      end
+    end
   end
 
   // Decrements, lowest slice first
@@ -605,21 +645,33 @@ module qm_engine (
     .op_ready          (slice_op_ready[0]),
     .deq_room          (slice_deq_room[0]),
     .enq_room          (slice_enq_room[0]),
+    .unlink_room       (slice_unlink_room[0]),
     .op_valid          (slice_op_valid[0]),
     .op_dequeue        (slice_op_dequeue[0]),
+    .op_unlink         (slice_op_unlink[0]),
     .op_addr           (slice_op_addr[0]),
-    .op_tag            (slice_op_tag[0]),
-    .op_killed         (slice_killed[0]),
-    .walking           (slice_walking[0]),
+    .op_cell           (ul_cell[unlink_link]),
+    .op_next           (ul_next[unlink_link]),
+    .op_prev           (ul_prev[unlink_link]),
+    .op_link           (unlink_link),
     .pointers_ok       (slice_pointers_ok[0]),
     .append_admit      (slice_append_admit[0]),
     .append_meta       (enq2_meta),
     .append_pending    (enq2_remote),
+    .append_id         (append_id),
     .append_cell       (slice_append_cell[0]),
     .append_next       (slice_append_next[0]),
+    .append_prev       (slice_append_prev[0]),
     .answer_valid      (slice_answer_valid[0]),
-    .answer_tag        (slice_answer_tag[0]),
     .answer_data       (slice_answer_data[0]),
+    .unlink_done       (slice_unlink_done[0]),
+    .unlink_link       (slice_unlink_link[0]),
+    .fix_next_valid    (slice_fix_next_valid[0]),
+    .fix_next_id       (slice_fix_next_id[0]),
+    .fix_next_value    (slice_fix_next_value[0]),
+    .fix_prev_valid    (slice_fix_prev_valid[0]),
+    .fix_prev_id       (slice_fix_prev_id[0]),
+    .fix_prev_value    (slice_fix_prev_value[0]),
     .dec_valid         (slice_dec_valid[0]),
     .dec_queue         (slice_dec_queue[0]),
     .dec_grant         (slice_dec_grant[0]),
@@ -649,21 +701,33 @@ module qm_engine (
     .op_ready          (slice_op_ready[1]),
     .deq_room          (slice_deq_room[1]),
     .enq_room          (slice_enq_room[1]),
+    .unlink_room       (slice_unlink_room[1]),
     .op_valid          (slice_op_valid[1]),
     .op_dequeue        (slice_op_dequeue[1]),
+    .op_unlink         (slice_op_unlink[1]),
     .op_addr           (slice_op_addr[1]),
-    .op_tag            (slice_op_tag[1]),
-    .op_killed         (slice_killed[1]),
-    .walking           (slice_walking[1]),
+    .op_cell           (ul_cell[unlink_link]),
+    .op_next           (ul_next[unlink_link]),
+    .op_prev           (ul_prev[unlink_link]),
+    .op_link           (unlink_link),
     .pointers_ok       (slice_pointers_ok[1]),
     .append_admit      (slice_append_admit[1]),
     .append_meta       (enq2_meta),
     .append_pending    (enq2_remote),
+    .append_id         (append_id),
     .append_cell       (slice_append_cell[1]),
     .append_next       (slice_append_next[1]),
+    .append_prev       (slice_append_prev[1]),
     .answer_valid      (slice_answer_valid[1]),
-    .answer_tag        (slice_answer_tag[1]),
     .answer_data       (slice_answer_data[1]),
+    .unlink_done       (slice_unlink_done[1]),
+    .unlink_link       (slice_unlink_link[1]),
+    .fix_next_valid    (slice_fix_next_valid[1]),
+    .fix_next_id       (slice_fix_next_id[1]),
+    .fix_next_value    (slice_fix_next_value[1]),
+    .fix_prev_valid    (slice_fix_prev_valid[1]),
+    .fix_prev_id       (slice_fix_prev_id[1]),
+    .fix_prev_value    (slice_fix_prev_value[1]),
     .dec_valid         (slice_dec_valid[1]),
     .dec_queue         (slice_dec_queue[1]),
     .dec_grant         (slice_dec_grant[1]),
@@ -693,21 +757,33 @@ module qm_engine (
     .op_ready          (slice_op_ready[2]),
     .deq_room          (slice_deq_room[2]),
     .enq_room          (slice_enq_room[2]),
+    .unlink_room       (slice_unlink_room[2]),
     .op_valid          (slice_op_valid[2]),
     .op_dequeue        (slice_op_dequeue[2]),
+    .op_unlink         (slice_op_unlink[2]),
     .op_addr           (slice_op_addr[2]),
-    .op_tag            (slice_op_tag[2]),
-    .op_killed         (slice_killed[2]),
-    .walking           (slice_walking[2]),
+    .op_cell           (ul_cell[unlink_link]),
+    .op_next           (ul_next[unlink_link]),
+    .op_prev           (ul_prev[unlink_link]),
+    .op_link           (unlink_link),
     .pointers_ok       (slice_pointers_ok[2]),
     .append_admit      (slice_append_admit[2]),
     .append_meta       (enq2_meta),
     .append_pending    (enq2_remote),
+    .append_id         (append_id),
     .append_cell       (slice_append_cell[2]),
     .append_next       (slice_append_next[2]),
+    .append_prev       (slice_append_prev[2]),
     .answer_valid      (slice_answer_valid[2]),
-    .answer_tag        (slice_answer_tag[2]),
     .answer_data       (slice_answer_data[2]),
+    .unlink_done       (slice_unlink_done[2]),
+    .unlink_link       (slice_unlink_link[2]),
+    .fix_next_valid    (slice_fix_next_valid[2]),
+    .fix_next_id       (slice_fix_next_id[2]),
+    .fix_next_value    (slice_fix_next_value[2]),
+    .fix_prev_valid    (slice_fix_prev_valid[2]),
+    .fix_prev_id       (slice_fix_prev_id[2]),
+    .fix_prev_value    (slice_fix_prev_value[2]),
     .dec_valid         (slice_dec_valid[2]),
     .dec_queue         (slice_dec_queue[2]),
     .dec_grant         (slice_dec_grant[2]),
@@ -737,21 +813,33 @@ module qm_engine (
     .op_ready          (slice_op_ready[3]),
     .deq_room          (slice_deq_room[3]),
     .enq_room          (slice_enq_room[3]),
+    .unlink_room       (slice_unlink_room[3]),
     .op_valid          (slice_op_valid[3]),
     .op_dequeue        (slice_op_dequeue[3]),
+    .op_unlink         (slice_op_unlink[3]),
     .op_addr           (slice_op_addr[3]),
-    .op_tag            (slice_op_tag[3]),
-    .op_killed         (slice_killed[3]),
-    .walking           (slice_walking[3]),
+    .op_cell           (ul_cell[unlink_link]),
+    .op_next           (ul_next[unlink_link]),
+    .op_prev           (ul_prev[unlink_link]),
+    .op_link           (unlink_link),
     .pointers_ok       (slice_pointers_ok[3]),
     .append_admit      (slice_append_admit[3]),
     .append_meta       (enq2_meta),
     .append_pending    (enq2_remote),
+    .append_id         (append_id),
     .append_cell       (slice_append_cell[3]),
     .append_next       (slice_append_next[3]),
+    .append_prev       (slice_append_prev[3]),
     .answer_valid      (slice_answer_valid[3]),
-    .answer_tag        (slice_answer_tag[3]),
     .answer_data       (slice_answer_data[3]),
+    .unlink_done       (slice_unlink_done[3]),
+    .unlink_link       (slice_unlink_link[3]),
+    .fix_next_valid    (slice_fix_next_valid[3]),
+    .fix_next_id       (slice_fix_next_id[3]),
+    .fix_next_value    (slice_fix_next_value[3]),
+    .fix_prev_valid    (slice_fix_prev_valid[3]),
+    .fix_prev_id       (slice_fix_prev_id[3]),
+    .fix_prev_value    (slice_fix_prev_value[3]),
     .dec_valid         (slice_dec_valid[3]),
     .dec_queue         (slice_dec_queue[3]),
     .dec_grant         (slice_dec_grant[3]),
@@ -772,12 +860,11 @@ module qm_engine (
     .ecc_find_pointer  (slice_ecc_find_pointer[3])
   );
 
-  // Issue rules the slices rely on
+  // Issue rules the slices and trackers rely on
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(kill && deq_go)) else $error("dequeue issued while one is pushed out");
-      assert (!(kill && retry_valid && !deq_go)) else $error("second dequeue pushed out");
-      assert (!(deq_pop && in_flight == 3'd4)) else $error("answer tags exhausted");
+      assert ($countones(slice_answer_valid) <= 1) else $error("two dequeue answers in one cycle");
+      assert ($countones(slice_unlink_done) <= 1) else $error("two unlink reports in one cycle");
     end
   end
 
