@@ -93,6 +93,9 @@ module gypsum_qm #(
   logic [2:0][12:0]       cw_ptr;
   logic [2:0][31:0]       cw_word;
   logic [2:0]             cw_ready;
+  logic [2:0]             token_settled;
+  logic                   die_moved;
+  logic [1:0]             die_id_seen;
   logic [2:0]             ul_valid;
   logic [2:0][12:0]       ul_cell;
   logic [2:0][12:0]       ul_next;
@@ -385,6 +388,23 @@ module gypsum_qm #(
     .pair_taken     (pair_taken)
   );
 
+  // A new die id moves remote queues from one link to another. No link leaves DOWN until
+  // every tracker has unlinked all its cells, so that no queue ever has cells in two
+  // trackers, whose fixes would go to the wrong token memory.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      die_moved <= 1'b0;
+      die_id_seen <= die_id;
+    end else begin
+      die_id_seen <= die_id;
+      if (die_id != die_id_seen) begin
+        die_moved <= 1'b1;
+      end else if (token_settled == 3'b111) begin
+        die_moved <= 1'b0;
+      end
+    end
+  end
+
   // Link 0: token tracker and adapter
   qm_token u_token0 (
     .clk            (core_clk),
@@ -393,6 +413,8 @@ module gypsum_qm #(
     .epoch          (link_epoch[0]),
     .purge_req      (purge_req[0]),
     .purge_done     (purge_done[0]),
+    .purge_hold     (die_moved),
+    .settled        (token_settled[0]),
     .id_avail       (id_avail[0]),
     .offer          (offer[0]),
     .fix_wait       (fix_wait[0]),
@@ -502,6 +524,8 @@ module gypsum_qm #(
     .epoch          (link_epoch[1]),
     .purge_req      (purge_req[1]),
     .purge_done     (purge_done[1]),
+    .purge_hold     (die_moved),
+    .settled        (token_settled[1]),
     .id_avail       (id_avail[1]),
     .offer          (offer[1]),
     .fix_wait       (fix_wait[1]),
@@ -611,6 +635,8 @@ module gypsum_qm #(
     .epoch          (link_epoch[2]),
     .purge_req      (purge_req[2]),
     .purge_done     (purge_done[2]),
+    .purge_hold     (die_moved),
+    .settled        (token_settled[2]),
     .id_avail       (id_avail[2]),
     .offer          (offer[2]),
     .fix_wait       (fix_wait[2]),

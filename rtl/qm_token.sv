@@ -12,6 +12,8 @@ module qm_token (
   input  logic             epoch,
   input  logic             purge_req,
   output logic             purge_done,
+  input  logic             purge_hold,
+  output logic             settled,
 
   output logic             id_avail,
   output logic [6:0]       offer,
@@ -234,18 +236,39 @@ module qm_token (
   // so that it never falls between an accept's token read and its confirm write, and results
   // then wait until its fixes are written. Every unlink and fix of one queue comes from this
   // tracker, one at a time, which keeps each PENDING cell's next and prev current.
-  logic [6:0] unlink_index;
-  logic       unlink_start;
-  logic [6:0] unlink_id;
-  logic       unlink_release;
+  // The rejected ids are served in rotation from the one after the last started, so that no
+  // rejected head waits behind a stream of lower ids. An unlink that has seen four results go
+  // ahead of it stops the result reads, so that it starts within a few cycles even while
+  // results keep coming.
+  logic [6:0]   unlink_index, unlink_index_above, unlink_index_any;
+  logic         unlink_found_above;
+  logic [6:0]   unlink_base;
+  logic [127:0] unlink_above;
+  logic         unlink_start;
+  logic [6:0]   unlink_id;
+  logic         unlink_release;
+  logic [2:0]   unlink_waited;
+  logic         unlink_due;
+
+  assign unlink_above = unlink_pending & ~((128'd1 << unlink_base) - 128'd1);
 
   qm_find_first #(
     .WIDTH (128)
-  ) u_unlink_id (
+  ) u_unlink_above (
+    .vector (unlink_above),
+    .found  (unlink_found_above),
+    .index  (unlink_index_above)
+  );
+
+  qm_find_first #(
+    .WIDTH (128)
+  ) u_unlink_any (
     .vector (unlink_pending),
     .found  (),
-    .index  (unlink_index)
+    .index  (unlink_index_any)
   );
+
+  assign unlink_index = unlink_found_above ? unlink_index_above : unlink_index_any;
 
   // Read stage
   logic       read_valid, read_cancel;
@@ -258,8 +281,9 @@ module qm_token (
   logic       read_commit;
 
   assign read_live = read_valid && !read_cancel;
-  assign unlink_start = unlink_state == UNLINK_IDLE && unlink_pending != '0 && result_count == 2'd0
-                        && !read_valid && !cw_valid && purge_state != PURGE_WALK;
+  assign unlink_due = unlink_state == UNLINK_IDLE && unlink_pending != '0
+                      && (result_count == 2'd0 || unlink_waited[2]);
+  assign unlink_start = unlink_due && !read_valid && !cw_valid && purge_state != PURGE_WALK;
 
   always_comb begin
     token_ren = 1'b0;
@@ -270,7 +294,7 @@ module qm_token (
     end else if (unlink_start) begin
       token_ren = 1'b1;
       token_raddr = unlink_index;
-    end else if (purge_state == PURGE_IDLE && unlink_state == UNLINK_IDLE) begin
+    end else if (purge_state == PURGE_IDLE && unlink_state == UNLINK_IDLE && !unlink_due) begin
       if (read_live) begin
         token_ren = result_count >= 2'd2;
         token_raddr = result_id[1];
@@ -403,6 +427,18 @@ module qm_token (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      unlink_base <= 7'd0;
+      unlink_waited <= 3'd0;
+    end else if (unlink_start) begin
+      unlink_base <= unlink_index + 7'd1;
+      unlink_waited <= 3'd0;
+    end else if (unlink_pending != '0 && result_pop && !unlink_waited[2]) begin
+      unlink_waited <= unlink_waited + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (unlink_start) begin
       unlink_id <= unlink_index;
     end
@@ -470,7 +506,8 @@ module qm_token (
           end
         end
         PURGE_DRAIN: begin
-          if (!cw_valid && !bo_valid && !read_valid && unlink_pending == '0 && unlink_state == UNLINK_IDLE) begin
+          if (!cw_valid && !bo_valid && !read_valid && unlink_pending == '0 && unlink_state == UNLINK_IDLE
+              && !purge_hold) begin
             purge_state <= PURGE_DONE;
           end
         end
@@ -484,6 +521,7 @@ module qm_token (
   end
 
   assign purge_done = purge_state == PURGE_DONE;
+  assign settled = outstanding_count == 8'd0 && unlink_state == UNLINK_IDLE;
 
   // Counts and offers
   logic [7:0]   outstanding_count_next;
