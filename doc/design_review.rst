@@ -25,8 +25,9 @@ First review
        cycle on one single-port slice in the full-rate pattern.
      - serious
      - Tails are pre-allocated placeholders, so an append writes one link word.
-       Remote cells are written PENDING at admission and VALID or SKIP at the
-       confirm. One pointer per non-empty queue is the cost.
+       Remote cells are written PENDING at admission and VALID at the confirm,
+       and a rejected cell is unlinked (S7). One pointer per non-empty queue is
+       the cost.
      - bench ``workload`` (enq_per_kcycle, deq_per_kcycle with local and remote
        traffic), ``exhaust`` (many non-empty queues), ownership invariant of the
        link model
@@ -67,7 +68,7 @@ First review
        answered a live pointer and a cell could be handed out twice.
      - serious
      - The answer is pointer, metadata, empty and error; a queue with an
-       uncorrectable word keeps an error bit.
+       uncorrectable word is kept in error.
      - bench ``empty`` (empty and PENDING queues), ``secded`` (single and double
        injection through the ring)
    * - R7
@@ -161,14 +162,13 @@ Second review
        falls inside its setup window.
      - sign-off crossings (reset scheme); bench ``reset`` runs
    * - S5
-     - A paused remote queue with a stale shadow collected SKIP cells from every
-       reject until the refresh, up to 3,280 in 8.2 us against 2,048 cells in a
-       slice.
+     - A paused remote queue with a stale shadow collected rejected cells from
+       every reject until the refresh, up to 3,280 in 8.2 us against 2,048 cells
+       in a slice.
      - serious
      - A reject also sets the owner's shadow of that queue to 0xFFFF, so later
        requests for the queue are refused until the owner's next report. At most
-       the tokens in flight at the first reject become SKIP. The SKIP cell itself
-       returns to the pool when a dequeue reaches it.
+       the tokens in flight at the first reject are then rejected.
      - bench ``reject`` (flood of requests to a queue whose owner rejects)
    * - S6
      - A dequeue could not write its head/tail word in the cycle after the read,
@@ -328,9 +328,13 @@ covering runs are named in the record of release 1.4 (``runs/eco_free_lost.rst``
 Rejected cells after a series of races
 --------------------------------------
 
-S5's fix bounds the SKIP cells of one admission race, but not of a series of
-them. This finding is open: the RTL still frees a rejected cell only when a
-dequeue walks it.
+S5's fix bounds the rejected cells of one admission race, but not of a series of
+them (S7). The fix is to unlink a rejected cell at its reject. Its first proposal
+gave up the head/tail word's parity to hold the queue's last cell, and it was
+reviewed in its turn. Rows F1 to F10 are that review's findings, each with the fix
+that the design now in the specification took for it (*Gypsum-QM specification*,
+Unlink, and Token tracker). The design keeps the parity and codes the empty and
+error states as words whose head equals their tail.
 
 .. list-table::
    :header-rows: 1
@@ -342,19 +346,93 @@ dequeue walks it.
      - fix
      - covered by
    * - S7
-     - Remote queue X of slice s keeps a confirmed head that is never dequeued.
-       In each of 18 rounds the owner reports depth 0 for X, 120 enqueues to X
-       are admitted and all 120 tokens are rejected. Every rejected cell stays in
-       X's list as SKIP, so after about 2,000 rejects the slice has no pointer
-       left and enqueues to an empty local queue of slice s are refused.
+     - Remote queue X of slice s kept a confirmed head that was never dequeued.
+       In each of 18 rounds the owner reported depth 0 for X, 120 enqueues to X
+       were admitted and all 120 tokens were rejected. Every rejected cell kept its
+       pointer in X's list, so after about 2,000 rejects the slice had no pointer
+       left and enqueues to an empty local queue of slice s were refused.
      - serious
-     - None in the RTL yet. Freeing the cell at its reject means taking it out of
-       the middle of its list, which needs the queue's last cell at every append.
-       The 256x34 head/tail word is 2 bits short of holding it, unless it gives
-       up its parity bit. A proposal on that basis (one unlink operation per
-       reject in the slice, the predecessor kept in the token word) was reviewed
-       and left seven serious faults open: the empty and error coding, a confirm
-       write overtaken by an unlink, result intake slowed to one reject in about
-       8 cycles (which breaks the refresh bound), pool room for unlink returns,
-       bad words met by an unlink read, and the token id in the PENDING word.
-     - listed miss ``+test=reject_release`` (``make bench-misses``)
+     - Resolved by the unlink. The head/tail word keeps the queue's last cell
+       beside its parity, the token word keeps the cell in front, and the
+       tracker takes each rejected cell out of its list, one at a time a link,
+       so its pointer returns to the pool when its unlink ends.
+     - bench ``reject_release`` and the unlink order cases of the ``reject`` and
+       ``linkdown`` runs (test names pending)
+   * - F1
+     - A one-cell queue whose cell had an odd row, emptied by a reject or a
+       dequeue, kept ``last`` in its word and decoded as a queue in error.
+     - serious
+     - One empty word (all zeros) and one error word (last 1, parity 1). Every
+       write that empties a queue writes the empty word, and so does the sweep.
+     - unlink order cases (test names pending)
+   * - F2
+     - A reject for a queue already in error ran the list rules on the error
+       word, which could clear the error and put the queue back in service.
+     - serious
+     - An unlink that reads an error word or a parity error writes the error
+       word back, returns the cell to the pool and reports no fixes.
+     - unlink order cases (test names pending)
+   * - F3
+     - An accept of W, waiting for a spare link-memory cycle, landed after the
+       unlink of Y behind it with next Y, so the freed Y rejoined the list.
+     - serious
+     - An unlink starts only when no confirm write is waiting, and no result's
+       token read falls between an unlink's start and its fixes.
+     - unlink order cases (test names pending)
+   * - F4
+     - With one reject handled in about 8 cycles, a burst of 128 rejects held the
+       receive FIFO for about 1,024 cycles, and the partner's depth and refresh
+       reports waited behind it, so the 8.2 us refresh bound failed.
+     - serious
+     - Results are taken one a cycle. A reject sets the id's unlink bit, and
+       unlinks run one at a time in the background, starting only when no result
+       waits, so results wait behind one unlink at most.
+     - unlink order cases (test names pending)
+   * - F5
+     - Unlinks did not wait for pool room. With two trackers unlinking and a
+       third confirming in one slice, the pool filled from 10 to 16 in about 50
+       cycles and then lost a pointer.
+     - serious
+     - Unlinks wait while the pool holds 10 or more, like new dequeues. The 6
+       places above were derived again with two returns for each unlink.
+     - unlink order cases (test names pending)
+   * - F6
+     - A stale W read put a healthy queue in error, a bad X left X's prev at the
+       freed Y, and X's verdict came after the table write.
+     - serious
+     - W's word is used only when Y is not the head, and X's only when, in
+       addition, X is not the tail. A bad used word writes the error word, and
+       the table is written at t+4, after both verdicts. Unused reads are not
+       counted.
+     - unlink order cases (test names pending)
+   * - F7
+     - Two remote admissions for one link in consecutive cycles. A registered
+       lowest free id gave both PENDING words the same id, and a combinational
+       id was a new path across the floorplan.
+     - serious
+     - The tracker registers its offer: the lowest free id that is not the offer
+       of the cycle before.
+     - unlink order cases (test names pending)
+   * - F8
+     - With a take in every cycle, a token fix never found a write cycle, and the
+       tracker stopped until its ids ran out.
+     - minor
+     - While a fix waits, the issue logic holds enqueues to that link's remote
+       queues, so a fix waits 3 cycles at most.
+     - unlink order cases (test names pending)
+   * - F9
+     - An uncontended enqueue answered 9 cycles after it was taken when an unlink
+       held its slice, and with three trackers on one slice a rejected cell took
+       longer than the proposed 8 cycles to return.
+     - minor
+     - The admission bound's condition includes "no unlink holds the slice". The
+       pool return is stated as one unlink at a time a link, about 10 cycles
+       each, with no fixed bound beyond that.
+     - unlink order cases (test names pending)
+   * - F10
+     - A transmit reset with 128 tokens a link, all in slice 0, held that slice
+       for about 1,536 cycles of unlinks, and the in-order request buffers
+       stopped every enqueue and dequeue.
+     - minor
+     - An unlink and a new operation waiting for one slice take turns.
+     - unlink order cases (test names pending)

@@ -235,7 +235,7 @@ A request is admitted when all of the following hold, and refused otherwise:
   depth is the sum of the four 16-bit fields of the queue's ledger entry (the local
   depth and the three shadows), the threshold is ``THRESH[class]``, or
   ``THRESH_DE[class]`` for a discard-eligible cell;
-* the queue's error bit is clear;
+* the queue is not in error;
 * the slice has a free pointer for the append: two when the queue is empty, one
   otherwise;
 * for a remote queue, the link to the owner is up and its token tracker has two
@@ -253,8 +253,10 @@ The answer comes at most 5 core_clk cycles after the request is taken (the cycle
 in which enq_valid and enq_ready are both high counts as cycle 0, the answer is
 registered out by the end of cycle 4) whenever the enqueue buffer is empty when the
 request arrives, no dequeue or other enqueue to the same slice was issued in the
-cycle before, and the slice's free pool holds at least four pointers. Under load an
-answer waits for its slice, without any bound beyond the order of taking. A slice
+cycle before, no unlink holds the slice (see Local and remote cells), the slice's
+free pool holds at least four pointers, and for a remote queue no token fix of its
+link is waiting (a fix holds that link's enqueues for 3 cycles at most). Under load
+an answer waits for its slice, without any bound beyond the order of taking. A slice
 whose pool a burst of appends has drained holds its next request while it refills
 the pool from its free list, so such a request waits and is not refused.
 
@@ -264,12 +266,30 @@ Local and remote cells
 A cell of a local queue is appended at once and can be dequeued from the next
 cycle on. A cell of a remote queue is appended as PENDING, and a token goes to the
 owner. A PENDING cell at the head makes the queue answer empty. When the owner
-confirms, the cell becomes VALID. When the owner rejects, the cell becomes SKIP,
-the local depth falls by one, and the shadow of the owner for that queue is set to
-0xFFFF, so that later requests for that queue are refused until the owner's next
-depth report (at most one refresh period, see Links). A dequeue that reaches a SKIP
-cell returns it to the slice's free pool and goes on to the next cell, without an
-answer of its own.
+confirms, the cell becomes VALID. When the owner rejects, the local depth falls by
+one, and the shadow of the owner for that queue is set to 0xFFFF, so that later
+requests for that queue are refused until the owner's next depth report (at most
+one refresh period, see Links).
+
+A rejected cell is then unlinked: it leaves its list, the cells around it keep
+their order, and its pointer returns to the slice's free pool when its unlink ends.
+Until then it stays PENDING where it is, so a dequeue that reaches it answers
+empty. A rejected cell is never answered. Each link unlinks one cell at a time, in
+about 10 cycles plus the wait for the slice, so a burst of rejects on one link
+returns its pointers one after another. An unlink holds its slice for 5 cycles,
+during which no enqueue or dequeue issues there, and unlinks and new requests take
+turns when both wait for a slice. A link that goes down unlinks all its outstanding
+cells in the same way, without setting the shadows, and stays down until the last
+one is done.
+
+An unlink reads the link words of the cells in front of and behind the rejected
+one. It uses the word in front when the rejected cell is not the head, and the word
+behind when, in addition, the cell behind is not the placeholder. A used word is
+checked and counted as a dequeue's head word is (see Dequeue), and a VALID word in
+front that does not point at the rejected cell is bad too. A bad used word puts
+the queue in error, and its cell is a find for ECC_ADDRESS. A word that is read
+and not used is not counted. A rejected cell of a queue that is already in error
+returns its pointer to the pool and changes nothing else.
 
 Dequeue
 -------
@@ -290,35 +310,26 @@ order taken.
      - empty: the queue has no cell, or its head cell is PENDING; pointer and
        metadata are 0
    * - 28
-     - error: the queue's error bit is set; pointer and metadata are 0
+     - error: the queue is in error; pointer and metadata are 0
 
 A VALID head cell is answered with its pointer and metadata, leaves the queue, and
 the queue's local depth falls by one. The cell stays owned by the scheduler until
 it is returned on deq_free. When the answered cell was the last one, the queue's
 placeholder returns to the free pool and the queue becomes empty.
 
-A double-bit error in the head's link word, or a queue tag that does not match the
-queue, sets the queue's error bit and increments ECC_UNCORRECTED. The answer is
-error, now and for every later dequeue of that queue, and later enqueues to it are
-refused. The error bit is cleared only by core reset. A single-bit error is
-corrected and increments ECC_CORRECTED. Both counters count every link-word read
-of the slice (dequeues, SKIP walk steps, free-list refills), so a PENDING head
-with a single-bit error counts once at each dequeue that reads it. A head/tail
-parity error is handled like a double-bit error of that queue.
+A bad head link word (a double-bit error, a queue tag that does not match the
+queue, or the state FREE or 3) puts the queue in error and increments
+ECC_UNCORRECTED. The answer is error, now and for every later dequeue of that
+queue, and later enqueues to it are refused. Only core reset takes a queue out of
+error. A single-bit error is corrected and increments ECC_CORRECTED. Both counters
+count every link word that a dequeue, a free-list refill or an unlink uses, so a
+PENDING head with a single-bit error counts once at each dequeue that reads it. A
+head/tail parity error is handled like a double-bit error of that queue.
 
-Dequeue answers have variable latency: 5 cycles after the request is taken when
-the dequeue buffer is empty and the slice is free, plus two cycles for every SKIP
-cell walked that has a cell behind it. For example, a queue whose only cell is a
-SKIP cell answers empty after 5 cycles, and one with two SKIP cells and nothing
-else after 7. A queue whose error bit is set answers error even when it is empty.
-
-A dequeue that walks SKIP cells reads the first of them two cycles after it is
-issued. Dequeues issued up to that cycle are handled during the walk, and their
-answers wait behind its answer. Later dequeues wait in the buffer until the walk
-ends. With the buffer empty a dequeue is issued in the cycle after it is taken, so
-the dequeues taken up to two cycles after the walking one are handled during its
-walk, and those taken from the third cycle on wait. Answers stay in the order
-taken.
+A dequeue is answered 5 cycles after the request is taken when the dequeue buffer
+is empty and the slice is free, that is, nothing was issued to it in the cycle
+before and no unlink holds it. The latency does not depend on the queue's cells.
+Under load a dequeue waits for its slice, and answers stay in the order taken.
 
 Free return
 ~~~~~~~~~~~
@@ -334,9 +345,14 @@ Where requests meet
   order the issue logic chooses; the dequeue sees the new cell only if the enqueue
   was issued first. The order between them is free; both are answered.
 * Two dequeues of the same queue are handled in order, one every two cycles.
-* An enqueue of a remote queue and the owner's confirm of an earlier cell of that
-  queue are independent: confirms may come in any order and each changes only its
-  own cell.
+* A dequeue and the unlink of a rejected cell of the same queue are handled in
+  either order. A dequeue handled first may answer a VALID cell in front of the
+  rejected one, and answers empty when the rejected cell is the head. A dequeue
+  handled after the unlink sees the list without the cell.
+* An enqueue of a remote queue and the owner's results for earlier cells of that
+  queue are independent. Results may come in any order, in one CONFIRM or in
+  several, and mix accepts and rejects. Each accepted cell is dequeued once, in
+  queue order.
 * An enqueue and a free return to the same slice meet in the pool when the pool has
   no pointer left. The returned pointer reaches the pool a cycle after it is taken,
   and the enqueue may be issued before or after that, so it is either admitted with a
@@ -404,7 +420,8 @@ is counted.
      - 0
      - from release 1.2: [12:0] cell pointer of the first link word found
        uncorrectable or with a wrong tag, [13] found by a free-list refill (1) or
-       a dequeue (0), [31] valid; other bits 0. Before release 1.2, unused
+       by a dequeue or an unlink (0), [31] valid; other bits 0. Before release
+       1.2, unused
    * - 0x0008 + k
      - LINK_ERRORS k
      - RO, W clears
@@ -450,11 +467,11 @@ First uncorrectable word
 
 ECC_ADDRESS (from release 1.2) keeps the cell of the first link word that
 ECC_UNCORRECTED counted since the register was last cleared, so that software can
-fence the cell off. A find is a link word read by a dequeue or a SKIP walk step
-with a double-bit error, a queue tag that does not match or the state FREE, or a
-link word read by a free-list refill with a double-bit error or a state other than
-FREE. The pointer is the cell's own ({row, slice}): the dequeued head or walked
-cell, or the free-list row that the refill read. A head/tail parity error counts
+fence the cell off. A find is a bad link word read by a dequeue or used by an
+unlink (see Dequeue, and Local and remote cells), or a link word read by a
+free-list refill with a double-bit error or a state other than FREE. The pointer is
+the cell's own ({row, slice}): the dequeued head, the unlink's cell in front or
+behind, or the free-list row that the refill read. A head/tail parity error counts
 in ECC_UNCORRECTED but is not a link word, and ECC_ADDRESS ignores it.
 
 The first find sets [31] and the register then holds until it is cleared. A write
@@ -467,8 +484,9 @@ of any value clears it, and core reset clears it. The other resets leave it alon
      - outcome
    * - finds in several slices in the same cycle
      - the lowest slice number is kept
-   * - a dequeue's find and a refill's find in one slice in the same cycle
-     - the dequeue's is kept ([13] = 0)
+   * - a dequeue's or an unlink's find and a refill's find in one slice in the
+       same cycle
+     - the dequeue's or the unlink's is kept ([13] = 0)
    * - a find and a clear in the same cycle
      - the clear acts first, so the find is kept and the register is valid
    * - a find while the register is valid

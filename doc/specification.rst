@@ -35,7 +35,7 @@ Structure
    * - u_token0..2
      - qm_token
      - the token tracker of link k: outstanding-token memory (qm_rf_128x64), token
-       id pool, confirm and reject handling, purge
+       id pool, confirm writes, unlinks of rejected cells, purge
    * - u_link0..2
      - qm_link
      - the link adapter of link k: link state and INIT exchange, credits, message
@@ -65,19 +65,20 @@ Memories
    * - link memory, one a slice
      - fakeram7_2048x39
      - [38:32] check bits, [31:19] next pointer, [18:5] metadata, [4:3] state
-       (0 FREE, 1 VALID, 2 PENDING, 3 SKIP), [2:0] queue tag
+       (0 FREE, 1 VALID, 2 PENDING, 3 unused), [2:0] queue tag. A PENDING word
+       holds its token id in [11:5] and 0 in [18:12] in place of the metadata
    * - head/tail table, one a slice
      - fakeram7_256x34
-     - [33:21] head, [20:8] tail (the placeholder), [7] empty, [6] error, [5:0] 0,
-       ... see Slice
+     - [33:23] head row, [22:12] tail row (the placeholder), [11:1] last row,
+       [0] parity
    * - ledger bank, eight
      - fakeregfile_128x64
      - [15:0] local depth, [31:16] shadow of link 0's partner, [47:32] link 1's,
        [63:48] link 2's
    * - outstanding tokens, one a link
      - fakeregfile_128x64
-     - [12:0] cell pointer, [25:13] next placeholder, [35:26] queue, [49:36]
-       metadata, [50] epoch, [63:51] 0
+     - [12:0] cell pointer, [25:13] next pointer, [35:26] queue, [49:36]
+       metadata, [50] epoch, [63:51] prev pointer
 
 The check bits are a (39,32) SEC-DED code over bits [31:0] of the link word, an
 extended Hamming code. The 32 data bits take, in order, the positions 3, 5, 6, 7,
@@ -85,9 +86,39 @@ extended Hamming code. The 32 data bits take, in order, the positions 3, 5, 6, 7
 Check bit i (bit 32 + i, i = 0 to 5) is the parity of the data bits whose position
 has bit i set, and check bit 6 (bit 38) is the parity of the 32 data and 6 check
 bits, so a word of all zeros has all-zero check bits. The queue tag of a cell of queue Q is ``Q[7:5] ^ Q[2:0] ^ {1'b0,
-Q[9:8]}``. The head/tail word keeps head in [33:21], tail in [20:8], empty in [7],
-error in [6], and even parity of [33:6] in [5]; bits [4:0] are 0. A head/tail
-parity error is handled as a double-bit error of the queue.
+Q[9:8]}``.
+
+State 3 is never written. A dequeue or an unlink that reads it treats the word as
+bad, like a FREE word.
+
+The head/tail word holds rows, not pointers, because a queue's head, tail and cells
+all lie in its own slice (the pointer is ``{row, slice}``). Bit 0 makes the parity
+of the whole word even. ``last`` is the queue's last cell, the one whose link word
+points at the placeholder. A non-empty queue never has head equal to tail, so a
+word with head equal to tail holds no list, and only two such words are written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - value
+     - meaning
+   * - empty word
+     - all zeros
+     - the queue is empty
+   * - error word
+     - head 0, tail 0, last 1, parity 1 (34'h3)
+     - the queue is in error until core reset
+
+A head/tail word with head equal to tail is read as the error word when bit 1 is
+set and as the empty word otherwise. A parity error puts the queue in error, as a
+double-bit error does. Every write that empties a queue writes the empty word, and
+so does the sweep after core reset. The empty test is an 11-bit compare of head
+and tail, which runs beside the parity tree on the admission path.
+
+The token word's next pointer and prev pointer are kept current while the cell is
+PENDING (see Token tracker). prev is the cell in front of this one, and prev equal
+to the cell itself means that there is none.
 
 Slice
 -----
@@ -98,37 +129,44 @@ the 2,048 cells whose ``ptr[1:0]`` is its number.
 Lists and placeholders
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A non-empty queue has a head and a tail. The tail is a placeholder: a cell owned by
-the queue whose link word is not yet written. The head is the first cell, or the
-placeholder itself when all of the queue's cells have been dequeued and a PENDING
-cell is not in front. An empty queue owns no pointer and has empty set in its
-head/tail word.
+A non-empty queue has a head, a last cell and a tail. The tail is a placeholder: a
+cell owned by the queue whose link word is not yet written. The head is the first
+cell and the last cell is the one whose next pointer is the placeholder. An empty
+queue owns no pointer, and its head/tail word is the empty word.
 
 Append of a cell to queue Q with old placeholder P and new placeholder N (taken
 from the pool):
 
 * Q empty: take two pointers, P and N. Write P's link word {next N, meta, state,
-  tag}. Head/tail becomes {head P, tail N, empty 0}.
+  tag}. Head/tail becomes {head P, tail N, last P}.
 * Q not empty: P is the tail. Write P's link word {next N, meta, state, tag}.
-  Head/tail becomes {head unchanged, tail N}.
+  Head/tail becomes {head unchanged, tail N, last P}.
 
 The state is VALID for a local queue and PENDING for a remote one. The answered
-pointer is P in both cases.
+pointer is P in both cases. A remote append writes the token id in place of the
+metadata, the id that its tracker offers in that cycle (see Token ids), and hands
+the tracker the old last cell as P's prev (P itself when Q was empty).
 
 Dequeue of queue Q with head H and tail T:
 
-* empty set, or H equals T: answer empty.
-* error set: answer error.
+* the error word or a parity error: answer error.
+* the empty word: answer empty.
 * Otherwise read H's link word and correct it. By state: PENDING answers empty and
   changes nothing. VALID answers H with its metadata and the head becomes next;
   when next equals T the queue has no more cells, so T returns to the pool and
-  empty is set. SKIP returns H to the pool, the head becomes next (with the same
-  rule for T), and the dequeue goes on with the new head two cycles later. FREE, a
-  tag mismatch or a double-bit error set the error bit and answer error.
+  the empty word is written. FREE, state 3, a tag mismatch or a double-bit error
+  write the error word and answer error.
+
+A dequeue reads one link word at most, so its latency is fixed (*Gypsum-QM
+interface*, Dequeue).
 
 The only writes to a link word are the append (VALID or PENDING), the confirm
-write (VALID or SKIP, from the token tracker, with the same next pointer and
-metadata), and the free-list spill (FREE with next the old free-list head).
+write (VALID, from the token tracker), the unlink's rewrite of a VALID cell in
+front of a rejected one, and the free-list spill (FREE with next the old
+free-list head). A PENDING cell's own link word can keep a stale next pointer
+after the cell behind it is unlinked. Nothing reads it as a list, because a
+dequeue stops at a PENDING cell and the confirm write takes next from the token
+word.
 
 Pipeline
 ~~~~~~~~
@@ -136,10 +174,10 @@ Pipeline
 An operation issued to a slice in cycle t (an append or a dequeue) reads the
 head/tail table with address presented in cycle t, so the word is in the macro's
 output in t+1. The table is written back in t+3, and the next operation issued to
-that slice on the same queue, which can come at t+2 at the earliest, takes head,
-tail, empty and error from the pending write-back register and not from the table
-(head/tail forwarding). A slice accepts an operation every second cycle at most, so
-table reads fall in the cycles of one parity and write-backs in the other.
+that slice on the same queue, which can come at t+2 at the earliest, takes the word
+from the pending write-back register and not from the table (head/tail
+forwarding). A slice accepts an operation every second cycle at most, so table
+reads fall in the cycles of one parity and write-backs in the other.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +196,97 @@ table reads fall in the cycles of one parity and write-backs in the other.
      - link word out, corrected and registered
    * - t+3
      - table write-back; answer registered
-     - table write-back; answer registered (or SKIP re-issue)
+     - table write-back; answer registered
 
-The link memory is thus used at t+2 by an append and at t+1 by a dequeue. The
-other cycles serve, in round-robin order with new appends, the confirm writes from
-the three token trackers, free-list spills and refills. The list loop (link word
-out at t+2, correction into the head register, address of the next read at t+3)
-sets the rate of one queue to one dequeue every second cycle.
+The link memory is thus used at t+2 by an append, at t+1 by a dequeue and from t+1
+to t+3 by an unlink. The other cycles serve, in round-robin order with new
+appends, the confirm writes from the three token trackers, free-list spills and
+refills. The list loop (link word out at t+2, correction into the head register,
+address of the next read at t+3) sets the rate of one queue to one dequeue every
+second cycle.
+
+Unlink
+~~~~~~
+
+A rejected remote cell Y is taken out of its list by an unlink, which its token
+tracker sends after the reject (see Token tracker, Unlinks). The unlink carries Y's
+token word fields: the cell Y, its next pointer X, its prev pointer W and its
+queue Q. Taking Y out gives W the next pointer X and X the prev pointer W. A VALID
+W gets it in its link word, a PENDING W or X gets it in its token word by a token
+fix, and a VALID X needs nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unlink of Y
+   * - t
+     - table read of Q
+   * - t+1
+     - table word (forwarded as usual); link memory read at W
+   * - t+2
+     - W's word out, corrected and registered; from the table word, whether Y
+       is the head and X the tail; link memory read at X unless Y is the head
+       or X is the tail
+   * - t+3
+     - link memory write at W {next X, W's metadata, VALID, tag} when Y is not
+       the head and W is a good VALID word whose next is Y; X's word out,
+       corrected and registered
+   * - t+4
+     - table write; Y (and the placeholder when the queue empties) to the pool;
+       report to the tracker
+
+No operation is issued to the slice from t+1 to t+4, so the next one issues at t+5
+at the earliest and reads the word written at t+4.
+
+W's word is used only when Y is not the head, and X's only when Y is not the head
+and X is not the tail. The W read is issued before the slice knows whether Y is the
+head, so it may read a row that has since left the queue. A word that is not used
+is ignored and not counted. A used word is bad when it has a double-bit error,
+state FREE or 3, a tag other than Q's, or when it is a VALID W whose next is not Y.
+The last rule also catches a wrong ``last`` or a stale prev. Used words are
+counted as a dequeue's head word is (*Gypsum-QM interface*, Local and remote
+cells), and a rewritten W is written back corrected.
+
+The table write at t+4, by case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - table write
+     - to the pool
+   * - Q in error before the unlink (error word or parity error)
+     - the error word
+     - Y
+   * - W or X used and bad
+     - the error word
+     - Y
+   * - Y is the head and X the tail
+     - the empty word
+     - Y and the placeholder
+   * - Y is the head and X is not the tail
+     - head X
+     - Y
+   * - Y is not the head
+     - ``last`` becomes W if it was Y
+     - Y
+
+The rows are checked in this order. In the first two cases the unlink reports no
+fixes. Otherwise the report carries up to two token fixes:
+
+- W-fix, when Y is not the head and W is a good PENDING word: W's id (from its
+  link word) and its new next X;
+- X-fix, when Y is not the head, X is not the tail and X is a good PENDING word:
+  X's id and its new prev W.
+
+Take a queue with VALID head A and PENDING cells B, C and D behind it, and
+placeholder T. The owner rejects C, so W is B and X is D. Both are PENDING, so no
+link word is written, B's token gets next D and D's token gets prev B. If B is
+then rejected, its token already names D, and W is A, which is VALID, so A's link
+word is rewritten with next D and D's token gets prev A. If D is rejected last, A
+is rewritten with next T, nothing is read at X (T is the tail) and ``last`` goes
+back to A.
 
 Free pool
 ~~~~~~~~~
@@ -177,15 +299,20 @@ than 8 pointers and the free list is not empty. Each refill brings one row and
 reads its link word for the next head of the list, so refills come every second
 cycle at most.
 
-Free returns from deq_free, SKIP cells and released placeholders enter the pool.
-When it holds 9 or more, the oldest is spilled to the free list in a spare cycle.
-deq_free and new dequeues wait while the pool holds 10, so the 6 places above
-take the pointers that dequeues under way still return. A spill at 10 goes ahead
-of confirm writes and refills. At 9, a confirm write that has already waited a
-cycle goes first, so that a long dequeue stream cannot hold off the confirms of
-its slice. For example, when a queue is dequeued every second cycle and the
-scheduler returns its cells at the same rate, each return is spilled before the
-pool reaches the stop, so the dequeues keep their rate.
+Free returns from deq_free, unlinked cells and released placeholders enter the
+pool. When it holds 9 or more, the oldest is spilled to the free list in a spare
+cycle. deq_free, new dequeues and unlinks wait while the pool holds 10 or more
+(``POOL_STOP``), and the 6 places above take the pointers that operations under
+way still return. A dequeue returns one row at most (the placeholder) and an
+unlink two at most (its cell and the placeholder). When an operation issues, at
+most one other is still under way in the slice, so from 10 the pool can gain 2 + 2
+rows from the two, the row that a refill holds and one free return already taken,
+which is 16. A spill at 10 goes ahead of confirm writes and refills. At 9, a
+confirm write that has already waited a cycle goes first, so that a long dequeue
+stream cannot hold off the confirms of its slice. For example, when a queue is
+dequeued every second cycle and the scheduler returns its cells at the same rate,
+each return is spilled before the pool reaches the stop, so the dequeues keep
+their rate.
 
 An append to an empty queue needs two pointers and any other append one
 (*Gypsum-QM interface*, Admission). The issue logic sends an enqueue to a slice
@@ -215,10 +342,21 @@ Issue
 The enqueue, dequeue and free-return buffers each hold two requests; ready is high
 when a buffer has a free entry, counting the request taken in the same cycle. In
 each cycle the issue logic may send the oldest enqueue and the oldest dequeue to
-their slices, each only if its slice issued nothing in the cycle before and the
-two go to different slices. When both want one slice, the one that waited longer
-goes first, the enqueue on a tie. A dequeue whose SKIP walk continues holds its
-slice as if newly issued. One free return a cycle goes to its slice's pool.
+their slices, each only if its slice is free and the two go to different slices.
+A slice is free when it issued nothing in the cycle before and no unlink holds it
+(t+1 to t+4 of the unlink). When both want one slice, the one that waited longer
+goes first, the enqueue on a tie. One free return a cycle goes to its slice's pool.
+
+Each token tracker offers one unlink at a time. The issue logic sends it to its
+cell's slice like a new operation, when the slice is free and its pool has room
+(see Free pool). Where an unlink and a new enqueue or dequeue wait for one slice,
+they take turns, and unlinks from different trackers take turns among themselves.
+A purge that sends hundreds of unlinks to one slice thus gets every second turn at
+most, and the in-order request buffers keep moving.
+
+While a token fix waits in tracker k (see Token tracker, Unlinks), the issue logic
+holds every enqueue to a remote queue of link k. Only the takes of enqueues
+already issued still reach the tracker, so a fix waits 3 cycles at most.
 
 An enqueue also needs its ledger bank: the ledger accepts one admission a cycle,
 always ahead of the bank's other sources.
@@ -235,10 +373,11 @@ count's dequeue and parity part, so the decoder's verdict is taken from the coun
 and the decoder is not repeated. The pointers are still in place one cycle later,
 the dequeue's in ``back_head`` (a bad word does not move the head) and the
 refill's in ``refill_hold_row`` (no refill starts in the cycle after a refill
-read), and both facts are asserted in the RTL. The engine passes on the lowest
-slice's find, with the dequeue's ahead of the refill's within a slice, and the
-register block takes it when ECC_ADDRESS is not valid or is being cleared in the
-same cycle.
+read), and both facts are asserted in the RTL. An unlink reports a bad word that
+it used in the dequeue's place, with the pointer of W or X. The engine passes on
+the lowest slice's find, with the dequeue's ahead of the refill's within a slice,
+and the register block takes it when ECC_ADDRESS is not valid or is being cleared
+in the same cycle.
 
 The logic above taps registers that the design already had and adds 23 flops (two
 a slice and 15 in the register block). Release 1.2 added it as an ECO on the routed
@@ -394,15 +533,18 @@ die answers their tokens.
 Token ids
 ~~~~~~~~~
 
-128 token ids, each free or outstanding. The tracker offers the lowest free id to
-the admission. Because two admissions can be decided before the first one's take
-reaches the tracker, id_avail is high only while two ids and two places in the
-token queue (16) are free. Both admissions still get an id, so up to 128 tokens
-can be outstanding on a link, and a request can be refused while one id is free.
-When an admission is decided for a remote queue of link k, the tracker marks the
-id outstanding, writes the token word ({cell P, next placeholder N, queue,
-metadata, epoch}) and queues the TOKEN for its link. TOKENs leave in admission
-order.
+128 token ids, each free or outstanding. The tracker keeps its offer in a
+register: the lowest id that is free and is not the offer of the cycle before. A
+take in cycle c writes the token word at the offer of cycle c, and the slice writes
+the same id into the cell's PENDING word, so the id comes from a flop and two
+admissions decided in consecutive cycles get different ids. Because two admissions
+can be decided before the first one's take reaches the tracker, id_avail is high
+only while two ids and two places in the token queue (16) are free. Both
+admissions still get an id, so up to 128 tokens can be outstanding on a link, and
+a request can be refused while one id is free. When an admission is decided for a
+remote queue of link k, the tracker marks the id outstanding, writes the token
+word ({cell P, next placeholder N, queue, metadata, epoch, prev}) and queues the
+TOKEN for its link. TOKENs leave in admission order.
 
 Results
 ~~~~~~~
@@ -410,18 +552,64 @@ Results
 A CONFIRM result from the link names a token id, accept or reject, and the epoch of
 the token. A result whose epoch differs from the link's current epoch, or whose id
 is not outstanding, is dropped and counted as a protocol error. Otherwise the
-tracker reads the token word and asks the slice of the cell for a confirm write:
-state VALID on accept, SKIP on reject, with the same next pointer, metadata and
-tag. On reject it also sends a back-out to the ledger. The id is then free.
-Results of one link are handled one a cycle, in arrival order.
+tracker reads the token word.
+
+On accept it asks the slice of the cell for a confirm write {next, metadata,
+VALID, tag}, all taken from the token word, and the id is then free. The write is
+blind, because the token word's next pointer is kept current.
+
+On reject it sends a back-out to the ledger and sets the id's unlink bit. No link
+word is written, and the id stays outstanding until the cell's unlink ends.
+
+Results of one link are handled one a cycle, in arrival order, except while an
+unlink runs.
+
+Unlinks
+~~~~~~~
+
+The tracker unlinks its rejected cells one at a time, lowest id with the unlink bit
+first. An unlink of cell Y starts only when no result is waiting or in its read
+stage, no confirm write is waiting and the purge walk is not running. The tracker
+reads Y's token word and offers the unlink {Y, next X, prev W, queue Q} to the
+issue logic, which sends it to Y's slice (see Issue). The slice runs it (see
+Slice, Unlink) and reports up to two token fixes. The tracker writes them into the
+token memory with the field's write mask, in cycles without a take, and Y's id is
+then free. With its slice free an unlink takes about 10 cycles from start to free
+id.
+
+Results go first, so the receive path never waits behind more than one unlink. A
+result that arrives after an unlink has started waits until it ends, at most about
+12 cycles plus the wait for the slice. A burst of rejects therefore holds ids
+longer but never stops the link's receive FIFO.
+
+No unlink starts while a confirm write waits. Otherwise the accept of the cell W in
+front of Y could land after Y's unlink, still carrying next Y, and put Y back into
+the list after it had returned to the pool. In the same way no result's token read
+falls between an unlink's start and its fixes, so an accept always sees the next
+pointer that the unlink has set.
+
+All cells of a remote queue come through one tracker, so every unlink and fix of a
+queue comes from one tracker, one at a time, and the token words stay current. A
+token's next pointer changes only when the cell behind it is unlinked (W-fix) or
+when a later append fills the placeholder it names, whose row becomes the new cell,
+so next still names it. prev is kept by X-fixes. It can go stale only when the cell
+in front is dequeued, and a dequeue cannot pass a PENDING cell, so the cell is then
+the head, which the unlink checks first.
 
 Purge
 ~~~~~
 
-When the link goes down every outstanding token is rejected locally: the tracker
-walks the ids, writes each outstanding cell SKIP and sends a back-out (without
-setting the owner's shadow). While the purge runs the link stays down and the
-tracker offers no token id. Then the epoch flips.
+When the link goes down every outstanding token is rejected locally. The tracker
+walks the 128 ids, and each outstanding id without its unlink bit gets a back-out
+(without setting the owner's shadow) and its unlink bit. The unlinks then run as
+above, and the purge ends when no unlink bit is left. While it runs the link stays
+down and the tracker offers no token id. Then the epoch flips. No take reaches the
+tracker while its link is down, so its fixes do not wait.
+
+With the slices free, the walk takes 128 cycles and each unlink about 10 after it
+(about 1,300 cycles for 128 unlinks), so a link with every id outstanding stays
+down for about 1,400 core cycles (1.8 us at 800 MHz). Turns with new work at a busy
+slice make it longer.
 
 Links
 -----
@@ -585,8 +773,8 @@ written into its id's entry. The CONFIRM builder collects pending results in id
 order from a rotating pointer, one a cycle and up to six a message, and sends the
 partner's epoch. A result is stored only when the link is still in the UP period in
 which its TOKEN arrived: the check carries the link's own epoch through the ledger, and
-a result with another epoch is not stored. A link stays down for at least the 128-cycle
-purge, far longer than a check takes, so an epoch two restarts old never meets a
+a result with another epoch is not stored. A link stays down for at least the purge's
+128-cycle walk, far longer than a check takes, so an epoch two restarts old never meets a
 result. A TOKEN for an id whose result is still pending
 is a protocol error, and the new check replaces the old. A result that has already
 been taken into the CONFIRM being built is no longer pending: it leaves with that
