@@ -436,3 +436,88 @@ error states as words whose head equals their tail.
      - minor
      - An unlink and a new operation waiting for one slice take turns.
      - unlink order cases (test names pending)
+
+The revised design was reviewed again by two readers, each on their own, who had no
+part in it. Rows U1 to U9 merge their findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - U1
+     - A rejected id stays outstanding until its unlink ends, and unlinks come one
+       at a time, about 10 cycles each. In the S7 case a round of 120 rejects holds
+       the link's ids for about 1,200 cycles, so a round that starts sooner has most
+       of its enqueues refused for want of an id, and so do the link's other
+       remote queues.
+     - serious
+     - None in the design. The slice can unlink one cell in 5 cycles at best while
+       it appends one every second cycle, so a reject stream of that rate leaves a
+       backlog whatever holds it. Holding the id bounds the backlog at 128 a link and
+       turns it into refused admissions on that link, which the interface states.
+       Freeing the id at the reject needs the backlog in a list of rows with no
+       bound, or a fall-back to the SKIP walk, which is the defect itself.
+     - bench ``reject_release`` paces its rounds by the ids' return (test names
+       pending)
+   * - U2
+     - An enqueue or dequeue that looks uncontended at the ports meets an unlink of
+       its slice, issued in its first cycle, and is answered in 10 cycles, not 5.
+     - serious
+     - The interface's condition for 5 cycles now names the rejected cells of the
+       slice that wait for their unlink or are being unlinked, which the partner
+       that rejected them can see. The model treats a slice as contended from such
+       a reject until its unlink can have ended.
+     - the model's contention window (test names pending)
+   * - U3
+     - A new die id moves a queue from one link to another. A link with few tokens
+       came up while another was still unlinking, a new cell of the queue went into
+       the other tracker, and its unlink wrote a fix into an unrelated token word.
+     - serious
+     - At a change of die id no purge ends until all three trackers hold no token
+       and run no unlink.
+     - none yet
+   * - U4
+     - The next unlink's token read in the cycle of the last fix's write would
+       read the old word.
+     - serious
+     - An unlink ends the cycle after its last fix is written, and an assertion
+       checks that no token read meets a fix write of the same id.
+     - the assertion, in every run
+   * - U5
+     - A token fix holds its link's enqueues for up to 3 cycles, so a remote
+       enqueue that meets every other condition answers in 6 cycles.
+     - minor
+     - The interface's condition for 5 cycles names a waiting token fix of the
+       link.
+     - none yet
+   * - U6
+     - A rejected head with accepted cells behind it blocks its queue until its
+       unlink, which lowest-id order and a stream of results could put off without
+       bound.
+     - minor
+     - Rejected ids are served in rotation, and an unlink starts after at most four
+       results have gone ahead of it.
+     - none yet
+   * - U7
+     - A second result for an id that waits for its unlink was taken as valid.
+     - minor
+     - A result for an id with its unlink bit set is a protocol error and is
+       dropped.
+     - none yet
+   * - U8
+     - The error word has head 0, so a dequeue's find would report row 0.
+     - minor
+     - None needed. The find takes the bad head's pointer from the decoded
+       write-back register, which keeps it, and not from the word.
+     - ECC_ADDRESS checks of the ``secded`` run
+   * - U9
+     - The purge figure of about 1,300 cycles was short. A transmit reset with 128
+       tokens a link, all of slice 0, takes 2,000 to 2,800 cycles after the walk.
+     - minor
+     - The specification gives the figure. No stated bound depends on it.
+     - none

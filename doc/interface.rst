@@ -253,8 +253,9 @@ The answer comes at most 5 core_clk cycles after the request is taken (the cycle
 in which enq_valid and enq_ready are both high counts as cycle 0, the answer is
 registered out by the end of cycle 4) whenever the enqueue buffer is empty when the
 request arrives, no dequeue or other enqueue to the same slice was issued in the
-cycle before, no unlink holds the slice (see Local and remote cells), the slice's
-free pool holds at least four pointers, and for a remote queue no token fix of its
+cycle before, no rejected cell of the slice is waiting for its unlink or being
+unlinked (see Local and remote cells), the slice's free pool holds at least four
+pointers, and for a remote queue no token fix of its
 link is waiting (a fix holds that link's enqueues for 3 cycles at most). Under load
 an answer waits for its slice, without any bound beyond the order of taking. A slice
 whose pool a burst of appends has drained holds its next request while it refills
@@ -276,11 +277,16 @@ their order, and its pointer returns to the slice's free pool when its unlink en
 Until then it stays PENDING where it is, so a dequeue that reaches it answers
 empty. A rejected cell is never answered. Each link unlinks one cell at a time, in
 about 10 cycles plus the wait for the slice, so a burst of rejects on one link
-returns its pointers one after another. An unlink holds its slice for 5 cycles,
+returns its pointers one after another, and the unlink of a reject ends after
+those queued ahead of it on its link. An unlink holds its slice for 5 cycles,
 during which no enqueue or dequeue issues there, and unlinks and new requests take
-turns when both wait for a slice. A link that goes down unlinks all its outstanding
+turns when both wait for a slice. The rejected cell's token id stays taken until
+its unlink ends, so a burst of rejects on one link holds that link's ids for about
+10 cycles a reject, and its remote enqueues are refused for want of an id meanwhile
+(see Admission). A link that goes down unlinks all its outstanding
 cells in the same way, without setting the shadows, and stays down until the last
-one is done.
+one is done. After a change of die id no link comes up until every link's cells
+are unlinked.
 
 An unlink reads the link words of the cells in front of and behind the rejected
 one. It uses the word in front when the rejected cell is not the head, and the word
@@ -328,7 +334,8 @@ head/tail parity error is handled like a double-bit error of that queue.
 
 A dequeue is answered 5 cycles after the request is taken when the dequeue buffer
 is empty and the slice is free, that is, nothing was issued to it in the cycle
-before and no unlink holds it. The latency does not depend on the queue's cells.
+before and no rejected cell of the slice is waiting for its unlink or being
+unlinked. The latency does not depend on the queue's cells.
 Under load a dequeue waits for its slice, and answers stay in the order taken.
 
 Free return

@@ -567,9 +567,12 @@ unlink runs.
 Unlinks
 ~~~~~~~
 
-The tracker unlinks its rejected cells one at a time, lowest id with the unlink bit
-first. An unlink of cell Y starts only when no result is waiting or in its read
-stage, no confirm write is waiting and the purge walk is not running. The tracker
+The tracker unlinks its rejected cells one at a time. It takes the ids with the unlink
+bit in rotation, from the one after the id it started last, so that a rejected head
+never waits behind a stream of lower ids. An unlink of cell Y starts when no result is
+waiting, or when four results have gone ahead of it since the last unlink started (the
+tracker then stops reading results until it starts). It also needs the read stage
+empty, no confirm write waiting and the purge walk not running. The tracker
 reads Y's token word and offers the unlink {Y, next X, prev W, queue Q} to the
 issue logic, which sends it to Y's slice (see Issue). The slice runs it (see
 Slice, Unlink) and reports up to two token fixes. The tracker writes them into the
@@ -579,8 +582,16 @@ id.
 
 Results go first, so the receive path never waits behind more than one unlink. A
 result that arrives after an unlink has started waits until it ends, at most about
-12 cycles plus the wait for the slice. A burst of rejects therefore holds ids
-longer but never stops the link's receive FIFO.
+12 cycles plus the wait for the slice (up to about 26 cycles with unlinks of all
+three trackers at one slice). The receive FIFO absorbs that wait.
+
+A rejected id stays outstanding until its unlink ends, and the slice takes at most one
+unlink every 5 cycles. A burst of rejects therefore holds the link's ids for about 10
+cycles a reject: 120 rejects of one queue hold up to about 1,200 cycles, and the
+link's remote admissions are refused for want of an id while fewer than two are free.
+That is the design's backpressure. Freeing the id at the reject would only move the
+backlog into a list of rows that has no bound, because a slice that appends a cell
+every second cycle cannot also unlink one in every 5.
 
 No unlink starts while a confirm write waits. Otherwise the accept of the cell W in
 front of Y could land after Y's unlink, still carrying next Y, and put Y back into
@@ -608,8 +619,15 @@ tracker while its link is down, so its fixes do not wait.
 
 With the slices free, the walk takes 128 cycles and each unlink about 10 after it
 (about 1,300 cycles for 128 unlinks), so a link with every id outstanding stays
-down for about 1,400 core cycles (1.8 us at 800 MHz). Turns with new work at a busy
-slice make it longer.
+down for about 1,400 core cycles (1.8 us at 800 MHz). Unlinks of several trackers at
+one slice, and turns with new work there, make it longer: a transmit reset with 128
+tokens on each link, all of slice 0, takes 384 unlinks of at least 5 cycles each
+and about 7 when new work takes turns, so about 2,000 to 2,800 cycles after the walk.
+
+A new die id moves remote queues from one link to another, so a queue could have
+old cells in one tracker and new ones in another, and an unlink's fix would then go
+to the wrong token memory. Every link goes down at the change, and no purge ends
+until all three trackers hold no token and run no unlink.
 
 Links
 -----

@@ -565,6 +565,8 @@ module qm_token (
       assert (!(take_valid && queue_kept == 5'(TOKEN_QUEUE_DEPTH))) else $error("token queue overflow");
       assert (!(tok_pop == 2'b10)) else $error("second token sent without the first");
       assert (!(ul_done && unlink_state != UNLINK_RUN)) else $error("unlink report without an unlink");
+      assert (!(token_ren && (fix_write_next || fix_write_prev) && token_raddr == token_waddr))
+        else $error("token read of a word that a fix writes in the same cycle");
       assert (!(ul_done && fix_next_valid && !outstanding[fix_next_id])) else $error("fix of a free token id");
       assert (!(ul_done && fix_prev_valid && !outstanding[fix_prev_id])) else $error("fix of a free token id");
     end
