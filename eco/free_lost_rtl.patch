@@ -4,7 +4,7 @@ Applied with patch -p1 to a copy of the released RTL.
 diff -ruN a/rtl/gypsum_qm.sv b/rtl/gypsum_qm.sv
 --- a/rtl/gypsum_qm.sv
 +++ b/rtl/gypsum_qm.sv
-@@ -167,6 +167,7 @@
+@@ -186,6 +186,7 @@
    logic                   ecc_find;
    logic                   ecc_find_refill;
    logic [12:0]            ecc_find_pointer;
@@ -12,7 +12,7 @@ diff -ruN a/rtl/gypsum_qm.sv b/rtl/gypsum_qm.sv
    logic                   seq_error;
    logic                   admit_bytes_valid;
    logic                   refuse_bytes_valid;
-@@ -277,6 +278,7 @@
+@@ -312,6 +313,7 @@
      .ecc_find           (ecc_find),
      .ecc_find_refill    (ecc_find_refill),
      .ecc_find_pointer   (ecc_find_pointer),
@@ -20,7 +20,7 @@ diff -ruN a/rtl/gypsum_qm.sv b/rtl/gypsum_qm.sv
      .seq_error          (seq_error),
      .admit_bytes_valid  (admit_bytes_valid),
      .refuse_bytes_valid (refuse_bytes_valid),
-@@ -662,6 +664,7 @@
+@@ -768,6 +770,7 @@
      .ecc_find           (ecc_find),
      .ecc_find_refill    (ecc_find_refill),
      .ecc_find_pointer   (ecc_find_pointer),
@@ -31,7 +31,7 @@ diff -ruN a/rtl/gypsum_qm.sv b/rtl/gypsum_qm.sv
 diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
 --- a/rtl/qm_engine.sv
 +++ b/rtl/qm_engine.sv
-@@ -66,6 +66,7 @@
+@@ -82,6 +82,7 @@
    output logic             ecc_find,
    output logic             ecc_find_refill,
    output logic [12:0]      ecc_find_pointer,
@@ -39,16 +39,16 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    output logic             seq_error,
  
    output logic             admit_bytes_valid,
-@@ -193,6 +194,8 @@
+@@ -212,6 +213,8 @@
    logic [3:0]       slice_ecc_find;
    logic [3:0]       slice_ecc_find_refill;
    logic [3:0][12:0] slice_ecc_find_pointer;
 +  logic [3:0][10:0] slice_drop_rows;
 +  logic [3:0]       slice_drop_valid;
  
-   // Enqueue candidate
-   logic [9:0] enq_target;
-@@ -586,6 +589,88 @@
+   // Unlink candidate, the trackers in turn
+   // An unlink that waited while new work took its slice goes first at that slice the next
+@@ -626,6 +629,88 @@
      end
    end
  
@@ -137,7 +137,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    // Lowest slice first, whatever finds meet
    for (genvar slice = 0; slice < 4; slice++) begin : g_find_order
      assert property (@(posedge clk) disable iff (rst)
-@@ -637,7 +722,9 @@
+@@ -689,7 +774,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[0]),
      .ecc_find          (slice_ecc_find[0]),
      .ecc_find_refill   (slice_ecc_find_refill[0]),
@@ -148,7 +148,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    );
  
    qm_slice #(.SLICE(2'd1)) u_slice1 (
-@@ -681,7 +768,9 @@
+@@ -745,7 +832,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[1]),
      .ecc_find          (slice_ecc_find[1]),
      .ecc_find_refill   (slice_ecc_find_refill[1]),
@@ -159,7 +159,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    );
  
    qm_slice #(.SLICE(2'd2)) u_slice2 (
-@@ -725,7 +814,9 @@
+@@ -801,7 +890,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[2]),
      .ecc_find          (slice_ecc_find[2]),
      .ecc_find_refill   (slice_ecc_find_refill[2]),
@@ -170,7 +170,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
    );
  
    qm_slice #(.SLICE(2'd3)) u_slice3 (
-@@ -769,7 +860,9 @@
+@@ -857,7 +948,9 @@
      .ecc_uncorrected   (slice_ecc_uncorrected[3]),
      .ecc_find          (slice_ecc_find[3]),
      .ecc_find_refill   (slice_ecc_find_refill[3]),
@@ -180,7 +180,7 @@ diff -ruN a/rtl/qm_engine.sv b/rtl/qm_engine.sv
 +    .drop_valid        (slice_drop_valid[3])
    );
  
-   // Issue rules the slices rely on
+   // Issue rules the slices and trackers rely on
 diff -ruN a/rtl/qm_prefix_adder.sv b/rtl/qm_prefix_adder.sv
 --- a/rtl/qm_prefix_adder.sv
 +++ b/rtl/qm_prefix_adder.sv
@@ -380,7 +380,7 @@ diff -ruN a/rtl/qm_ring_registers.sv b/rtl/qm_ring_registers.sv
 diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
 --- a/rtl/qm_slice.sv
 +++ b/rtl/qm_slice.sv
-@@ -56,7 +56,9 @@
+@@ -69,7 +69,9 @@
    output logic [1:0]           ecc_uncorrected,
    output logic                 ecc_find,
    output logic                 ecc_find_refill,
@@ -391,17 +391,17 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
  );
  
    import qm_pkg::*;
-@@ -250,7 +252,8 @@
+@@ -305,7 +307,8 @@
    // Free pool
    logic [10:0] first_row, second_row, oldest_row;
    logic [4:0]  pool_count;
 -  logic        pool_take, spill_go;
 +  logic        pool_take;
 +  (* keep *) logic spill_go;
-   logic        push_first_valid, push_second_valid;
+   logic        release_tail, release_cell, release_both;
+   logic        push_first_valid;
    logic [10:0] push_first_row;
-   logic        release_head, release_tail;
-@@ -344,6 +347,7 @@
+@@ -404,6 +407,7 @@
    logic        refill_inflight;
    logic        refill_want, refill_go;
    logic        refill_bad;
@@ -409,7 +409,7 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
  
    assign refill_want = pool_count < POOL_REFILL && !free_empty && !refill_inflight && !refill_hold_valid;
    assign refill_bad = refill_inflight && (read_double || read_data[4:3] != STATE_FREE);
-@@ -590,9 +594,59 @@
+@@ -717,9 +721,59 @@
    end
  
    // Free list and refill
@@ -470,9 +470,9 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
        free_empty <= 1'b1;
        refill_inflight <= 1'b0;
        refill_hold_valid <= 1'b0;
-@@ -600,13 +654,10 @@
+@@ -727,13 +781,10 @@
        refill_inflight <= refill_go;
-       refill_hold_valid <= refill_go || (refill_hold_valid && (release_head || release_tail));
+       refill_hold_valid <= refill_go || (refill_hold_valid && (release_tail || release_cell));
        if (refill_bad) begin
 -        free_count <= 12'd0;
          free_empty <= 1'b1;
@@ -484,17 +484,17 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
          free_empty <= free_count == 12'd1;
        end
      end
-@@ -670,6 +721,26 @@
+@@ -817,6 +868,26 @@
      else $error("a refill's find took the place of a dequeue's");
  
-   assign ecc_find = find_dequeue || ecc_uncorrected != {1'b0, find_counted};
+   assign ecc_find = find_dequeue || ecc_uncorrected != find_counted;
 +
 +  // Cells dropped by a bad refill word (from release 1.4)
-+  // The counting pulse less the dequeue's part is refill_bad one cycle later, so no flop is added. The rows
-+  // behind the bad word are free_count in the refill-read cycle, still held in this one; the bad row itself
-+  // goes back to the pool through refill_hold_row. The refill grant took one row, so at most 2,047 are lost.
-+  // The engine counts drop_rows in the cycles where drop_valid is high.
-+  assign refill_lost = ecc_uncorrected != {1'b0, find_counted};
++  // The counting pulse less the dequeue's and unlink's part is refill_bad one cycle later, so no flop is
++  // added. The rows behind the bad word are free_count in the refill-read cycle, still held in this one; the
++  // bad row itself goes back to the pool through refill_hold_row. The refill grant took one row, so at most
++  // 2,047 are lost. The engine counts drop_rows in the cycles where drop_valid is high.
++  assign refill_lost = ecc_uncorrected != find_counted;
 +  assign drop_rows = free_count[10:0];
 +  assign drop_valid = refill_lost;
 +
@@ -509,5 +509,5 @@ diff -ruN a/rtl/qm_slice.sv b/rtl/qm_slice.sv
 +  assert property (@(posedge clk) disable iff (rst) refill_lost |=> free_count == 12'($past(spill_go)))
 +    else $error("the free list after a bad word did not restart at the spill");
    assign ecc_find_refill = !find_dequeue;
-   assign ecc_find_pointer = find_dequeue ? {back_head[12:2], SLICE} : {refill_hold_row, SLICE};
- 
+   assign ecc_find_pointer = !find_dequeue ? {refill_hold_row, SLICE}
+                             : (find_unlink ? unlink_find_pointer : {back_head[12:2], SLICE});
