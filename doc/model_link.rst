@@ -148,5 +148,5 @@ Cases for the testbench
        FIFO overflow and no protocol error after UP
    * - old CONFIRM after two restarts
      - a TOKEN outstanding, two link resets before its CONFIRM returns
-     - the CONFIRM is dropped, the cell is SKIP from the purge, and the depth is
+     - the CONFIRM is dropped, the purge has unlinked the cell, and the depth is
        backed out once

@@ -1037,10 +1037,33 @@ Engine and token trackers
    * - id_avail[k]
      - tracker k
      - two token ids are free, the token queue has two free places and no purge runs
-   * - take_valid[k], take_cell[12:0], take_next[12:0], take_queue[9:0],
-       take_meta[13:0]
+   * - offer[k][6:0]
+     - tracker k
+     - the id that a take in this cycle gets; the engine writes it into the
+       PENDING word
+   * - fix_wait[k]
+     - tracker k
+     - a token fix waits for a cycle without a take; the engine holds link k's
+       remote enqueues at issue
+   * - take_valid[k], take_cell[12:0], take_next[12:0], take_prev[12:0],
+       take_queue[9:0], take_meta[13:0]
      - engine, cycle t+2
      - a remote admission for link k
+   * - ul_valid[k], ul_cell[12:0], ul_next[12:0], ul_prev[12:0], ul_queue[9:0]
+     - tracker k
+     - an unlink, held until ul_ready
+   * - ul_ready[k]
+     - engine, comb
+     - the unlink issues to its slice in this cycle
+   * - ul_done[k], fix_next_valid[k], fix_next_id[6:0], fix_next_value[12:0],
+       fix_prev_valid[k], fix_prev_id[6:0], fix_prev_value[12:0]
+     - slice, through the engine
+     - the unlink's report, 5 cycles after its issue, with up to two fixes; one
+       slice reports in a cycle
+   * - purge_hold; settled[k]
+     - top; tracker k
+     - after a new die id no purge ends until every tracker has settled (no token
+       and no unlink)
    * - cw_valid[k], cw_ptr[12:0], cw_word[31:0]
      - tracker k
      - a confirm write: the data bits of the link word (check bits are added by
