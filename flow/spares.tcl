@@ -345,11 +345,9 @@ proc insert_spares {report_file} {
     if {[spare_dense_unit [$inst getName]]} {
       lappend dense_registers [list $x $y]
     }
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      set port [clock_port [$inst findITerm CLK]]
-      if {[dict exists $::spare_domain_flops $port]} {
-        dict lappend domain_registers $port [list $x $y [expr {[$inst getGroup] ne "NULL"}]]
-      }
+    set port [clock_port [$inst findITerm CLK]]
+    if {[dict exists $::spare_domain_flops $port]} {
+      dict lappend domain_registers $port [list $x $y [expr {[$inst getGroup] ne "NULL"}]]
     }
   }
 
@@ -472,7 +470,7 @@ proc insert_spares {report_file} {
   set flop [list SDFH]
   dict for {port limit} $::spare_domain_flops {
     if {![dict exists $domain_registers $port]} {
-      error "spares: $port clocks no scan flop"
+      error "spares: $port clocks no flop"
     }
     set all {}
     set free {}
