@@ -387,7 +387,8 @@ module gypsum_qm_tb;
       if (enq_ready === 1'b1 && core_live) begin
         er = enq_current;
         er.t_take = cycle + 1;
-        er.uncontended = model.enq_pending.size() == 0 && !slice_busy(queue_slice(er.queue), er.t_take);
+        er.uncontended = model.enq_pending.size() == 0 && !slice_busy(queue_slice(er.queue), er.t_take) &&
+                         !model.unlink_near(queue_slice(er.queue), er.t_take);
         model.enq_taken(er);
         last_enq_take = er.t_take;
         enq_have = 0;
@@ -411,7 +412,8 @@ module gypsum_qm_tb;
         dr.t_take = cycle + 1;
         dr.uncontended = model.deq_pending.size() == 0 && !enq_slice_busy(queue_slice(dr.queue)) &&
                          last_deq_answer[queue_slice(dr.queue)] + 3 < dr.t_take &&
-                         last_free_take[queue_slice(dr.queue)] + 4 < dr.t_take;
+                         last_free_take[queue_slice(dr.queue)] + 4 < dr.t_take &&
+                         !model.unlink_near(queue_slice(dr.queue), dr.t_take);
         model.deq_taken(dr);
         last_deq_take = dr.t_take;
         deq_have = 0;

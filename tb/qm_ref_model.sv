@@ -12,6 +12,16 @@ package qm_tb_pkg;
   localparam int HORIZON      = 4000;
   localparam int STUCK        = 3000;
 
+  // Unlink of a rejected or purged cell. A result reaches the tracker between RESULT_EARLY and
+  // RESULT_LATE cycles after the partner sends it. The tracker runs one unlink at a time, lowest
+  // id first, and the pointer is back in the pool within UNLINK_CYCLES of each unlink ahead of it
+  // and its own, plus one wait for the slice. A purge walks the 128 ids before its last unlink.
+  localparam int RESULT_EARLY      = 4;
+  localparam int RESULT_LATE       = 200;
+  localparam int UNLINK_CYCLES     = 16;
+  localparam int UNLINK_SLICE_WAIT = 16;
+  localparam int PURGE_WALK        = 128;
+
   localparam int F_LOCAL = 0;
 
   localparam int SRC_OTHER = 0;
@@ -32,6 +42,7 @@ package qm_tb_pkg;
   localparam int P_FREE  = 0;
   localparam int P_CELL  = 1;
   localparam int P_SCHED = 2;
+  localparam int P_UNLINK = 3;
 
   localparam int L_DOWN    = 0;
   localparam int L_UP      = 1;
@@ -192,7 +203,8 @@ package qm_tb_pkg;
     int t_down1 = 0;
     bit bound = 0;
     int token_id = 0;
-    bit maybe_walked = 0;
+    int t_gone_early = 0;
+    int t_gone_late = 0;
     int corrupt = 0;
     int t_depth_end = 0;
     ledger_op purge_op = null;
@@ -286,12 +298,13 @@ package qm_tb_pkg;
     qm_cell cell_of[8192];
 
     int n_cells[4];
-    int n_maybe[4];
+    int n_ambig[4];
     int n_sched[4];
     int n_ph_lo[4];
     int n_ph_hi[4];
     int returned[4];
     free_event_t free_events[$];
+    qm_cell unlinks[$];
 
     enq_req_t enq_pending[$];
     deq_req_t deq_pending[$];
@@ -369,13 +382,14 @@ package qm_tb_pkg;
       end
       for (int s = 0; s < 4; s++) begin
         n_cells[s] = 0;
-        n_maybe[s] = 0;
+        n_ambig[s] = 0;
         n_sched[s] = 0;
         n_ph_lo[s] = 0;
         n_ph_hi[s] = 0;
         returned[s] = 0;
       end
       free_events.delete();
+      unlinks.delete();
       enq_pending.delete();
       deq_pending.delete();
       for (int k = 0; k < 3; k++) begin
@@ -558,6 +572,8 @@ package qm_tb_pkg;
                        deq_pending[0].t_take));
       while (free_events.size() > 0 && free_events[0].t_late + 40 < now)
         void'(free_events.pop_front());
+      if ((now & 7) == 0)
+        prune_unlinks();
     endfunction
 
     // Link knowledge, from the partner models and the tests
@@ -583,6 +599,7 @@ package qm_tb_pkg;
       report_guard[k] = l1 + SETTLE_PURGE + STALE;
       foreach (b.outstanding[i])
         purge_cell(b.outstanding[i], l0, l1);
+      void'(purge_bound(k, l1));
       b.outstanding.delete();
       foreach (b.await_token[i])
         b.stale_token.push_back(b.await_token[i]);
@@ -614,11 +631,16 @@ package qm_tb_pkg;
         c.t_down1 = l1;
         c.purge_op = add_op(c.queue, F_LOCAL, OP_DELTA, -1, l0, l1 + SETTLE_PURGE, 1, SRC_OTHER, 0);
         c.t_depth_end = l1 + SETTLE_PURGE;
+        start_unlink(c, l0, l1 + PURGE_WALK);
       end else if (c.state == C_ACC && c.t_result + SETTLE_MSG >= l0) begin
+        // The accept may have reached the tracker before the link went down, or the purge unlinks the cell
         c.state = C_AMBIG;
         c.t_down0 = l0;
         c.t_down1 = l1;
         c.purge_op = add_op(c.queue, F_LOCAL, OP_DELTA, -1, l0, l1 + SETTLE_PURGE, 2, SRC_OTHER, 0);
+        n_cells[queue_slice(c.queue)]--;
+        n_ambig[queue_slice(c.queue)]++;
+        queue_changed(queues[c.queue]);
       end else if (c.state == C_REJ && c.t_result + SETTLE_MSG >= l0) begin
         // Rejected or purged, the cell is backed out. Only a reject sets the shadow.
         if (c.shadow_op != null) begin
@@ -637,7 +659,150 @@ package qm_tb_pkg;
         void'(b.recent_ops.pop_front());
     endfunction
 
+    // Unlinks of rejected and purged cells
+    function void start_unlink(qm_cell c, int t_early, int t_arrive);
+      int ahead;
+      ahead = 0;
+      foreach (unlinks[i]) begin
+        qm_cell u;
+        u = unlinks[i];
+        if (u.link != c.link || u.t_gone_late < t_early)
+          continue;
+        ahead++;
+        // Lowest id first, so this cell can still go ahead of an unlink that waits
+        if (!u.bound || !c.bound || c.token_id < u.token_id)
+          u.t_gone_late += UNLINK_CYCLES;
+      end
+      c.t_gone_early = t_early;
+      c.t_gone_late = t_arrive + UNLINK_SLICE_WAIT + (ahead + 1) * UNLINK_CYCLES;
+      n_cells[queue_slice(c.queue)]--;
+      returned[queue_slice(c.queue)]++;
+      owner[c.ptr] = P_UNLINK;
+      unlinks.push_back(c);
+      queue_changed(queues[c.queue]);
+    endfunction
+
+    // The purge ends after its walk and every unlink of the link that is still open
+    function int purge_bound(int k, int l1);
+      int count, bound;
+      qm_link_book b;
+      count = 0;
+      foreach (unlinks[i])
+        if (unlinks[i].link == k && unlinks[i].t_gone_late >= now)
+          count++;
+      bound = l1 + PURGE_WALK + UNLINK_SLICE_WAIT + count * UNLINK_CYCLES;
+      foreach (unlinks[i])
+        if (unlinks[i].link == k && unlinks[i].t_gone_late >= now && unlinks[i].t_gone_late < bound)
+          unlinks[i].t_gone_late = bound;
+      b = book[k];
+      foreach (b.outstanding[i]) begin
+        qm_cell c;
+        c = b.outstanding[i];
+        if (c.state == C_AMBIG)
+          c.t_gone_late = bound;
+      end
+      return bound;
+    endfunction
+
+    // An unlink that has certainly ended, given a margin in cycles
+    function void prune_unlinks(int margin = 40);
+      for (int i = unlinks.size() - 1; i >= 0; i--) begin
+        qm_cell c;
+        qm_queue q;
+        c = unlinks[i];
+        if (c.t_gone_late + margin >= now)
+          continue;
+        unlinks.delete(i);
+        q = queues[c.queue];
+        foreach (q.cells[j]) begin
+          if (q.cells[j] == c) begin
+            remove_cell(q, j, 0, c.t_gone_early);
+            if (q.cells.size() == 0)
+              note_free(queue_slice(q.number), c.t_gone_early, now);
+            queue_changed(q);
+            break;
+          end
+        end
+        if (owner[c.ptr] == P_UNLINK && cell_of[c.ptr] == c) begin
+          owner[c.ptr] = P_FREE;
+          cell_of[c.ptr] = null;
+        end
+      end
+    endfunction
+
+    function bit in_queue(qm_cell c);
+      qm_queue q;
+      q = queues[c.queue];
+      foreach (q.cells[i])
+        if (q.cells[i] == c)
+          return 1;
+      return 0;
+    endfunction
+
+    function void forget_unlink(qm_cell c);
+      foreach (unlinks[i]) begin
+        if (unlinks[i] == c) begin
+          unlinks.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    // An unlink may hold the slice while a request taken in cycle t waits for it or runs
+    function bit unlink_near(int slice, int t);
+      foreach (unlinks[i])
+        if (queue_slice(unlinks[i].queue) == slice && unlinks[i].t_gone_early <= t + 10 &&
+            unlinks[i].t_gone_late >= t - 2)
+          return 1;
+      return 0;
+    endfunction
+
+    function int unlinks_open(int k);
+      int count;
+      count = 0;
+      foreach (unlinks[i])
+        if (unlinks[i].link == k && unlinks[i].t_gone_late >= now)
+          count++;
+      return count;
+    endfunction
+
+    function string doubt_text(int s);
+      string text;
+      int count;
+      text = "";
+      count = 0;
+      for (int queue = 0; queue < 1024; queue++) begin
+        qm_queue q;
+        if (queue_slice(queue) != s)
+          continue;
+        q = queues[queue];
+        foreach (q.cells[i]) begin
+          if (q.cells[i].state == C_AMBIG && count < 4) begin
+            text = {text, $sformatf("; queue 0x%03h %s", queue, cell_text(q.cells[i]))};
+            count++;
+          end
+        end
+      end
+      return text;
+    endfunction
+
+    // Free pointers of a slice, exact once no unlink is open and no cell is in doubt
+    function void slice_free(int s, output int lo, output int hi);
+      int open;
+      prune_unlinks(0);
+      open = 0;
+      foreach (unlinks[i])
+        if (queue_slice(unlinks[i].queue) == s)
+          open++;
+      lo = 2048 - (n_cells[s] + n_ambig[s] + n_sched[s] + n_ph_hi[s] + open);
+      hi = 2048 - (n_cells[s] + n_sched[s] + n_ph_lo[s]);
+    endfunction
+
     // Slice pointer accounting
+    function bit held(qm_cell c);
+      return c.state == C_LOCAL || c.state == C_PENDING || c.state == C_ACC;
+    endfunction
+
     function void queue_changed(qm_queue q);
       int s;
       bit lo, hi;
@@ -645,7 +810,7 @@ package qm_tb_pkg;
       hi = q.cells.size() > 0;
       lo = 0;
       foreach (q.cells[i])
-        if (!q.cells[i].maybe_walked)
+        if (held(q.cells[i]))
           lo = 1;
       n_ph_hi[s] += int'(hi) - int'(q.ph_hi);
       n_ph_lo[s] += int'(lo) - int'(q.ph_lo);
@@ -669,32 +834,31 @@ package qm_tb_pkg;
       c = q.cells[index];
       s = queue_slice(q.number);
       q.cells.delete(index);
-      n_cells[s]--;
-      if (c.maybe_walked)
-        n_maybe[s]--;
-      c.maybe_walked = 0;
+      if (c.state == C_AMBIG) begin
+        // A cell in doubt that is answered was confirmed in time, and one that is passed over was purged
+        n_ambig[s]--;
+        if (c.purge_op != null)
+          c.purge_op.happen = !to_scheduler;
+        if (!to_scheduler) begin
+          c.state = C_PURGED;
+          c.t_depth_end = c.t_down1 + SETTLE_PURGE;
+          owner[c.ptr] = P_FREE;
+          cell_of[c.ptr] = null;
+          note_free(s, t_early, now);
+        end
+      end else if (held(c)) begin
+        n_cells[s]--;
+      end
       if (to_scheduler) begin
+        c.state = C_LOCAL;
         owner[c.ptr] = P_SCHED;
         n_sched[s]++;
-      end else begin
-        owner[c.ptr] = P_FREE;
-        cell_of[c.ptr] = null;
-        note_free(s, t_early, now);
       end
       q.gone.push_back(c);
       while (q.gone.size() > 0 && q.gone[0].t_depth_end != 0 && q.gone[0].t_depth_end + STALE + 100 < now)
         void'(q.gone.pop_front());
       if (q.gone.size() > 64)
         void'(q.gone.pop_front());
-    endfunction
-
-    function void walked(qm_cell c);
-      if (c.state == C_AMBIG && c.purge_op != null) begin
-        c.purge_op.happen = 1;
-        c.t_depth_end = c.t_down1 + SETTLE_PURGE;
-      end
-      if (c.state == C_AMBIG)
-        c.state = C_PURGED;
     endfunction
 
     // Enqueue port
@@ -744,12 +908,20 @@ package qm_tb_pkg;
       // Pointers
       maybe_only = q.cells.size() > 0;
       foreach (q.cells[i])
-        if (!q.cells[i].maybe_walked)
+        if (held(q.cells[i]))
           maybe_only = 0;
       need_lo = (q.cells.size() == 0) ? 2 : 1;
       need_hi = (q.cells.size() == 0 || maybe_only) ? 2 : 1;
-      used_lo = (n_cells[s] - n_maybe[s]) + n_sched[s] + n_ph_lo[s];
-      used_hi = n_cells[s] + n_sched[s] + n_ph_hi[s];
+      used_lo = n_cells[s] + n_sched[s] + n_ph_lo[s];
+      used_hi = n_cells[s] + n_ambig[s] + n_sched[s] + n_ph_hi[s];
+      foreach (unlinks[i]) begin
+        if (queue_slice(unlinks[i].queue) != s)
+          continue;
+        if (unlinks[i].t_gone_early > now - 2)
+          used_lo++;
+        if (unlinks[i].t_gone_late + 8 >= r.t_take)
+          used_hi++;
+      end
       free_hi = 2048 - used_lo;
       free_lo = 2048 - used_hi;
       foreach (free_events[i]) begin
@@ -761,8 +933,6 @@ package qm_tb_pkg;
         if (free_events[i].t_late + 8 >= r.t_take)
           free_lo--;
       end
-      if (free_hi < need_lo + 4)
-        free_hi += walkable(s);
       margin = (returned[s] > 0) ? 16 : 0;
       if (free_hi < need_lo) begin
         must_refuse = 1;
@@ -810,43 +980,10 @@ package qm_tb_pkg;
       for (int i = b.outstanding.size() - 1; i >= 0; i--) begin
         qm_cell c;
         c = b.outstanding[i];
-        if (c.t_result != 0 && c.t_result + SETTLE_MSG < now)
+        // A rejected cell keeps its id until its unlink ends
+        if (c.t_result != 0 && (c.state == C_REJ ? c.t_gone_late < now : c.t_result + SETTLE_MSG < now))
           b.outstanding.delete(i);
       end
-    endfunction
-
-    // A dequeue still in flight may already have walked this SKIP cell and freed it.
-    function bit walk_candidate(qm_cell c);
-      qm_queue q;
-      q = queues[c.queue];
-      if (q.inflight_deq == 0)
-        return 0;
-      foreach (q.cells[i]) begin
-        if (!can_skip(q.cells[i], now))
-          return 0;
-        if (q.cells[i] == c)
-          return 1;
-      end
-      return 0;
-    endfunction
-
-    function int walkable(int slice);
-      int count;
-      count = 0;
-      for (int queue = 0; queue < 1024; queue++) begin
-        qm_queue q;
-        if (queue_slice(queue) != slice)
-          continue;
-        q = queues[queue];
-        if (q.inflight_deq == 0)
-          continue;
-        foreach (q.cells[i]) begin
-          if (!can_skip(q.cells[i], now) || q.cells[i].maybe_walked)
-            break;
-          count++;
-        end
-      end
-      return count;
     endfunction
 
     function void enq_answer(bit admit, int ptr, int t_answer);
@@ -902,21 +1039,30 @@ package qm_tb_pkg;
         fail($sformatf("enqueue of queue 0x%03h answered pointer 0x%04h from slice %0d", r.queue, ptr, ptr & 3));
       if (owner[ptr] == P_SCHED) begin
         fail($sformatf("pointer 0x%04h handed out again while the scheduler still holds it", ptr));
+      end else if (owner[ptr] == P_UNLINK || (owner[ptr] == P_CELL && cell_of[ptr] != null &&
+                                              cell_of[ptr].state == C_AMBIG)) begin
+        // The cell's unlink has ended
+        qm_cell other;
+        qm_queue oq;
+        other = cell_of[ptr];
+        if (owner[ptr] == P_UNLINK && other.t_gone_early > now)
+          fail($sformatf("pointer 0x%04h handed out again before the result of %s can have reached the block", ptr,
+                         cell_text(other)));
+        forget_unlink(other);
+        oq = queues[other.queue];
+        foreach (oq.cells[i]) begin
+          if (oq.cells[i] == other) begin
+            remove_cell(oq, i, 0, now);
+            if (oq.cells.size() == 0)
+              note_free(queue_slice(oq.number), other.t_gone_early, now);
+            break;
+          end
+        end
+        queue_changed(oq);
       end else if (owner[ptr] == P_CELL) begin
         qm_cell other;
         other = cell_of[ptr];
-        if (other != null && (other.maybe_walked || walk_candidate(other))) begin
-          qm_queue oq;
-          oq = queues[other.queue];
-          foreach (oq.cells[i]) begin
-            if (oq.cells[i] == other) begin
-              walked(other);
-              remove_cell(oq, i, 0, now);
-              break;
-            end
-          end
-          queue_changed(oq);
-        end else begin
+        begin
           fail($sformatf("pointer 0x%04h handed out again while it is still a cell: %s", ptr,
                          (other == null) ? "?" : queue_text(other.queue)));
         end
@@ -949,6 +1095,7 @@ package qm_tb_pkg;
           c.session = session[c.link] - 1;
           c.state = C_PENDING;
           purge_cell(c, down_l0[c.link], down_l1[c.link]);
+          void'(purge_bound(c.link, down_l1[c.link]));
           lb.stale_token.push_back(c);
         end else begin
           lb.await_token.push_back(c);
@@ -988,27 +1135,32 @@ package qm_tb_pkg;
       return c.state == C_LOCAL || (c.state == C_ACC && c.t_result + SETTLE_MSG < td);
     endfunction
 
-    function bit can_skip(qm_cell c, int ad);
+    // The cell may have been unlinked by the time of the answer
+    function bit may_be_unlinked(qm_cell c, int ad);
       if (!may_be_seen(c, ad))
         return 0;
       case (c.state)
-        C_REJ: return c.t_result + 4 <= ad;
+        C_REJ: return c.t_gone_early <= ad;
         C_PURGED: return c.t_down0 <= ad;
         C_AMBIG: return 1;
         default: return 0;
       endcase
     endfunction
 
-    function bit must_skip(qm_cell c, int td);
+    function bit must_be_unlinked(qm_cell c, int td);
       if (!seen(c, td))
         return 0;
-      return (c.state == C_REJ && c.t_result + SETTLE_MSG < td) ||
-             (c.state == C_PURGED && c.t_down1 + SETTLE_PURGE < td);
+      return (c.state == C_REJ || c.state == C_PURGED) && c.t_gone_late < td;
+    endfunction
+
+    // A cell in doubt after a link down that a dequeue would have answered had it stayed VALID
+    function bit must_be_purged(qm_cell c, int td);
+      return c.state == C_AMBIG && seen(c, td) && c.t_gone_late < td;
     endfunction
 
     function bit can_stop(qm_cell c, int td);
-      // The walk may stop here, since the cell is not there yet or may still be PENDING
-      return !seen(c, td) || (!must_valid(c, td) && !must_skip(c, td));
+      // The dequeue may stop here, since the cell is not there yet or may still be PENDING
+      return !seen(c, td) || (!must_valid(c, td) && !must_be_unlinked(c, td));
     endfunction
 
     function string cell_text(qm_cell c);
@@ -1019,9 +1171,10 @@ package qm_tb_pkg;
       names[3] = "rejected";
       names[4] = "purged";
       names[5] = "confirmed or purged";
-      return $sformatf("cell 0x%04h (%s, answered at cycle %0d, result at cycle %0d%s)", c.ptr, names[c.state],
+      return $sformatf("cell 0x%04h (%s, answered at cycle %0d, result at cycle %0d%s%s)", c.ptr, names[c.state],
                        c.t_answer, c.t_result, c.state == C_PURGED ? $sformatf(", link down at %0d..%0d", c.t_down0,
-                       c.t_down1) : "");
+                       c.t_down1) : "", (c.state == C_REJ || c.state == C_PURGED) ?
+                       $sformatf(", unlinked at %0d..%0d", c.t_gone_early, c.t_gone_late) : "");
     endfunction
 
     function string queue_text(int queue);
@@ -1062,16 +1215,9 @@ package qm_tb_pkg;
       if (!passed(ad - td >= 4))
         fail($sformatf("dequeue of queue 0x%03h answered %0d cycles after it was taken (at least 4)",
                                     r.queue, ad - td));
-      if (r.uncontended) begin
-        bit walk;
-        walk = q.error;
-        foreach (q.cells[i])
-          if (can_skip(q.cells[i], ad))
-            walk = 1;
-        if (!walk && !passed(ad - td + 1 <= 5))
-          fail($sformatf("uncontended dequeue of queue 0x%03h taken at cycle %0d answered in cycle %0d of its count (limit 5)",
-                         r.queue, td, ad - td));
-      end
+      if (r.uncontended && !q.error && !passed(ad - td + 1 <= 5))
+        fail($sformatf("uncontended dequeue of queue 0x%03h taken at cycle %0d answered in cycle %0d of its count (limit 5)",
+                       r.queue, td, ad - td));
       if (!passed(!(empty && error)))
         fail($sformatf("dequeue of queue 0x%03h answered both empty and error", r.queue));
 
@@ -1091,7 +1237,7 @@ package qm_tb_pkg;
               bad_ptr = q.cells[i].ptr;
               break;
             end
-            if (!can_skip(q.cells[i], ad))
+            if (!may_be_unlinked(q.cells[i], ad))
               break;
           end
           if (!reach)
@@ -1115,7 +1261,7 @@ package qm_tb_pkg;
             found = i;
             break;
           end
-          if (!can_skip(q.cells[i], ad)) begin
+          if (!may_be_unlinked(q.cells[i], ad)) begin
             fail($sformatf("dequeue of queue 0x%03h answered 0x%04h, but %s is ahead of it", r.queue, ptr,
                            cell_text(q.cells[i])));
             found = -2;
@@ -1140,13 +1286,8 @@ package qm_tb_pkg;
                                           r.queue, ptr, meta, c.meta));
           if (c.corrupt == 1)
             ecc_corrected++;
-          for (int j = 0; j < found; j++) begin
-            walked(q.cells[0]);
+          for (int j = 0; j < found; j++)
             remove_cell(q, 0, 0, td);
-          end
-          if (c.state == C_AMBIG && c.purge_op != null)
-            c.purge_op.happen = 0;
-          c.state = C_LOCAL;
           c.t_depth_end = ad + SETTLE_DEC;
           void'(add_op(r.queue, F_LOCAL, OP_DELTA, -1, ad - 4, ad + SETTLE_DEC, 1, SRC_OTHER, 0));
           remove_cell(q, 0, 1, td);
@@ -1169,7 +1310,7 @@ package qm_tb_pkg;
         n = q.cells.size();
         had_cells = n > 0;
         certain = 0;
-        while (certain < n && must_skip(q.cells[certain], td))
+        while (certain < n && (must_be_unlinked(q.cells[certain], td) || must_be_purged(q.cells[certain], td)))
           certain++;
         legal = 0;
         j = certain;
@@ -1184,31 +1325,21 @@ package qm_tb_pkg;
             legal = 1;
             break;
           end
-          if (!can_skip(q.cells[j], ad))
+          if (!may_be_unlinked(q.cells[j], ad))
             break;
           j++;
         end
         if (!legal)
           fail($sformatf("dequeue of queue 0x%03h answered empty, but %s is at its head", r.queue, cell_text(q.cells[j])));
-        for (int i = 0; i < certain; i++) begin
-          walked(q.cells[0]);
+        for (int i = 0; i < certain; i++)
           remove_cell(q, 0, 0, td);
-        end
-        foreach (q.cells[i]) begin
-          if (!can_skip(q.cells[i], ad))
-            break;
-          if (!q.cells[i].maybe_walked) begin
-            q.cells[i].maybe_walked = 1;
-            n_maybe[s]++;
-          end
-        end
         if (had_cells && q.cells.size() == 0)
           note_free(s, td, ad);
         queue_changed(q);
       end
     endfunction
 
-    // An uncorrectable link word, read by a dequeue or walk step or by a free-list refill
+    // An uncorrectable link word, read by a dequeue or by a free-list refill
     function void uncorrectable(int ptr, bit refill);
       ecc_uncorrected++;
       if (!ecc_address[31])
@@ -1244,7 +1375,7 @@ package qm_tb_pkg;
       foreach (q.cells[i]) begin
         if (must_valid(q.cells[i], now))
           count++;
-        else if (!must_skip(q.cells[i], now))
+        else if (!must_be_unlinked(q.cells[i], now))
           break;
       end
       return count;
@@ -1312,7 +1443,11 @@ package qm_tb_pkg;
         return;
       if (c.session != session[k]) begin
         if (c.session == session[k] - 1 && now <= down_l1[k]) begin
-          if (accept && c.state == C_PURGED) begin
+          if (accept && c.state == C_PURGED && owner[c.ptr] == P_UNLINK && cell_of[c.ptr] == c && in_queue(c)) begin
+            // Taken before the link went down, the accept keeps the cell
+            forget_unlink(c);
+            owner[c.ptr] = P_CELL;
+            n_ambig[queue_slice(c.queue)]++;
             c.state = C_AMBIG;
             c.purge_op.happen = 2;
             c.t_result = now;
@@ -1334,6 +1469,7 @@ package qm_tb_pkg;
         void'(add_op(c.queue, F_LOCAL, OP_DELTA, -1, now + 4, now + SETTLE_MSG, 1, SRC_OTHER, 0));
         c.shadow_op = add_op(c.queue, 1 + k, OP_SET, 16'hFFFF, now + 4, now + SETTLE_MSG, 1, SRC_OTHER, 0);
         c.t_depth_end = now + SETTLE_MSG;
+        start_unlink(c, now + RESULT_EARLY, now + RESULT_LATE);
       end
     endfunction
 
