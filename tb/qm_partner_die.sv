@@ -35,6 +35,8 @@ module qm_partner_die #(
   int partner_thresh = 16'hFFFF;
   int grant = 32;
   bit hold_results = 0;
+  int results_release = 0;
+  bit verdicts[$];
   bit hold_tokens = 0;
   int check_delay = 6;
   int read_gap = 0;
@@ -386,6 +388,9 @@ module qm_partner_die #(
       accept = 0;
     if (reject_permille > 0 && rnd.chance(reject_permille))
       accept = 0;
+    // Scripted checks, one verdict a token in arrival order
+    if (verdicts.size() > 0)
+      accept = verdicts.pop_front();
     if (accept) begin
       if (pshadow[queue] < 65535)
         pshadow[queue]++;
@@ -468,7 +473,15 @@ module qm_partner_die #(
   function automatic bit result_ready(qm_result r);
     if (r.stale)
       return state == S_UP && release_stale;
-    return r.ready_at <= now && !hold_results;
+    return r.ready_at <= now && (!hold_results || results_release > 0);
+  endfunction
+
+  // Held results, last checked first
+  function automatic void reverse_results();
+    qm_result order[$];
+    foreach (results[i])
+      order.push_front(results[i]);
+    results = order;
   endfunction
 
   function automatic bit results_ready();
@@ -490,6 +503,8 @@ module qm_partner_die #(
         stale_sent++;
       else
         model.result_sent(LINK, r.target, r.accept);
+      if (hold_results && results_release > 0)
+        results_release--;
       results_sent++;
       if (!r.accept)
         rejects_sent++;
