@@ -1351,10 +1351,58 @@ module gypsum_qm_tb;
     drain();
     drain_frees();
     partners_traffic(0, 0, 0);
+    linkdown_mix_case();
     wait_cycles(200);
     counters_check("linkdown");
     reg_expect(R_CTRL, 32'h1C | 2, "CTRL");
     status_check(7);
+  endtask
+
+  // Link 1 taken down with confirmed, rejected and outstanding cells in three queues of slice 1. The
+  // purge unlinks every outstanding cell, and the confirmed ones become the heads.
+  task automatic linkdown_mix_case();
+    int queues[3];
+    for (int i = 0; i < 3; i++)
+      queues[i] = remote_queue(1, 1, (i == 0) ? 1 : (i == 1) ? 2 : 4, 2);
+    case_start($sformatf("linkdown_mix: link 1 down with queues 0x%03h 0x%03h 0x%03h of slice 1 each holding %s",
+                         queues[0], queues[1], queues[2], "confirmed and outstanding cells"));
+    empty_slice(1);
+    prefill(1, 128);
+    confirmed_head(1, queues[0]);
+
+    // Tokens 0 to 14 go to the three queues in turn. The last 8 results leave, last token first,
+    // with rejects of tokens 9 and 12, and the first 7 tokens stay outstanding.
+    u_partner1.hold_results = 1;
+    for (int i = 0; i < 15; i++) begin
+      partner_verdict(1, i != 9 && i != 12);
+      enqueue(queues[i % 3]);
+    end
+    drain();
+    wait_held(1, 15, "linkdown_mix");
+    u_partner1.reverse_results();
+    u_partner1.results_release = 8;
+    wait_cycles(100);
+    if (!passed(partner_held(1) == 7))
+      fail($sformatf("linkdown_mix: partner 1 holds %0d results, expected 7", partner_held(1)));
+
+    // The results that left are settled before the link goes down
+    wait_cycles(SETTLE_MSG + 50);
+    model.down_event(1, cycle, cycle + 400);
+    reg_write(R_CTRL, 32'h00 | (5 << 2) | 2);
+    model.down_l1[1] = cycle + 10;
+    model.link_set(1, L_DOWN, 30);
+    model.set_ctrl((5 << 2) | 2);
+    pointer_check(1, "linkdown_mix");
+    for (int i = 0; i < 3; i++)
+      dequeue_all(queues[i], "linkdown_mix");
+
+    u_partner1.hold_results = 0;
+    u_partner1.results_release = 0;
+    reg_write(R_CTRL, 32'h1C | 2);
+    model.set_ctrl(32'h1C | 2);
+    wait_links(7, 4000);
+    pointer_check(1, "linkdown_mix, queues emptied");
+    case_end("linkdown_mix");
   endtask
 
   // Refresh bound and the window run's deadline, in time
@@ -2707,6 +2755,317 @@ module gypsum_qm_tb;
     counters_check("reject_release");
   endtask
 
+  // Partner settings by link number
+  function automatic void partner_hold(int k, bit hold);
+    case (k)
+      0: u_partner0.hold_results = hold;
+      1: u_partner1.hold_results = hold;
+      default: u_partner2.hold_results = hold;
+    endcase
+  endfunction
+
+  function automatic void partner_verdict(int k, bit accept);
+    case (k)
+      0: u_partner0.verdicts.push_back(accept);
+      1: u_partner1.verdicts.push_back(accept);
+      default: u_partner2.verdicts.push_back(accept);
+    endcase
+  endfunction
+
+  function automatic int partner_held(int k);
+    case (k)
+      0: return u_partner0.results.size();
+      1: return u_partner1.results.size();
+      default: return u_partner2.results.size();
+    endcase
+  endfunction
+
+  task automatic wait_held(int k, int count, string label);
+    int waited;
+    waited = 0;
+    while (partner_held(k) < count && waited < 1000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (!passed(partner_held(k) >= count))
+      fail($sformatf("%s: partner %0d holds %0d token checks, expected %0d", label, k, partner_held(k), count));
+  endtask
+
+  // A remote queue with one confirmed cell at its head
+  task automatic confirmed_head(int k, int queue);
+    partner_verdict(k, 1);
+    enqueue(queue);
+    drain();
+    links_settle();
+  endtask
+
+  // Every cell answered, one dequeue every 8 cycles so that each one is uncontended
+  task automatic dequeue_all(int queue, string label);
+    int count;
+    count = model.cell_count(queue);
+    for (int i = 0; i <= count; i++)
+      dequeue(queue, cycle + 8 * i);
+    drain(8 * count + 400);
+    if (!passed(model.cell_count(queue) == 0))
+      fail($sformatf("%s: queue 0x%03h still holds %0d cells after %0d dequeues", label, queue, model.cell_count(queue),
+                     count + 1));
+  endtask
+
+  // Every queue of the slice dequeued to empty, so that no cell is left whose fate the model does not know
+  task automatic empty_slice(int slice);
+    for (int queue = 0; queue < 1024; queue++)
+      if (queue_slice(queue) == slice && !model.queues[queue].error)
+        for (int i = model.cell_count(queue); i >= 0; i--)
+          dequeue(queue);
+    drain(8000);
+    drain_frees();
+  endtask
+
+  // Local cells that leave only a few pointers of the slice free, so that a pointer check is short
+  task automatic prefill(int slice, int keep);
+    int lo, hi, queue, count;
+    drain();
+    drain_frees();
+    wait_cycles(20);
+    model.slice_free(slice, lo, hi);
+    queue = local_queue(slice, 6, 0);
+    count = lo - keep - ((model.cell_count(queue) == 0) ? 1 : 0);
+    $display("bench: %0d cells of queue 0x%03h leave %0d of the %0d free pointers of slice %0d", count, queue, keep, lo,
+             slice);
+    for (int i = 0; i < count; i++)
+      enqueue(queue);
+    drain(4 * count + 400);
+  endtask
+
+  // Every free pointer of the slice taken by one empty local queue, which is then emptied again. Once
+  // the last unlink that the model allows for has ended, the model knows the free count exactly.
+  task automatic pointer_check(int slice, string label);
+    int lo, hi, waited, queue, admits_before, refusals_before, admitted, refused;
+    drain();
+    drain_frees();
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+      model.slice_free(slice, lo, hi);
+    end while (lo != hi && waited < 4000);
+    if (!passed(lo == hi)) begin
+      fail({$sformatf("%s: the model still counts %0d..%0d free pointers in slice %0d, %0d cells in doubt", label, lo, hi,
+                      slice, model.n_ambig[slice]), model.doubt_text(slice)});
+      return;
+    end
+    queue = local_queue(slice, 7, 7);
+    admits_before = model.admits;
+    refusals_before = model.refusals;
+    for (int i = 0; i < lo; i++)
+      enqueue(queue);
+    drain(4 * lo + 400);
+    admitted = model.admits - admits_before;
+    refused = model.refusals - refusals_before;
+    $display("bench: %s: %0d of %0d enqueues to empty queue 0x%03h admitted with %0d pointers of slice %0d free", label,
+             admitted, lo, queue, lo, slice);
+    if (!passed(admitted == lo - 1 && refused == 1))
+      fail($sformatf("%s: %0d enqueues to empty queue 0x%03h admitted and %0d refused, expected %0d and 1 %s", label,
+                     admitted, queue, refused, lo - 1, $sformatf("with %0d pointers of slice %0d free", lo, slice)));
+    dequeue_all(queue, label);
+    drain_frees();
+  endtask
+
+  int case_fails_before = 0;
+
+  function automatic void case_start(string text);
+    $display("TEST %s", text);
+    case_fails_before = fail_count;
+  endfunction
+
+  function automatic void case_end(string name);
+    if (fail_count == case_fails_before)
+      $display("TEST %s: passed", name);
+    else
+      $display("TEST %s: %0d failed checks", name, fail_count - case_fails_before);
+  endfunction
+
+  // Rejects answered last token first, so that each unlink finds its next cell already gone
+  task automatic reject_reverse_case();
+    int queue;
+    queue = remote_queue(2, 2, 1, 3);
+    case_start($sformatf("reject_reverse: 24 cells of queue 0x%03h behind a confirmed head, 16 rejected, %s", queue,
+                         "results sent in reverse order of their tokens"));
+    confirmed_head(2, queue);
+    partner_hold(2, 1);
+    for (int i = 0; i < 24; i++) begin
+      partner_verdict(2, i % 3 == 2);
+      enqueue(queue);
+    end
+    drain();
+    wait_held(2, 24, "reject_reverse");
+    u_partner2.reverse_results();
+    partner_hold(2, 0);
+    pointer_check(2, "reject_reverse");
+    dequeue_all(queue, "reject_reverse");
+    case_end("reject_reverse");
+  endtask
+
+  task automatic reject_alternate_case();
+    int queue;
+    queue = remote_queue(0, 2, 2, 3);
+    case_start($sformatf("reject_alternate: 24 cells of queue 0x%03h behind a confirmed head, rejected and accepted %s",
+                         queue, "in turn"));
+    confirmed_head(0, queue);
+    partner_hold(0, 1);
+    for (int i = 0; i < 24; i++) begin
+      partner_verdict(0, i & 1);
+      enqueue(queue);
+    end
+    drain();
+    wait_held(0, 24, "reject_alternate");
+    partner_hold(0, 0);
+    pointer_check(2, "reject_alternate");
+    dequeue_all(queue, "reject_alternate");
+    case_end("reject_alternate");
+  endtask
+
+  // The head rejected, alone and in front of other cells
+  task automatic reject_head_case();
+    int alone, queue;
+    bit pattern[] = '{0, 0, 1, 0, 1, 1};
+    alone = remote_queue(1, 2, 4, 3);
+    queue = remote_queue(1, 2, 5, 3);
+    case_start($sformatf("reject_head: the only cell of queue 0x%03h rejected, and queue 0x%03h with %s", alone, queue,
+                         "rejects of its first two cells and its fourth"));
+    partner_hold(1, 1);
+    partner_verdict(1, 0);
+    enqueue(alone);
+    foreach (pattern[i]) begin
+      partner_verdict(1, pattern[i]);
+      enqueue(queue);
+    end
+    drain();
+    wait_held(1, 7, "reject_head");
+    partner_hold(1, 0);
+    pointer_check(2, "reject_head");
+    dequeue_all(alone, "reject_head");
+    dequeue_all(queue, "reject_head");
+    case_end("reject_head");
+  endtask
+
+  // Results arrive while the scheduler keeps asking for the queue
+  task automatic reject_dequeue_case();
+    int queue, start;
+    queue = remote_queue(2, 2, 7, 3);
+    case_start($sformatf("reject_dequeue: 30 cells of queue 0x%03h, 20 rejected while the queue is dequeued %s", queue,
+                         "every 4 cycles"));
+    partner_hold(2, 1);
+    for (int i = 0; i < 30; i++) begin
+      partner_verdict(2, i % 3 == 1);
+      enqueue(queue);
+    end
+    drain();
+    wait_held(2, 30, "reject_dequeue");
+    start = cycle + 4;
+    for (int i = 0; i < 80; i++)
+      dequeue(queue, start + 4 * i);
+    wait_cycles(40);
+    partner_hold(2, 0);
+    drain();
+    pointer_check(2, "reject_dequeue");
+    dequeue_all(queue, "reject_dequeue");
+    case_end("reject_dequeue");
+  endtask
+
+  // Rejects from all three links at once in one slice
+  task automatic reject_three_links_case();
+    int queues[3];
+    for (int k = 0; k < 3; k++)
+      queues[k] = remote_queue(k, 2, (k == 0) ? 1 : (k == 1) ? 2 : 4, 4);
+    case_start($sformatf("reject_three_links: 16 cells each of queues 0x%03h 0x%03h 0x%03h of slice 2 behind %s",
+                         queues[0], queues[1], queues[2], "confirmed heads, 12 of each rejected, all links at once"));
+    for (int k = 0; k < 3; k++)
+      confirmed_head(k, queues[k]);
+    for (int k = 0; k < 3; k++)
+      partner_hold(k, 1);
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        partner_verdict(k, i % 4 == 3);
+        enqueue(queues[k]);
+      end
+    end
+    drain();
+    for (int k = 0; k < 3; k++)
+      wait_held(k, 16, "reject_three_links");
+    for (int k = 0; k < 3; k++)
+      partner_hold(k, 0);
+    pointer_check(2, "reject_three_links");
+    for (int k = 0; k < 3; k++)
+      dequeue_all(queues[k], "reject_three_links");
+    case_end("reject_three_links");
+  endtask
+
+  // Rejects in a queue that an uncorrectable head has put in error. The rejected cells go back to the
+  // pool, while the confirmed ones and the placeholder stay with the queue until core reset.
+  task automatic reject_error_queue_case();
+    int queue, bad_ptr;
+    logic [31:0] value;
+    bit pattern[] = '{1, 0, 1, 0};
+    queue = remote_queue(1, 2, 7, 4);
+    case_start($sformatf("reject_error_queue: queue 0x%03h put in error by a double-bit error in its confirmed head, %s",
+                         queue, "then its second and fourth cells rejected"));
+    partner_hold(1, 1);
+    foreach (pattern[i]) begin
+      partner_verdict(1, pattern[i]);
+      enqueue(queue);
+    end
+    drain();
+    wait_held(1, 4, "reject_error_queue");
+    drain_frees();
+    wait_cycles(50);
+
+    // The head's confirm write is the next link-word write of slice 2
+    reg_write(R_INJECT, (2 << 8) | (20 << 2) | 3);
+    u_partner1.results_release = 1;
+    wait_cycles(100);
+    reg_read(R_INJECT, value);
+    if (!passed(!value[0] && partner_held(1) == 3)) begin
+      fail($sformatf("reject_error_queue: INJECT reads 0x%08h and partner 1 holds %0d results after the first confirm",
+                     value, partner_held(1)));
+      reg_write(R_INJECT, 0);
+    end
+    bad_ptr = model.queues[queue].cells[0].ptr;
+    model.queues[queue].cells[0].corrupt = 2;
+    dequeue(queue, cycle + 20);
+    drain();
+    if (!passed(model.queues[queue].error))
+      fail($sformatf("reject_error_queue: queue 0x%03h is not in error after its bad head was dequeued", queue));
+    partner_hold(1, 0);
+    links_settle();
+
+    // An unlink reads the bad head as its neighbour, and whether that read counts is left open
+    reg_read(R_ECC_UNCORR, value);
+    if (!passed(value >= model.ecc_uncorrected && value <= model.ecc_uncorrected + 1))
+      fail($sformatf("reject_error_queue: ECC_UNCORRECTED reads %0d, expected %0d or one more", value,
+                     model.ecc_uncorrected));
+    model.ecc_uncorrected = value;
+    address_expect(32'h8000_0000 | bad_ptr, "reject_error_queue");
+    pointer_check(2, "reject_error_queue");
+    dequeue(queue);
+    drain();
+    case_end("reject_error_queue");
+  endtask
+
+  task automatic reject_order_cases();
+    partners_traffic(0, 0, 0);
+    empty_slice(2);
+    prefill(2, 128);
+    reject_reverse_case();
+    reject_alternate_case();
+    reject_head_case();
+    reject_dequeue_case();
+    reject_three_links_case();
+    reject_error_queue_case();
+    pointer_check(2, "reject cases, queues emptied");
+    counters_check("reject cases");
+  endtask
+
   // Empty and PENDING heads, and enqueues right behind the dequeue that empties a queue
   task automatic test_empty();
     int queue, answers;
@@ -3125,6 +3484,7 @@ module gypsum_qm_tb;
     wait (tests_go);
     if (test_name == "reject") begin
       test_reject();
+      reject_order_cases();
       finish_bench();
     end
   end
