@@ -2737,6 +2737,10 @@ module gypsum_qm_tb;
                        round, u_partner2.results.size(), u_partner2.pshadow[queue], queue, "after 3000 cycles"));
         break;
       end
+
+      // A rejected cell keeps its token id until its unlink ends, so the next round waits for them all
+      while (model.unlinks_open(2) > 0)
+        wait_cycles(10);
       wait_cycles(20);
     end
     u_partner2.reject_queue = -1;
@@ -3363,6 +3367,9 @@ module gypsum_qm_tb;
 
   initial begin
     #1;
+    // Its 18 rounds wait for 2,160 unlinks of one link, one at a time
+    if (test_name == "reject_release")
+      watchdog_us = 100.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.1f us", watchdog_us));
     finish_bench();
