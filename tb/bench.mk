@@ -57,10 +57,11 @@ bench-ring-die-id:
 
 # Listed misses: runs of the bench that fail on the present RTL and stay out of the sign-off runs until the
 # RTL is mended (signoff/pending names each). The target fails when a miss passes, so that its listing is
-# removed, and when a run gives no verdict.
-BENCH_MISSES := +test=reject_release +seed=9
+# removed, and when a run gives no verdict. No run is listed at present.
+BENCH_MISSES :=
 bench-misses: $(BENCH_OUT)/verilator/obj/bench
-	@for args in "$(BENCH_MISSES)"; do \
+	@test -n "$(strip $(BENCH_MISSES))" || echo "no listed misses"
+	@for args in $(foreach miss,$(BENCH_MISSES),"$(subst :, ,$(miss))"); do \
 	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=\n' '_'); \
 	  log=$(BENCH_OUT)/verilator/miss.$$name.log; \
 	  $< +verilator+seed+1 $$args $(BENCH_PERIOD) > $$log 2>&1; \
