@@ -88,6 +88,7 @@ module qm_partner_die #(
   int results_sent = 0;
   int rejects_sent = 0;
   int stale_sent = 0;
+  int inits_seen = 0;
   qm_rand rnd;
 
   // Raw beats for protocol cases, valid in bit 33 and a credit cost in bit 32
@@ -272,6 +273,7 @@ module qm_partner_die #(
   function automatic void handle_init(logic [61:0] m);
     int sender;
     sender = m[52:51];
+    inits_seen++;
     if (!passed(m[48:43] == 6'd32))
       fail($sformatf("link %0d: INIT grants %0d credits, not 32", LINK, m[48:43]));
     if (!passed(m[58:53] == 0))

@@ -1541,11 +1541,14 @@ package qm_tb_pkg;
       if (queue_owner(queue) == partner_die(die_id, k)) begin
         q = queues[queue];
         count = 0;
+        // Cells appended while the queue was local, before a change of die id, count without a token
         foreach (q.cells[i])
-          if (q.cells[i].bound && (q.cells[i].t_depth_end == 0 || q.cells[i].t_depth_end + STALE >= now))
+          if ((q.cells[i].bound || !q.cells[i].remote) &&
+              (q.cells[i].t_depth_end == 0 || q.cells[i].t_depth_end + STALE >= now))
             count++;
         foreach (q.gone[i])
-          if (q.gone[i].bound && (q.gone[i].t_depth_end == 0 || q.gone[i].t_depth_end + STALE >= now))
+          if ((q.gone[i].bound || !q.gone[i].remote) &&
+              (q.gone[i].t_depth_end == 0 || q.gone[i].t_depth_end + STALE >= now))
             count++;
         if (depth > count)
           fail($sformatf("link %0d: DEPTH report of queue 0x%03h counts %0d cells, but only %0d of them had their TOKEN sent",
