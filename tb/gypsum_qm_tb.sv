@@ -1356,6 +1356,10 @@ module gypsum_qm_tb;
     counters_check("linkdown");
     reg_expect(R_CTRL, 32'h1C | 2, "CTRL");
     status_check(7);
+    die_id_move_case();
+    counters_check("die_id_move");
+    reg_expect(R_CTRL, 32'h1C | model.die_id, "CTRL");
+    status_check(7);
   endtask
 
   // Link 1 taken down with confirmed, rejected and outstanding cells in three queues of slice 1. The
@@ -1403,6 +1407,99 @@ module gypsum_qm_tb;
     wait_links(7, 4000);
     pointer_check(1, "linkdown_mix, queues emptied");
     case_end("linkdown_mix");
+  endtask
+
+  // A new die id with tokens outstanding on all three links, all of them for queues of slice 3.
+  // Every link must stay down until the last of those cells is unlinked, and the slice unlinks one
+  // cell in 5 cycles at most, so no INIT may leave before 5 cycles a cell after the CTRL write began.
+  task automatic die_id_move_case();
+    int queues[3], counts[3], inits_before[3], new_link[3];
+    int old_die, new_die, outstanding, write_start, first_init, first_link, waited;
+    bit pattern[] = '{1, 0, 1, 1, 0, 0, 1, 0};
+    old_die = model.die_id;
+    new_die = (old_die + 3) & 3;
+    counts = '{2, 24, 64};
+    for (int k = 0; k < 3; k++)
+      queues[k] = remote_queue(k, 3, 2 + k, 5);
+    for (int k = 0; k < 3; k++)
+      new_link[k] = (queue_owner(queues[k]) == new_die) ? -1 : link_of(queues[k], new_die);
+    case_start($sformatf("die_id_move: die id %0d to %0d with %0d %0d %0d tokens outstanding for queues %s", old_die,
+                         new_die, counts[0], counts[1], counts[2],
+                         $sformatf("0x%03h 0x%03h 0x%03h of slice 3", queues[0], queues[1], queues[2])));
+    empty_slice(3);
+    prefill(3, 160);
+
+    // Confirmed heads, settled before the links go down, then tokens held by every partner
+    for (int k = 0; k < 3; k++)
+      confirmed_head(k, queues[k]);
+    wait_cycles(SETTLE_MSG + 50);
+    for (int k = 0; k < 3; k++)
+      partner_hold(k, 1);
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < counts[k]; i++)
+        enqueue(queues[k]);
+    drain();
+    outstanding = 0;
+    for (int k = 0; k < 3; k++) begin
+      wait_held(k, counts[k], "die_id_move");
+      outstanding += counts[k];
+    end
+
+    // New die id
+    inits_before = '{u_partner0.inits_seen, u_partner1.inits_seen, u_partner2.inits_seen};
+    write_start = cycle;
+    for (int k = 0; k < 3; k++)
+      model.down_event(k, cycle, cycle + 400);
+    reg_write(R_CTRL, 32'h1C | new_die);
+    model.set_ctrl(32'h1C | new_die);
+    for (int k = 0; k < 3; k++) begin
+      model.down_l1[k] = cycle + 10;
+      model.link_set(k, L_DOWN, 30);
+    end
+    partners_identity(cycle + 400);
+
+    // The first INIT of any link after the change
+    first_init = 0;
+    first_link = -1;
+    waited = 0;
+    while (first_init == 0 && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+      if (u_partner0.inits_seen != inits_before[0])
+        first_link = 0;
+      else if (u_partner1.inits_seen != inits_before[1])
+        first_link = 1;
+      else if (u_partner2.inits_seen != inits_before[2])
+        first_link = 2;
+      if (first_link >= 0)
+        first_init = cycle;
+    end
+    $display("bench: die_id_move: first INIT on link %0d, %0d cycles after the CTRL write began, %0d unlinks in slice 3",
+             first_link, first_init - write_start, outstanding);
+    if (!passed(first_init != 0 && first_init - write_start >= 5 * outstanding))
+      fail($sformatf("die_id_move: link %0d sent INIT %0d cycles after the die id write began, expected no INIT before %0d %s",
+                     first_link, first_init - write_start, 5 * outstanding,
+                     $sformatf("(%0d cells of slice 3 to unlink first)", outstanding)));
+    wait_links(7, 4000);
+    for (int k = 0; k < 3; k++)
+      partner_hold(k, 0);
+
+    // New cells of the same queues on their new links, or as local cells
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < 3; k++) begin
+        if (new_link[k] >= 0)
+          partner_verdict(new_link[k], pattern[i]);
+        enqueue(queues[k]);
+      end
+    drain();
+    links_settle();
+    pointer_check(3, "die_id_move, new cells");
+    for (int k = 0; k < 3; k++)
+      dequeue_all(queues[k], "die_id_move");
+    pointer_check(3, "die_id_move, queues emptied");
+    for (int k = 0; k < 3; k++)
+      ledger_check(queues[k], "die_id_move, queues emptied");
+    case_end("die_id_move");
   endtask
 
   // Refresh bound and the window run's deadline, in time
