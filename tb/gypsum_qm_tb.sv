@@ -3153,6 +3153,164 @@ module gypsum_qm_tb;
     case_end("reject_error_queue");
   endtask
 
+  // A DEPTH of 0 from partner k, which clears the 0xFFFF shadow that a reject left for the queue
+  task automatic partner_depth_zero(int k, int queue);
+    logic [52:0] body;
+    logic [61:0] m;
+    body = '0;
+    body[51:42] = queue;
+    case (k)
+      0: begin
+        m = make_msg(M_DEPTH, u_partner0.read_count[5:0], body);
+        u_partner0.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+        u_partner0.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+      end
+      1: begin
+        m = make_msg(M_DEPTH, u_partner1.read_count[5:0], body);
+        u_partner1.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+        u_partner1.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+      end
+      default: begin
+        m = make_msg(M_DEPTH, u_partner2.read_count[5:0], body);
+        u_partner2.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+        u_partner2.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+      end
+    endcase
+    model.partner_depth_sent(k, queue, 0);
+    wait_cycles(40);
+  endtask
+
+  // Partner 1 follows a reject with a second result for the same id in the same CONFIRM, so the
+  // second one reaches the tracker while the cell still waits for its unlink. It must be dropped
+  // as a protocol error, whatever its verdict.
+  task automatic result_after_reject_case();
+    int queue, errors_before, errors_after;
+    bit second[] = '{1, 0};
+    queue = remote_queue(1, 2, 3, 6);
+    case_start($sformatf("result_after_reject: queue 0x%03h behind a confirmed head, a reject followed by %s",
+                         queue, "an accept and then by a reject of the same token id"));
+    confirmed_head(1, queue);
+    foreach (second[i]) begin
+      qm_result r;
+      logic [52:0] body;
+      logic [61:0] m;
+      partner_depth_zero(1, queue);
+      protocol_errors(1, errors_before);
+      partner_hold(1, 1);
+      partner_verdict(1, 0);
+      enqueue(queue);
+      drain();
+      wait_held(1, 1, "result_after_reject");
+      r = u_partner1.results.pop_front();
+      body = '0;
+      body[52] = r.epoch;
+      body[51:49] = 3'd2;
+      body[48 -: 8] = {r.id[6:0], 1'b0};
+      body[40 -: 8] = {r.id[6:0], second[i]};
+      m = make_msg(M_CONFIRM, u_partner1.read_count[5:0], body);
+      model.result_sent(1, r.target, 0);
+      u_partner1.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+      u_partner1.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+      partner_hold(1, 0);
+      wait_cycles(200);
+      protocol_errors(1, errors_after);
+      if (!passed(errors_after - errors_before == 1))
+        fail($sformatf("result_after_reject: a second result (%s) for rejected token id %0d counted %0d %s",
+                       second[i] ? "accept" : "reject", r.id, errors_after - errors_before,
+                       "protocol errors on link 1, expected 1"));
+      ledger_check(queue, second[i] ? "result_after_reject, accept after reject" :
+                          "result_after_reject, reject after reject");
+    end
+    pointer_check(2, "result_after_reject");
+    dequeue_all(queue, "result_after_reject");
+    ledger_check(queue, "result_after_reject, queue emptied");
+    case_end("result_after_reject");
+  endtask
+
+  // Time of the first answer that carries a given cell
+  int watch_ptr = -1;
+  int watch_seen = 0;
+
+  always @(posedge core_clk)
+    if (watch_ptr >= 0 && watch_seen == 0 && deq_resp_valid === 1'b1 && !deq_resp_data[27] && !deq_resp_data[28] &&
+        deq_resp_data[12:0] == watch_ptr[12:0])
+      watch_seen = cycle;
+
+  // A rejected head with three accepted cells behind it, while a stream of 100 accepts for other
+  // queues of link 0 keeps the tracker's result input busy. The CONFIRMs carry the three accepts
+  // and then the head's reject first, so the head's reject is the fourth result the tracker takes.
+  // Bound on the next cell's answer, in core cycles from the release of the results:
+  //   12 for the first CONFIRM to cross the lane and reach the tracker,
+  //   4 for the three accepts and the reject, one result a cycle,
+  //   4 for the results that may go ahead of the unlink, then 3 for the read stage and the last
+  //   confirm write to clear,
+  //   2 for the token read and the offer, 4 for a dequeue that holds the slice (they take turns),
+  //   5 for the unlink in the slice, which writes the new head at t+4,
+  //   4 for the next dequeue of the 4-cycle series and 5 for its answer.
+  // That is 43 cycles, while the stream alone takes 100 cycles of result reads.
+  localparam int HEAD_STREAM_BOUND = 43;
+
+  task automatic rejected_head_stream_case();
+    int queue, release_cycle, waited;
+    int others[4];
+    qm_result front[$], rest[$];
+    queue = remote_queue(0, 2, 3, 6);
+    for (int i = 0; i < 4; i++)
+      others[i] = remote_queue(0, 1, 4 + i, 6);
+    case_start($sformatf("rejected_head_stream: rejected head of queue 0x%03h with 3 accepted cells behind it, %s",
+                         queue, "while 100 accepts of other queues of link 0 follow its reject"));
+    partner_hold(0, 1);
+    for (int i = 0; i < 4; i++) begin
+      partner_verdict(0, i != 0);
+      enqueue(queue);
+    end
+    for (int i = 0; i < 100; i++) begin
+      partner_verdict(0, 1);
+      enqueue(others[i & 3]);
+    end
+    drain();
+    wait_held(0, 104, "rejected_head_stream");
+
+    // The three accepts, then the head's reject, then the stream
+    foreach (u_partner0.results[i]) begin
+      if (u_partner0.results[i].target != null && u_partner0.results[i].target.queue == queue) begin
+        if (u_partner0.results[i].accept)
+          front.push_back(u_partner0.results[i]);
+        else
+          rest.push_front(u_partner0.results[i]);
+      end
+    end
+    foreach (u_partner0.results[i])
+      if (u_partner0.results[i].target == null || u_partner0.results[i].target.queue != queue)
+        rest.push_back(u_partner0.results[i]);
+    u_partner0.results = {front, rest};
+    watch_ptr = model.queues[queue].cells[1].ptr;
+    watch_seen = 0;
+
+    release_cycle = cycle;
+    for (int i = 0; i < 40; i++)
+      dequeue(queue, release_cycle + 4 * i);
+    partner_hold(0, 0);
+    waited = 0;
+    while (watch_seen == 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    $display("bench: rejected_head_stream: the cell behind the rejected head answered %0d cycles after the release",
+             watch_seen - release_cycle);
+    if (!passed(watch_seen != 0 && watch_seen - release_cycle <= HEAD_STREAM_BOUND))
+      fail($sformatf("rejected_head_stream: queue 0x%03h answered its next cell 0x%04h %0d cycles after %s, expected %0d at most",
+                     queue, watch_ptr, (watch_seen == 0) ? waited : watch_seen - release_cycle,
+                     "the results were released", HEAD_STREAM_BOUND));
+    watch_ptr = -1;
+    drain();
+    links_settle();
+    dequeue_all(queue, "rejected_head_stream");
+    for (int i = 0; i < 4; i++)
+      dequeue_all(others[i], "rejected_head_stream");
+    case_end("rejected_head_stream");
+  endtask
+
   task automatic reject_order_cases();
     partners_traffic(0, 0, 0);
     empty_slice(2);
@@ -3163,6 +3321,8 @@ module gypsum_qm_tb;
     reject_dequeue_case();
     reject_three_links_case();
     reject_error_queue_case();
+    result_after_reject_case();
+    rejected_head_stream_case();
     pointer_check(2, "reject cases, queues emptied");
     counters_check("reject cases");
   endtask
