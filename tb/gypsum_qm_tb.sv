@@ -2780,8 +2780,8 @@ module gypsum_qm_tb;
     logic [61:0] m;
     queue = remote_queue(2, 3, 7, 1);
     spare_queue = local_queue(3, 7, 1);
-    $display("TEST reject_release: 18 rounds of 120 cells of queue 0x%03h rejected by partner 2, %s 0x%03h of slice 3",
-             queue, "then 8 enqueues to empty queue", spare_queue);
+    case_start($sformatf("reject_release: 18 rounds of 120 cells of queue 0x%03h rejected by partner 2, %s 0x%03h of slice 3",
+                         queue, "then 8 enqueues to empty queue", spare_queue));
 
     // Confirmed head
     enqueue(queue);
@@ -2790,6 +2790,7 @@ module gypsum_qm_tb;
     if (!passed(model.cell_count(queue) == 1)) begin
       fail($sformatf("reject_release: queue 0x%03h holds %0d cells after its first enqueue, expected 1", queue,
                      model.cell_count(queue)));
+      case_end("reject_release");
       return;
     end
 
@@ -2854,6 +2855,7 @@ module gypsum_qm_tb;
       fail($sformatf("reject_release: %0d of 8 enqueues to empty queue 0x%03h admitted after %0d rejects of %s",
                      admitted, spare_queue, u_partner2.rejects_sent, $sformatf("queue 0x%03h, expected 8", queue)));
     counters_check("reject_release");
+    case_end("reject_release");
   endtask
 
   // Partner settings by link number
@@ -3624,9 +3626,11 @@ module gypsum_qm_tb;
 
   initial begin
     #1;
-    // Its 18 rounds wait for 2,160 unlinks of one link, one at a time
+    // The release rounds wait for 2,160 unlinks of one link, one at a time
     if (test_name == "reject_release")
       watchdog_us = 100.0;
+    if (test_name == "reject")
+      watchdog_us = 160.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.1f us", watchdog_us));
     finish_bench();
@@ -3749,12 +3753,12 @@ module gypsum_qm_tb;
     if (test_name == "reject") begin
       test_reject();
       reject_order_cases();
+      reject_release_case();
       finish_bench();
     end
   end
 
-  // Listed miss: rejected cells stay in their list until a dequeue walks them, so this run fails on the
-  // present RTL and stays out of the sign-off runs.
+  // The release rounds alone, as the reject run ends them
   initial begin
     wait (tests_go);
     if (test_name == "reject_release") begin
