@@ -4,7 +4,7 @@ Applied with patch -p1 to a copy of the released testbench.
 diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
 --- a/tb/gypsum_qm_tb.sv
 +++ b/tb/gypsum_qm_tb.sv
-@@ -704,6 +704,9 @@
+@@ -706,6 +706,9 @@
      reg_read(R_ECC_ADDRESS, value);
      if (!passed(value == model.ecc_address))
        fail($sformatf("%s: ECC_ADDRESS reads 0x%08h, expected 0x%08h", label, value, model.ecc_address));
@@ -14,7 +14,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
    endtask
  
    // ECC_ADDRESS against a value worked out by the test, which the model must agree with
-@@ -984,7 +987,7 @@
+@@ -986,7 +989,7 @@
    // Core reset alone in the middle of traffic
    task automatic test_reset_core();
      logic [31:0] value;
@@ -23,7 +23,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      link_mask = 7;
      partners_token_queues(8);
      partners_traffic(200, 40, 60);
-@@ -1007,6 +1010,10 @@
+@@ -1009,6 +1012,10 @@
          drain();
          drain_frees();
          links_settle();
@@ -34,7 +34,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
          plant_find(local_queue(3, 5, 6), 30, "before the second core reset", value);
          gen_enq = GEN_RANDOM;
          gen_deq = GEN_RANDOM;
-@@ -1041,12 +1048,12 @@
+@@ -1043,12 +1050,12 @@
          fail($sformatf("ring write during core reset came back with status %0d, expected not done", status));
        wait_cycles(20);
  
@@ -52,7 +52,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
          begin
            @(posedge ring_in_frame);
            repeat (8) @(posedge ring_clk);
-@@ -1067,10 +1074,11 @@
+@@ -1069,10 +1076,11 @@
          end
        join
        if (!passed(status == 0))
@@ -67,7 +67,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
  
        // The sweep plus the reset synchronizer, with a few cycles to spare
        while (free_probe && cycle < release_cycle + 256 + 16)
-@@ -1089,6 +1097,14 @@
+@@ -1091,6 +1099,14 @@
      wait_cycles(100);
      reg_expect(R_CTRL, 32'h1C, "CTRL after core reset");
      reg_expect(R_THRESH + 3, 32'h1000_2000, "THRESH 3 after core reset");
@@ -82,7 +82,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      counters_check("after core reset");
      status_check(7);
    endtask
-@@ -1141,6 +1157,7 @@
+@@ -1143,6 +1159,7 @@
      partners_token_queues(8);
      partners_traffic(250, 40, 60);
      startup(0);
@@ -90,7 +90,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      build_queue_set(3, 2);
      plant_find(local_queue(1, 5, 6), 11, "before the lane resets", planted);
      gen_enq = GEN_RANDOM;
-@@ -1157,6 +1174,7 @@
+@@ -1159,6 +1176,7 @@
        fail($sformatf("tx1_fclk gave %0d edges in 80 ns of tx_rst_n", fclk_in_reset));
      wait_links(7, 4000);
      address_expect(planted, "after the transmit reset");
@@ -98,7 +98,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      wait_cycles(800);
  
      // Receive resets, one lane at a time
-@@ -1166,6 +1184,7 @@
+@@ -1168,6 +1186,7 @@
        wait_cycles(600);
      end
      address_expect(planted, "after the receive resets");
@@ -106,7 +106,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
  
      gen_enq = GEN_OFF;
      gen_deq = GEN_OFF;
-@@ -1185,6 +1204,7 @@
+@@ -1187,6 +1206,7 @@
      partners_token_queues(8);
      partners_traffic(200, 30, 60);
      startup(0);
@@ -114,7 +114,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      build_queue_set(3, 2);
      plant_find(local_queue(2, 5, 6), 23, "before the ring reset", planted);
      gen_enq = GEN_RANDOM;
-@@ -1229,6 +1249,7 @@
+@@ -1231,6 +1251,7 @@
      reg_expect(R_THRESH + 2, 32'h0400_0800, "THRESH 2 after ring reset");
      reg_expect(R_THRESH + 5, 32'h0300_0900, "THRESH 5 after ring reset");
      address_expect(planted, "after ring reset");
@@ -122,7 +122,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      reg_read(R_THRESH + 6, value);
      if (!passed(value == 32'h1000_2000 || value == 32'h0055_0066))
        fail($sformatf("THRESH 6 reads 0x%08h after a write cut by ring reset", value));
-@@ -1674,6 +1695,7 @@
+@@ -1983,6 +2004,7 @@
      // Returns up to a full pool, with the first spill injected
      armed = (slice << 8) | (bit_index << 2) | 3;
      reg_write(R_INJECT, armed);
@@ -130,7 +130,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      foreach (taken[i]) begin
        f.ptr = taken[i];
        f.not_before = cycle;
-@@ -1781,6 +1803,7 @@
+@@ -2090,6 +2112,7 @@
  
      armed = (slice << 8) | (9 << 2) | 3;
      reg_write(R_INJECT, armed);
@@ -138,7 +138,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      returned = 0;
      value = armed;
      while (value[0] && returned < count) begin
-@@ -1952,6 +1975,10 @@
+@@ -2261,6 +2284,10 @@
      reg_expect(R_ECC_ADDRESS, 0, "ECC_ADDRESS");
      reg_write(R_ECC_ADDRESS, 32'hFFFF_FFFF);
      reg_expect(R_ECC_ADDRESS, 0, "ECC_ADDRESS after a write");
@@ -149,7 +149,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
      reg_write(16'h0030, 32'hFFFF_FFFF);
      reg_expect(16'h0030, 0, "unused 0x0030");
      reg_expect(16'h8421, 0, "unused 0x8421");
-@@ -2016,6 +2043,9 @@
+@@ -2325,6 +2352,9 @@
      model.refuse_bytes = 0;
      model.seq_errors = 0;
      counters_check("cleared");
@@ -159,7 +159,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
    endtask
  
    // Pool exhaustion over many non-empty queues, and token-id exhaustion
-@@ -2835,6 +2865,507 @@
+@@ -3621,6 +3651,507 @@
      status_check(7);
    endtask
  
@@ -667,7 +667,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
    // Run limit, in simulated time
    real watchdog_us = 60.0;
  
-@@ -2862,6 +3393,8 @@
+@@ -3653,6 +4184,8 @@
        last_free_take[s] = -100;
      end
      $display("bench: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
@@ -679,7 +679,7 @@ diff -ruN a/tb/gypsum_qm_tb.sv b/tb/gypsum_qm_tb.sv
 diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
 --- a/tb/qm_ref_model.sv
 +++ b/tb/qm_ref_model.sv
-@@ -52,6 +52,7 @@
+@@ -63,6 +63,7 @@
    localparam logic [15:0] R_REFUSE_BYTES  = 16'h0006;
    localparam logic [15:0] R_ECC_ADDRESS   = 16'h0007;
    localparam logic [15:0] R_LINK_ERRORS   = 16'h0008;
@@ -687,7 +687,7 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
    localparam logic [15:0] R_THRESH        = 16'h0010;
    localparam logic [15:0] R_INJECT        = 16'h0020;
    localparam logic [15:0] R_LEDGER_QUERY  = 16'h0021;
-@@ -234,6 +235,11 @@
+@@ -246,6 +247,11 @@
      int items[$];
    endclass
  
@@ -699,9 +699,9 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
    // Per-link lists. Queue methods are called only through a handle in a plain
    // variable, because the simulator of sign-off loses pushes and pops made on an
    // indexed array element.
-@@ -293,6 +299,14 @@
-     int returned[4];
+@@ -306,6 +312,14 @@
      free_event_t free_events[$];
+     qm_cell unlinks[$];
  
 +    // Pool and free list of each slice in their settled state, from release 1.4
 +    int pool_rows[4];
@@ -714,7 +714,7 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
      enq_req_t enq_pending[$];
      deq_req_t deq_pending[$];
  
-@@ -317,6 +331,7 @@
+@@ -330,6 +344,7 @@
      int ecc_corrected = 0;
      int ecc_uncorrected = 0;
      logic [31:0] ecc_address = '0;
@@ -722,7 +722,7 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
      int seq_errors = 0;
      int last_seq = 0;
      bit seq_started = 0;
-@@ -374,6 +389,11 @@
+@@ -387,6 +402,11 @@
          n_ph_lo[s] = 0;
          n_ph_hi[s] = 0;
          returned[s] = 0;
@@ -733,8 +733,8 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
 +        last_drop[s] = -1;
        end
        free_events.delete();
-       enq_pending.delete();
-@@ -403,6 +423,7 @@
+       unlinks.delete();
+@@ -417,6 +437,7 @@
        ecc_corrected = 0;
        ecc_uncorrected = 0;
        ecc_address = '0;
@@ -742,7 +742,7 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
        seq_errors = 0;
        seq_started = 0;
        last_seq = 0;
-@@ -660,6 +681,47 @@
+@@ -825,6 +846,47 @@
        e.slice = slice;
        free_events.push_back(e);
        returned[slice]++;
@@ -790,10 +790,10 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
      endfunction
  
      // Cells leave a list
-@@ -750,8 +812,8 @@
-       need_hi = (q.cells.size() == 0 || maybe_only) ? 2 : 1;
-       used_lo = (n_cells[s] - n_maybe[s]) + n_sched[s] + n_ph_lo[s];
-       used_hi = n_cells[s] + n_sched[s] + n_ph_hi[s];
+@@ -922,8 +984,8 @@
+         if (unlinks[i].t_gone_late + 8 >= r.t_take)
+           used_hi++;
+       end
 -      free_hi = 2048 - used_lo;
 -      free_lo = 2048 - used_hi;
 +      free_hi = 2048 - used_lo - lost_rows[s];
@@ -801,7 +801,7 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
        foreach (free_events[i]) begin
          if (free_events[i].slice != s)
            continue;
-@@ -922,6 +984,9 @@
+@@ -1068,6 +1130,9 @@
          end
        end
  
