@@ -356,29 +356,31 @@ error states as words whose head equals their tail.
        beside its parity, the token word keeps the cell in front, and the
        tracker takes each rejected cell out of its list, one at a time a link,
        so its pointer returns to the pool when its unlink ends.
-     - bench ``reject_release`` and the unlink order cases of the ``reject`` and
-       ``linkdown`` runs (test names pending)
+     - ``reject_release`` (end of the reject run), ``reject_reverse``,
+       ``reject_alternate``, ``reject_head``, ``reject_dequeue``,
+       ``reject_three_links``, ``reject_error_queue`` (reject run) and
+       ``linkdown_mix`` (linkdown run)
    * - F1
      - A one-cell queue whose cell had an odd row, emptied by a reject or a
        dequeue, kept ``last`` in its word and decoded as a queue in error.
      - serious
      - One empty word (all zeros) and one error word (last 1, parity 1). Every
        write that empties a queue writes the empty word, and so does the sweep.
-     - unlink order cases (test names pending)
+     - ``reject_head`` (a one-cell queue emptied by its reject)
    * - F2
      - A reject for a queue already in error ran the list rules on the error
        word, which could clear the error and put the queue back in service.
      - serious
      - An unlink that reads an error word or a parity error writes the error
        word back, returns the cell to the pool and reports no fixes.
-     - unlink order cases (test names pending)
+     - ``reject_error_queue``
    * - F3
      - An accept of W, waiting for a spare link-memory cycle, landed after the
        unlink of Y behind it with next Y, so the freed Y rejoined the list.
      - serious
      - An unlink starts only when no confirm write is waiting, and no result's
        token read falls between an unlink's start and its fixes.
-     - unlink order cases (test names pending)
+     - ``reject_alternate`` (accepts and rejects of neighbours in turn)
    * - F4
      - With one reject handled in about 8 cycles, a burst of 128 rejects held the
        receive FIFO for about 1,024 cycles, and the partner's depth and refresh
@@ -387,7 +389,7 @@ error states as words whose head equals their tail.
      - Results are taken one a cycle. A reject sets the id's unlink bit, and
        unlinks run one at a time in the background, starting only when no result
        waits, so results wait behind one unlink at most.
-     - unlink order cases (test names pending)
+     - ``reject_release`` and the refresh bound of the window run
    * - F5
      - Unlinks did not wait for pool room. With two trackers unlinking and a
        third confirming in one slice, the pool filled from 10 to 16 in about 50
@@ -395,7 +397,7 @@ error states as words whose head equals their tail.
      - serious
      - Unlinks wait while the pool holds 10 or more, like new dequeues. The 6
        places above were derived again with two returns for each unlink.
-     - unlink order cases (test names pending)
+     - ``reject_three_links`` (three trackers unlinking in one slice)
    * - F6
      - A stale W read put a healthy queue in error, a bad X left X's prev at the
        freed Y, and X's verdict came after the table write.
@@ -404,7 +406,7 @@ error states as words whose head equals their tail.
        addition, X is not the tail. A bad used word writes the error word, and
        the table is written at t+4, after both verdicts. Unused reads are not
        counted.
-     - unlink order cases (test names pending)
+     - none: no bench case puts a bad word beside a rejected cell
    * - F7
      - Two remote admissions for one link in consecutive cycles. A registered
        lowest free id gave both PENDING words the same id, and a combinational
@@ -412,14 +414,14 @@ error states as words whose head equals their tail.
      - serious
      - The tracker registers its offer: the lowest free id that is not the offer
        of the cycle before.
-     - unlink order cases (test names pending)
+     - every run with remote admissions, and the assertion "take of an outstanding token id"
    * - F8
      - With a take in every cycle, a token fix never found a write cycle, and the
        tracker stopped until its ids ran out.
      - minor
      - While a fix waits, the issue logic holds enqueues to that link's remote
        queues, so a fix waits 3 cycles at most.
-     - unlink order cases (test names pending)
+     - ``reject_alternate`` and ``reject_three_links`` (fixes beside takes)
    * - F9
      - An uncontended enqueue answered 9 cycles after it was taken when an unlink
        held its slice, and with three trackers on one slice a rejected cell took
@@ -428,14 +430,14 @@ error states as words whose head equals their tail.
      - The admission bound's condition includes "no unlink holds the slice". The
        pool return is stated as one unlink at a time a link, about 10 cycles
        each, with no fixed bound beyond that.
-     - unlink order cases (test names pending)
+     - the model's contention window, in the reject and linkdown runs
    * - F10
      - A transmit reset with 128 tokens a link, all in slice 0, held that slice
        for about 1,536 cycles of unlinks, and the in-order request buffers
        stopped every enqueue and dequeue.
      - minor
      - An unlink and a new operation waiting for one slice take turns.
-     - unlink order cases (test names pending)
+     - ``reject_three_links``
 
 The revised design was reviewed again by two readers, each on their own, who had no
 part in it. Rows U1 to U9 merge their findings.
@@ -462,8 +464,7 @@ part in it. Rows U1 to U9 merge their findings.
        turns it into refused admissions on that link, which the interface states.
        Freeing the id at the reject needs the backlog in a list of rows with no
        bound, or a fall-back to the SKIP walk, which is the defect itself.
-     - bench ``reject_release`` paces its rounds by the ids' return (test names
-       pending)
+     - ``reject_release`` paces its rounds by the ids' return
    * - U2
      - An enqueue or dequeue that looks uncontended at the ports meets an unlink of
        its slice, issued in its first cycle, and is answered in 10 cycles, not 5.
@@ -472,7 +473,7 @@ part in it. Rows U1 to U9 merge their findings.
        slice that wait for their unlink or are being unlinked, which the partner
        that rejected them can see. The model treats a slice as contended from such
        a reject until its unlink can have ended.
-     - the model's contention window (test names pending)
+     - the model's contention window, in the reject and linkdown runs
    * - U3
      - A new die id moves a queue from one link to another. A link with few tokens
        came up while another was still unlinking, a new cell of the queue went into
@@ -480,7 +481,7 @@ part in it. Rows U1 to U9 merge their findings.
      - serious
      - At a change of die id no purge ends until all three trackers hold no token
        and run no unlink.
-     - none yet
+     - ``die_id_move`` (linkdown run)
    * - U4
      - The next unlink's token read in the cycle of the last fix's write would
        read the old word.
@@ -502,13 +503,13 @@ part in it. Rows U1 to U9 merge their findings.
      - minor
      - Rejected ids are served in rotation, and an unlink starts after at most four
        results have gone ahead of it.
-     - none yet
+     - ``rejected_head_stream`` (reject run)
    * - U7
      - A second result for an id that waits for its unlink was taken as valid.
      - minor
      - A result for an id with its unlink bit set is a protocol error and is
        dropped.
-     - none yet
+     - ``result_after_reject`` (reject run)
    * - U8
      - The error word has head 0, so a dequeue's find would report row 0.
      - minor

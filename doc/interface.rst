@@ -275,7 +275,8 @@ one refresh period, see Links).
 A rejected cell is then unlinked: it leaves its list, the cells around it keep
 their order, and its pointer returns to the slice's free pool when its unlink ends.
 Until then it stays PENDING where it is, so a dequeue that reaches it answers
-empty. A rejected cell is never answered. Each link unlinks one cell at a time, in
+empty. A rejected cell is never answered, and a second result for its token counts
+as a protocol error of its link (LINK_ERRORS) and changes nothing. Each link unlinks one cell at a time, in
 about 10 cycles plus the wait for the slice, so a burst of rejects on one link
 returns its pointers one after another, and the unlink of a reject ends after
 those queued ahead of it on its link. An unlink holds its slice for 5 cycles,

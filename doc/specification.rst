@@ -551,8 +551,8 @@ Results
 
 A CONFIRM result from the link names a token id, accept or reject, and the epoch of
 the token. A result whose epoch differs from the link's current epoch, or whose id
-is not outstanding, is dropped and counted as a protocol error. Otherwise the
-tracker reads the token word.
+is not outstanding or already rejected and waiting for its unlink, is dropped and
+counted as a protocol error. Otherwise the tracker reads the token word.
 
 On accept it asks the slice of the cell for a confirm write {next, metadata,
 VALID, tag}, all taken from the token word, and the id is then free. The write is
