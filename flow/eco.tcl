@@ -258,105 +258,123 @@ foreach lane {0 1 2} {
     $lane $steps [forward_offset $lane] $before_trim]
 }
 
-# Only what misses is repaired. A hold margin just under zero keeps the repair from padding ends that
-# meet hold narrowly, which it otherwise does by the hundred.
-if {$electrical_misses} {
-  lift_case
-  repair_design
-  restore_case
-}
-# A transmit bit that misses hold takes a delay cell in front of its port buffer, as in the tree stage,
-# since repair cannot pad the port's own net.
-foreach port [get_ports {tx*_data[*] tx*_valid}] {
-  set slack [get_property $port slack_min]
-  if {$slack eq "" || [string is alpha $slack] || $slack >= 0} {
-    continue
+# One round: repair what misses, legalize what changed, route it again and time the result. Only what
+# misses is repaired. A hold margin just under zero keeps the repair from padding ends that meet hold
+# narrowly, which it otherwise does by the hundred.
+proc eco_round {round timing_misses electrical_misses} {
+  global block before out
+  if {$electrical_misses} {
+    lift_case
+    repair_design
+    restore_case
   }
-  puts [format "eco: %s missed hold by %.1f ps" [get_full_name $port] [expr {-$slack}]]
-  delay_bit [get_full_name $port]
-}
-if {$timing_misses} {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin -0.01 -skip_cell_moves
-}
+  # A transmit bit that misses hold takes a delay cell in front of its port buffer, as in the tree stage,
+  # since repair cannot pad the port's own net.
+  foreach port [get_ports {tx*_data[*] tx*_valid}] {
+    set slack [get_property $port slack_min]
+    if {$slack eq "" || [string is alpha $slack] || $slack >= 0} {
+      continue
+    }
+    puts [format "eco: %s missed hold by %.1f ps" [get_full_name $port] [expr {-$slack}]]
+    delay_bit [get_full_name $port]
+  }
+  if {$timing_misses} {
+    repair_timing -setup -hold -setup_margin 0 -hold_margin -0.01 -skip_cell_moves
+  }
 
-# Only new and resized cells move while they are legalized.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # Only new and resized cells move while they are legalized.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts [format "eco: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $touched]]
-foreach inst $changed {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    puts "eco: resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
-  } else {
-    puts "eco: added $name [[$inst getMaster] getName]"
-  }
-}
-global_route -end_incremental
 
-# Fill goes back before the detailed routes, as in the routing stage.
-set fill_cells {}
-foreach flavour {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
   }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: round %d, %d cells new or resized, %d nets routed again" $round [llength $changed] [dict size $touched]]
+  foreach inst $changed {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      puts "eco: resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
+    } else {
+      puts "eco: added $name [[$inst getMaster] getName]"
+    }
+  }
+  global_route -end_incremental
 
-# The router goes over the whole layout once more, which routes what changed and takes another round at any
-# violation that the routing stage left.
-detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+  # Fill goes back before the detailed routes, as in the routing stage.
+  set fill_cells {}
+  foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  # The router goes over the whole layout once more, which routes what changed and takes another round at any
+  # violation that the routing stage left.
+  detailed_route -output_drc $out/5_3_eco_drc.rpt -verbose 1
+
+  # Violations
+  set report [open $out/5_3_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "eco: round $round, $violations router violations"
+  if {$violations} {
+    puts "eco: WARNING the detailed routes do not close"
+  }
+
+  wires $out/5_3_eco.spef
+  misses "after round $round"
+}
+
+lassign [eco_round 1 $timing_misses $electrical_misses] timing_misses electrical_misses
+
+# The routed wires of the first round can leave a narrow miss, most often hold on a scan hop whose wire
+# the reroute shortened. A second round repairs it on the extracted wires; the lane trims are not repeated.
+if {$timing_misses || $electrical_misses} {
+  remove_fillers
+  global_route -start_incremental
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  eco_round 2 $timing_misses $electrical_misses
+}
 
 write_db $out/5_3_eco.odb
 write_def $out/5_3_eco.def
 write_verilog $out/5_3_eco.v
-
-# Violations
-set report [open $out/5_3_eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "eco: $violations router violations"
-if {$violations} {
-  puts "eco: WARNING the detailed routes do not close"
-}
-
-wires $out/5_3_eco.spef
-misses after
 report_tns
 report_wns
 report_worst_slack -max
