@@ -193,6 +193,7 @@ module gypsum_qm_tb;
   int free_taken_count = 0;
   int last_deq_answer[4];
   int last_free_take[4];
+  logic [28:0] last_answer_data[int];
   bit window_on = 0;
   int window_enq = 0;
   int window_deq = 0;
@@ -494,8 +495,10 @@ module gypsum_qm_tb;
       int ptr;
       if (!passed(!$isunknown(deq_resp_data)))
         fail("dequeue answer has unknown bits");
-      if (model.deq_pending.size() > 0)
+      if (model.deq_pending.size() > 0) begin
         last_deq_answer[queue_slice(model.deq_pending[0].queue)] = cycle;
+        last_answer_data[model.deq_pending[0].queue] = deq_resp_data;
+      end
       model.deq_answer(deq_resp_data, cycle);
       ptr = deq_resp_data[12:0];
       if (!deq_resp_data[27] && !deq_resp_data[28] && model.owner[ptr] == P_SCHED && auto_free)
@@ -3139,20 +3142,95 @@ module gypsum_qm_tb;
     drain();
     if (!passed(model.queues[queue].error))
       fail($sformatf("reject_error_queue: queue 0x%03h is not in error after its bad head was dequeued", queue));
+    address_expect(32'h8000_0000 | bad_ptr, "reject_error_queue, bad head");
+    address_clear(0);
+
+    // Each unlink reads the cell in front, the first one the bad head itself. The queue is already
+    // in error, so neither read may count or leave a find.
     partner_hold(1, 0);
     links_settle();
-
-    // An unlink reads the bad head as its neighbour, and whether that read counts is left open
+    wait_cycles(50);
     reg_read(R_ECC_UNCORR, value);
-    if (!passed(value >= model.ecc_uncorrected && value <= model.ecc_uncorrected + 1))
-      fail($sformatf("reject_error_queue: ECC_UNCORRECTED reads %0d, expected %0d or one more", value,
+    if (!passed(value == model.ecc_uncorrected))
+      fail($sformatf("reject_error_queue: ECC_UNCORRECTED reads %0d after the unlinks, expected %0d", value,
                      model.ecc_uncorrected));
-    model.ecc_uncorrected = value;
-    address_expect(32'h8000_0000 | bad_ptr, "reject_error_queue");
+    address_expect(0, "reject_error_queue, unlinks");
     pointer_check(2, "reject_error_queue");
     dequeue(queue);
     drain();
     case_end("reject_error_queue");
+  endtask
+
+  // A rejected head whose prev, from its admission, is a cell that has since been dequeued, returned and
+  // taken again by another queue, so that its row now holds that queue's link word. The unlink must
+  // ignore that word: the queue stays healthy and nothing is counted.
+  task automatic reject_head_reused_prev_case();
+    int queue, other, front_ptr, reused;
+    qm_cell rejected, behind;
+    logic [28:0] expected, seen;
+    logic [31:0] value, uncorrected;
+    queue = remote_queue(2, 2, 6, 5);
+    other = local_queue(2, 5, 1);
+    case_start($sformatf("reject_head_reused_prev: queue 0x%03h, a rejected cell whose prev is dequeued and %s", queue,
+                         $sformatf("its row reused by queue 0x%03h before the reject, then a cell accepted behind it", other)));
+    confirmed_head(2, queue);
+    front_ptr = model.queues[queue].cells[0].ptr;
+    partner_hold(2, 1);
+    partner_verdict(2, 0);
+    partner_verdict(2, 1);
+    enqueue(queue);
+    enqueue(queue);
+    drain();
+    wait_held(2, 2, "reject_head_reused_prev");
+    rejected = model.queues[queue].cells[1];
+    behind = model.queues[queue].cells[2];
+
+    // Old head out and back to the pool
+    dequeue(queue, cycle + 8);
+    drain();
+    drain_frees();
+    wait_cycles(20);
+    if (!passed(model.owner[front_ptr] == P_FREE && model.queues[queue].cells[0] == rejected))
+      fail($sformatf("reject_head_reused_prev: cell 0x%04h was not answered and returned ahead of 0x%04h", front_ptr,
+                     rejected.ptr));
+
+    // Its row rewritten by appends of another queue
+    for (int i = 0; i < 24; i++)
+      enqueue(other);
+    drain();
+    reused = 0;
+    foreach (model.queues[other].cells[i])
+      if (model.queues[other].cells[i].ptr == front_ptr)
+        reused = 1;
+    if (!passed(reused))
+      fail($sformatf("reject_head_reused_prev: row 0x%04h is not a cell of queue 0x%03h after 24 appends, so the %s",
+                     front_ptr, other, "unlink would read its old word"));
+
+    address_clear(0);
+    reg_read(R_ECC_UNCORR, uncorrected);
+    partner_hold(2, 0);
+    links_settle();
+    wait_cycles(50);
+
+    // The cell behind is the new head
+    dequeue(queue, cycle + 8);
+    drain();
+    expected = {2'b00, 14'(behind.meta), 13'(behind.ptr)};
+    seen = last_answer_data.exists(queue) ? last_answer_data[queue] : 'x;
+    if (!passed(seen === expected))
+      fail($sformatf("reject_head_reused_prev: queue 0x%03h answered error %b empty %b pointer 0x%04h metadata 0x%04h, %s",
+                     queue, seen[28], seen[27], seen[12:0], seen[26:13],
+                     $sformatf("expected cell 0x%04h metadata 0x%04h behind the rejected head", behind.ptr, behind.meta)));
+    reg_read(R_ECC_UNCORR, value);
+    if (!passed(value == uncorrected))
+      fail($sformatf("reject_head_reused_prev: ECC_UNCORRECTED reads %0d after the unlink, expected %0d as before it",
+                     value, uncorrected));
+    address_expect(0, "reject_head_reused_prev");
+
+    dequeue_all(other, "reject_head_reused_prev");
+    pointer_check(2, "reject_head_reused_prev");
+    dequeue_all(queue, "reject_head_reused_prev");
+    case_end("reject_head_reused_prev");
   endtask
 
   // A DEPTH of 0 from partner k, which clears the 0xFFFF shadow that a reject left for the queue
@@ -3323,6 +3401,7 @@ module gypsum_qm_tb;
     reject_dequeue_case();
     reject_three_links_case();
     reject_error_queue_case();
+    reject_head_reused_prev_case();
     result_after_reject_case();
     rejected_head_stream_case();
     pointer_check(2, "reject cases, queues emptied");
