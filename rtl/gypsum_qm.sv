@@ -95,7 +95,7 @@ module gypsum_qm #(
   logic [2:0]             cw_ready;
   logic [2:0]             token_settled;
   logic                   die_moved;
-  logic [1:0]             die_id_seen;
+  logic [2:0]             die_id_changed;
   logic [2:0]             ul_valid;
   logic [2:0][12:0]       ul_cell;
   logic [2:0][12:0]       ul_next;
@@ -390,18 +390,15 @@ module gypsum_qm #(
 
   // A new die id moves remote queues from one link to another. No link leaves DOWN until
   // every tracker has unlinked all its cells, so that no queue ever has cells in two
-  // trackers, whose fixes would go to the wrong token memory.
+  // trackers, whose fixes would go to the wrong token memory. Link 0's adapter tells of
+  // the change, since every link sees it in the same cycle.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       die_moved <= 1'b0;
-      die_id_seen <= die_id;
-    end else begin
-      die_id_seen <= die_id;
-      if (die_id != die_id_seen) begin
-        die_moved <= 1'b1;
-      end else if (token_settled == 3'b111) begin
-        die_moved <= 1'b0;
-      end
+    end else if (die_id_changed[0]) begin
+      die_moved <= 1'b1;
+    end else if (token_settled == 3'b111) begin
+      die_moved <= 1'b0;
     end
   end
 
@@ -479,6 +476,7 @@ module gypsum_qm #(
     .link_up        (link_up[0]),
     .epoch          (link_epoch[0]),
     .purge_req      (purge_req[0]),
+    .die_id_changed (die_id_changed[0]),
     .purge_done     (purge_done[0]),
     .tok_valid      (tok_valid[0]),
     .tok_id         (tok_id[0]),
@@ -590,6 +588,7 @@ module gypsum_qm #(
     .link_up        (link_up[1]),
     .epoch          (link_epoch[1]),
     .purge_req      (purge_req[1]),
+    .die_id_changed (die_id_changed[1]),
     .purge_done     (purge_done[1]),
     .tok_valid      (tok_valid[1]),
     .tok_id         (tok_id[1]),
@@ -701,6 +700,7 @@ module gypsum_qm #(
     .link_up        (link_up[2]),
     .epoch          (link_epoch[2]),
     .purge_req      (purge_req[2]),
+    .die_id_changed (die_id_changed[2]),
     .purge_done     (purge_done[2]),
     .tok_valid      (tok_valid[2]),
     .tok_id         (tok_id[2]),

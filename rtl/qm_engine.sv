@@ -462,11 +462,20 @@ module qm_engine (
     end
   end
 
-  // Unlink reports back to their trackers
+  // Token id of a remote append
+  // Link 3 names no tracker. A local append takes that branch and writes no id.
   logic [6:0] append_id;
 
-  assign append_id = offer[enq2_link];
+  always_comb begin
+    case (enq2_link)
+      2'd0: append_id = offer[0];
+      2'd1: append_id = offer[1];
+      2'd2: append_id = offer[2];
+      default: append_id = 7'd0;
+    endcase
+  end
 
+  // Unlink reports back to their trackers
   always_comb begin
     ul_done = '0;
     fix_next_valid = '0;

@@ -27,6 +27,7 @@ module qm_link
   output logic                  link_up,
   output logic                  epoch,
   output logic                  purge_req,
+  output logic                  die_id_changed,
   input  logic                  purge_done,
 
   input  logic [1:0]            tok_valid,
@@ -205,7 +206,8 @@ module qm_link
   assign sides_running = rx_running && tx_running;
   assign partner_init = init_valid && init_die_id == partner_die;
   assign restart = state == LINK_UP && partner_init && !init_ack;
-  assign go_down = state != LINK_DOWN && (!sides_running || !link_enable || die_id != die_id_held || restart);
+  assign die_id_changed = die_id != die_id_held;
+  assign go_down = state != LINK_DOWN && (!sides_running || !link_enable || die_id_changed || restart);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -786,16 +786,16 @@ module qm_slice #(
   logic       find_dequeue;
   logic [1:0] find_counted;
   logic       find_unlink;
+
+  assign find_unlink = unlink_done;
   logic [12:0] unlink_find_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       find_dequeue <= 1'b0;
       find_counted <= 2'd0;
-      find_unlink <= 1'b0;
     end else begin
       find_dequeue <= (s3_valid && s3_dequeue && s3_read && s3_bad) || (s4_valid && unlink_bad && !s4_error);
-      find_unlink <= s4_valid;
       find_counted <= first_count;
     end
   end

@@ -125,6 +125,7 @@ module qm_token (
   logic [12:0] store_next_value, store_prev_value;
   logic        fix_write_next, fix_write_prev;
 
+  assign fix_wait = store_next_valid || store_prev_valid;
   assign fix_write_next = store_next_valid && !take_valid;
   assign fix_write_prev = store_prev_valid && !store_next_valid && !take_valid;
 
@@ -454,12 +455,9 @@ module qm_token (
     if (rst) begin
       store_next_valid <= 1'b0;
       store_prev_valid <= 1'b0;
-      fix_wait <= 1'b0;
     end else begin
       store_next_valid <= (ul_done && fix_next_valid) || (store_next_valid && !fix_write_next);
       store_prev_valid <= (ul_done && fix_prev_valid) || (store_prev_valid && !fix_write_prev);
-      fix_wait <= (ul_done && (fix_next_valid || fix_prev_valid))
-                  || (store_next_valid && !fix_write_next) || (store_prev_valid && !fix_write_prev);
     end
   end
 
