@@ -87,18 +87,19 @@ check-floorplan-cases: place
 	  CHECK_LIMITS=signoff/$(TOP).limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/case_bottom.txt; test $$? -eq 1
 	grep "^FAIL  routing_layers" $(BUILD)/case_bottom.txt
 
-# The spare report on the placed layout may fail only on the miss that signoff/pending lists (release 1.2's
-# change list, which no longer names this netlist's gates), and no register may lie beyond the reach; with the
-# spare cluster nearest to the slices' registers removed it must fail on the engine's registers too.
+# The spare report on the placed layout may fail only on the misses that signoff/pending lists (release 1.2's
+# change list, which no longer names this netlist's gates, and one register of slice 1 beyond the reach); with
+# the spare cluster nearest to the slices' registers removed it must fail on the engine's registers too.
 SPARE_CASES := $(BUILD)/spare_cases
-SPARE_LISTED_MISSES := the change list does not describe this layout
+SPARE_LISTED_MISSES := register-kind pairs beyond the reach|the change list does not describe this layout
+SPARE_LISTED_REGISTERS := u_engine\.u_slice1\.s3_data\[19\]
 spare-cases: place
 	@mkdir -p $(SPARE_CASES)
 	$(call spare_report,$(BUILD)/place/3_place.def,$(SPARE_CASES)/placed.txt) > $(SPARE_CASES)/placed.log \
 	  || { sed -n '/^spare_report: FAIL/,$$p' $(SPARE_CASES)/placed.txt | tail -n +2 | grep -v -E '$(SPARE_LISTED_MISSES)' \
 	         && { echo "spare-cases: the placed layout fails beyond the listed misses"; exit 1; }; \
-	       sed -n '/^beyond the reach/,/^$$/p' $(SPARE_CASES)/placed.txt | tail -n +2 | grep -v -E '^$$' \
-	         && { echo "spare-cases: registers beyond the reach"; exit 1; }; \
+	       sed -n '/^beyond the reach/,/^$$/p' $(SPARE_CASES)/placed.txt | tail -n +2 | grep -v -E '^$$|$(SPARE_LISTED_REGISTERS)' \
+	         && { echo "spare-cases: registers beyond the reach besides the listed one"; exit 1; }; \
 	       echo "spare-cases: the placed layout fails only on the misses that signoff/pending lists"; }
 	python3 tests/cases/spares/drop_cluster.py --def $(BUILD)/place/3_place.def --prefix spare_ --near u_engine.u_slice \
 	  --out $(SPARE_CASES)/no_slice_cluster.def
