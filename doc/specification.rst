@@ -1042,7 +1042,7 @@ Engine and token trackers
      - the id that a take in this cycle gets; the engine writes it into the
        PENDING word
    * - fix_wait[k]
-     - tracker k
+     - tracker k, comb (an OR of two flops)
      - a token fix waits for a cycle without a take; the engine holds link k's
        remote enqueues at issue
    * - take_valid[k], take_cell[12:0], take_next[12:0], take_prev[12:0],
