@@ -406,7 +406,9 @@ error states as words whose head equals their tail.
        addition, X is not the tail. A bad used word writes the error word, and
        the table is written at t+4, after both verdicts. Unused reads are not
        counted.
-     - none: no bench case puts a bad word beside a rejected cell
+     - ``reject_head_reused_prev`` (the row in front of a rejected head reused by
+       another queue); no case puts a bad word beside a rejected cell that is not
+       the head
    * - F7
      - Two remote admissions for one link in consecutive cycles. A registered
        lowest free id gave both PENDING words the same id, and a combinational
