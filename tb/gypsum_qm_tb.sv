@@ -3163,15 +3163,18 @@ module gypsum_qm_tb;
 
   // A rejected head whose prev, from its admission, is a cell that has since been dequeued, returned and
   // taken again by another queue, so that its row now holds that queue's link word. The unlink must
-  // ignore that word: the queue stays healthy and nothing is counted.
-  task automatic reject_head_reused_prev_case();
+  // ignore that word: the queue stays healthy and nothing is counted. It runs in every slice, because
+  // each slice has its own unlink pipeline.
+  task automatic reject_head_reused_prev_case(int slice);
     int queue, other, front_ptr, reused;
+    string name;
     qm_cell rejected, behind;
     logic [28:0] expected, seen;
     logic [31:0] value, uncorrected;
-    queue = remote_queue(2, 2, 6, 5);
-    other = local_queue(2, 5, 1);
-    case_start($sformatf("reject_head_reused_prev: queue 0x%03h, a rejected cell whose prev is dequeued and %s", queue,
+    queue = remote_queue(2, slice, 6, 5);
+    other = local_queue(slice, 5, 1);
+    name = $sformatf("reject_head_reused_prev slice %0d", slice);
+    case_start($sformatf("%s: queue 0x%03h, a rejected cell whose prev is dequeued and %s", name, queue,
                          $sformatf("its row reused by queue 0x%03h before the reject, then a cell accepted behind it", other)));
     confirmed_head(2, queue);
     front_ptr = model.queues[queue].cells[0].ptr;
@@ -3181,7 +3184,7 @@ module gypsum_qm_tb;
     enqueue(queue);
     enqueue(queue);
     drain();
-    wait_held(2, 2, "reject_head_reused_prev");
+    wait_held(2, 2, name);
     rejected = model.queues[queue].cells[1];
     behind = model.queues[queue].cells[2];
 
@@ -3191,8 +3194,7 @@ module gypsum_qm_tb;
     drain_frees();
     wait_cycles(20);
     if (!passed(model.owner[front_ptr] == P_FREE && model.queues[queue].cells[0] == rejected))
-      fail($sformatf("reject_head_reused_prev: cell 0x%04h was not answered and returned ahead of 0x%04h", front_ptr,
-                     rejected.ptr));
+      fail($sformatf("%s: cell 0x%04h was not answered and returned ahead of 0x%04h", name, front_ptr, rejected.ptr));
 
     // Its row rewritten by appends of another queue
     for (int i = 0; i < 24; i++)
@@ -3203,8 +3205,8 @@ module gypsum_qm_tb;
       if (model.queues[other].cells[i].ptr == front_ptr)
         reused = 1;
     if (!passed(reused))
-      fail($sformatf("reject_head_reused_prev: row 0x%04h is not a cell of queue 0x%03h after 24 appends, so the %s",
-                     front_ptr, other, "unlink would read its old word"));
+      fail($sformatf("%s: row 0x%04h is not a cell of queue 0x%03h after 24 appends, so the %s", name, front_ptr,
+                     other, "unlink would read its old word"));
 
     address_clear(0);
     reg_read(R_ECC_UNCORR, uncorrected);
@@ -3218,19 +3220,19 @@ module gypsum_qm_tb;
     expected = {2'b00, 14'(behind.meta), 13'(behind.ptr)};
     seen = last_answer_data.exists(queue) ? last_answer_data[queue] : 'x;
     if (!passed(seen === expected))
-      fail($sformatf("reject_head_reused_prev: queue 0x%03h answered error %b empty %b pointer 0x%04h metadata 0x%04h, %s",
-                     queue, seen[28], seen[27], seen[12:0], seen[26:13],
+      fail($sformatf("%s: queue 0x%03h answered error %b empty %b pointer 0x%04h metadata 0x%04h, %s", name, queue,
+                     seen[28], seen[27], seen[12:0], seen[26:13],
                      $sformatf("expected cell 0x%04h metadata 0x%04h behind the rejected head", behind.ptr, behind.meta)));
     reg_read(R_ECC_UNCORR, value);
     if (!passed(value == uncorrected))
-      fail($sformatf("reject_head_reused_prev: ECC_UNCORRECTED reads %0d after the unlink, expected %0d as before it",
-                     value, uncorrected));
-    address_expect(0, "reject_head_reused_prev");
+      fail($sformatf("%s: ECC_UNCORRECTED reads %0d after the unlink, expected %0d as before it", name, value,
+                     uncorrected));
+    address_expect(0, name);
 
-    dequeue_all(other, "reject_head_reused_prev");
-    pointer_check(2, "reject_head_reused_prev");
-    dequeue_all(queue, "reject_head_reused_prev");
-    case_end("reject_head_reused_prev");
+    dequeue_all(other, name);
+    pointer_check(slice, name);
+    dequeue_all(queue, name);
+    case_end(name);
   endtask
 
   // A DEPTH of 0 from partner k, which clears the 0xFFFF shadow that a reject left for the queue
@@ -3401,10 +3403,20 @@ module gypsum_qm_tb;
     reject_dequeue_case();
     reject_three_links_case();
     reject_error_queue_case();
-    reject_head_reused_prev_case();
+    reject_head_reused_prev_case(2);
     result_after_reject_case();
     rejected_head_stream_case();
     pointer_check(2, "reject cases, queues emptied");
+
+    // The stale prev in the other slices. Slice 3 is emptied again afterwards, so that the release
+    // rounds that follow do not run with only 128 of its pointers free.
+    for (int slice = 0; slice < 4; slice++)
+      if (slice != 2) begin
+        empty_slice(slice);
+        prefill(slice, 128);
+        reject_head_reused_prev_case(slice);
+      end
+    empty_slice(3);
     counters_check("reject cases");
   endtask
 
@@ -3709,7 +3721,7 @@ module gypsum_qm_tb;
     if (test_name == "reject_release")
       watchdog_us = 100.0;
     if (test_name == "reject")
-      watchdog_us = 160.0;
+      watchdog_us = 200.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.1f us", watchdog_us));
     finish_bench();
