@@ -75,6 +75,9 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 59    none      layout        +9.1 x    0 x       +3.9 x    n/a        0 r       n/a
 60    9c9aa29   sign-off      +11.3 s   0 s       +8.6 s    n/a        0 r, 0 d  32,981
 61    ec2d596   sign-off      +11.3 s   0 s       +8.6 s    n/a        0 r, 0 d  32,981
+62    03eeb3a   sign-off      +5.8 s    0 s       +6.0 s    n/a        0 r, 0 d  34,458
+63    none      sign-off      +9.5 s    0 s       +3.0 s    n/a        0 r, 0 d  34,319
+64    3ce861e   sign-off      +6.6 s    0 s       +6.8 s    n/a        0 r, 0 d  34,510
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -127,6 +130,12 @@ report's new skew; run 59 was ``make final THREADS=4`` in a working tree with th
 mended; run 60 was ``make final THREADS=6`` in the working tree of 9c9aa29 (its RTL and flow), then both
 sign-off configurations with ``--record``, the project's own measurements, the views and their checks;
 run 61 was ``make signoff THREADS=6 SIGNOFF_JOBS=10`` on a fresh clone of ec2d596, the release run; its final DEF equals run 60's byte for byte.
+Runs 62 to 64 are release 1.3.2's, the unlink of rejected cells: run 62 was ``make final THREADS=8`` in
+the working tree of 03eeb3a, then the 900 MHz configuration with ``--only`` its layout and timing checks;
+run 63 was ``make final THREADS=6`` on a clone holding 8255c3d's sources, then both sign-off
+configurations with ``--record``, the project's own measurements, the views and their checks; run 64 was
+the release run, the steps of make signoff with ``--record`` on both configurations, on a fresh clone of
+3ce861e. Run 63 needed the ECO stage's second round, run 64 one round.
 
 Records:
 
@@ -161,10 +170,14 @@ Records:
   spares and what moved with them; pictures ``spare_cells_before.png`` and ``spare_cells.png``; excerpts
   in ``run53/`` (the ECO stage with no change) and ``run54/`` (the release run). ``layout.png`` was
   the final picture of run 54 until release 1.3.1.
+* ``unlink.rst``: runs 62 to 64, release 1.3.2: the tests of the unlink and their failing lines, the
+  layout, the ECO stage's second round, the equivalence check's missing answer and its cause, and the
+  release run; excerpts in ``run64/``. ``layout.png`` is now the final picture of run 64,
+  reduced to 720 pixels by ImageMagick.
 * ``mended_rtl.rst``: runs 58 to 61, release 1.3.1: the tests of the six mends and their failing lines
   on release 1.3's RTL, the clock report's skew with OCV, the layout of the mended RTL, the spare report's
-  two misses, and the release run; excerpts in ``run61/``. ``layout.png`` is now the final picture of run
-  61, reduced to 720 pixels by ImageMagick.
+  two misses, and the release run; excerpts in ``run61/``. ``layout.png`` was the final picture of run
+  61 until release 1.3.2.
 * ``views_check.rst``: the hand-off views of run 18 and the check of their Liberty models against flat
   timing, with the result of run 14, and run 25 (release 1.0.1), whose views stand alone and are all
   checked; its excerpts are in ``run25/``.
