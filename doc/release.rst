@@ -1,6 +1,64 @@
 Gypsum-QM releases
 ==================
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 is release 1.3.1 with the last defect of that set mended: a rejected remote
+cell now leaves its queue's list at its reject, and its pointer returns to the slice's
+pool when its unlink ends, where release 1.3.1 left it in the list as SKIP until a dequeue
+walked it. That is a change of the architecture (*Gypsum-QM specification*, Unlink and
+Token tracker), reviewed twice before and after its revision (*Gypsum-QM design review*,
+S7 and rows F1 to F10 and U1 to U9), and the level is laid out anew from the RTL. It is
+commit 3ce861e. Run 64, the steps of ``make signoff THREADS=6 SIGNOFF_JOBS=10`` with
+``--record`` on both configurations, on a fresh clone of that commit, rebuilt the level and
+gave SIGNOFF PASS at 800 MHz and at 900 MHz, 29 checks passed at each, the lock check
+included (frozen, antenna, rebuilt, levels and record not applicable; the run wrote the
+record). The equivalence checker proved the final netlist equal to the RTL, and every one of
+the project's own scripts, view checks and bad-input cases passed but the spare report and
+its case (see Open). The README's table gives the figures; against release 1.3.1, setup at
+SS is +6.6 ps (+11.3), hold at FF +6.8 ps (+8.6), core_clk insertion at SS 329.0 ps (301.9)
+and its skew with OCV 79.4 ps (70.7), and the RTL synthesizes to 85,794 cells (76,649).
+
+What changed:
+
+- The head/tail word keeps the queue's last cell beside head and tail, with its parity;
+  a word whose head equals its tail is the empty word or the error word. The token word
+  keeps the cell in front, and a PENDING word carries its token id.
+- A reject backs the depth out as before and then has the tracker unlink the cell: one
+  unlink at a time a link, in rotation over the rejected ids, after results (at most four
+  go ahead of an unlink that waits). The slice reads the neighbours, rewrites a VALID
+  predecessor, writes the table and returns the pointer, 5 cycles in all, and the tracker
+  fixes the token words of PENDING neighbours. The id is free when the unlink ends.
+- The SKIP state is never written and the dequeue's SKIP walk is gone, so a dequeue
+  answers a flat 5 cycles after it is taken when its slice is free.
+- A purge unlinks every outstanding cell the same way, and after a new die id no link
+  comes up until every tracker has settled, so no queue has cells in two trackers.
+- A second result for a rejected token is a protocol error and changes nothing.
+- The spare placement counts every flop of a clock domain, the reset synchronizers'
+  among them, so every register is within the spare cells' reach.
+- The ECO stage runs a second round of repair and reroute when the first round's routed
+  wires leave a miss.
+
+Tests, each failing on release 1.3.1's RTL or on a mutated copy of this RTL as
+``runs/unlink.rst`` gives: ``reject_release`` (now the end of the reject run),
+``reject_reverse``, ``reject_alternate``, ``reject_head``, ``reject_dequeue``,
+``reject_three_links``, ``reject_error_queue``, ``result_after_reject``,
+``rejected_head_stream``, ``reject_head_reused_prev`` (reject run), ``linkdown_mix`` and
+``die_id_move`` (linkdown run).
+
+Open:
+
+- A burst of rejects holds its link's token ids for about 10 cycles a reject, so that
+  link's remote enqueues are refused for want of an id meanwhile (design review U1, the
+  design's backpressure).
+- The spare report fails on release 1.2's change list, which names gates of release 1.2's
+  synthesis that this RTL's synthesis numbers anew, and on one register of slice 1 that
+  stands about 38 to 43 um from the spares, beyond the reach of 35 um (``signoff/pending``).
+- No bench case puts a bad word beside a rejected cell that is not its queue's head
+  (design review F6), and none holds a token fix against an uncontended enqueue (U5).
+
+
 Release 1.3.1
 -------------
 
@@ -57,8 +115,9 @@ Release 1.4 (not signed off)
 Release 1.4 was to add FREE_LOST (*Gypsum-QM interface*, Registers and Cells lost by bad
 refill words) to release 1.3's layout in metal only, on its spare cells. It is not
 released, and its stage runs at commit d96528c, since make signoff now builds release
-1.3.1's layout. Its patches apply to release 1.3.1's RTL and testbench, where the patched
-bench fails three runs on ECC_ADDRESS (the row next to the expected one). The RTL and testbench changes are ``eco/free_lost_rtl.patch`` and
+1.3.2's layout. Its patches apply to release 1.3.2's RTL and testbench, where the patched
+bench fails four runs (reset_core, reset_lanes, reset_ring, secded): ECC_ADDRESS names
+another row than the patched bench expects, and FREE_LOST reads one cell more. The RTL and testbench changes are ``eco/free_lost_rtl.patch`` and
 ``eco/free_lost_tb.patch``, applied to a copy as release 1.2's were; on that copy the
 sign-off command's lock, design, bench, coverage and mutant checks pass, and two planted
 faults fail the bench. The change maps onto 422 spares within the reach of 35 um and
