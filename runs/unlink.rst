@@ -130,4 +130,7 @@ The mutant check at 900 MHz drew the same mutant as in run 63, ``s4_prev_used`` 
 1 in slice 1, and ``reject_head_reused_prev``, whose queues were all in slice 2, did not
 catch it (27 of 30 and 17 of 20, both over their bars). The case now runs in every slice
 (0c5276d) and fails on four copies of the RTL with the mutant in one slice each.
-MUTANT_RESULT
+The sign-off command's lock, design, bench, coverage and mutant checks at 900 MHz, run on
+0c5276d's bench with their own output folder, then caught it: 27 of 30 and 18 of 20, the
+survivors being those of release 1.3.1's draws (a ledger bank's decrement room, a clock
+gate's test enable, the core reset synchronizer, a link window's queue, a back-out ready).

@@ -128,7 +128,8 @@ What is left, with its reason:
   survivors lie in the reset synchronizer, the clock gates, a link window's queue and the
   ledger's back-out ready, as on release 1.3.1, and at 900 MHz `s4_prev_used` stuck at 1
   in slice 1, which `reject_head_reused_prev` catches since it runs in every slice
-  (0c5276d, after run 64). Other draws were not run on this RTL.
+  (0c5276d, after run 64: the 900 MHz draw then catches 27 of 30 and 18 of 20). Other draws
+  were not run on this RTL.
 - The refresh walk's read-ahead, by reasoning and not seen in the bench: pairs read ahead
   before every link goes down may carry counts that include purged tokens, and after one
   link restarts its slot phase against the shared pair offer is arbitrary, so another link
