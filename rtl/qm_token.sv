@@ -284,7 +284,10 @@ module qm_token (
   assign read_live = read_valid && !read_cancel;
   assign unlink_due = unlink_state == UNLINK_IDLE && unlink_pending != '0
                       && (result_count == 2'd0 || unlink_waited[2]);
-  assign unlink_start = unlink_due && !read_valid && !cw_valid && purge_state != PURGE_WALK;
+  // No unlink starts while a purge waits for its walk or walks, so that no fix is written
+  // while the walk reads the token memory in every cycle.
+  assign unlink_start = unlink_due && !read_valid && !cw_valid
+                        && purge_state != PURGE_WAIT && purge_state != PURGE_WALK;
 
   always_comb begin
     token_ren = 1'b0;
@@ -472,8 +475,9 @@ module qm_token (
 
   // Purge on link down
   // Every outstanding cell is rejected locally and unlinked like a rejected one, and the
-  // purge ends when the last unlink has.
-  assign walk_start = purge_state == PURGE_WAIT && wait_count;
+  // purge ends when the last unlink has. The walk starts once an unlink under way has
+  // written its fixes, since the walk reads a token word in every cycle.
+  assign walk_start = purge_state == PURGE_WAIT && wait_count && unlink_state == UNLINK_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
