@@ -755,8 +755,12 @@ Reset of one domain
        remote queues are refused
      - the links come up again through the INIT exchange
    * - rx_rstK_n
-     - beats on lane K are dropped. Link K is down, its outstanding tokens are
-       rejected locally, and transmit lane K sends nothing
+     - beats on lane K are dropped. Link K is down and its outstanding tokens are
+       rejected locally. Transmit lane K sends the messages already queued for it,
+       whole, and falls silent within 17 tx_clk cycles of the fall (lane clocks at
+       1.0 GHz, core_clk at 1.25 ns or faster): two rx_clkK cycles until the receive
+       FIFO's reset handshake starts, four core_clk cycles until link K stops
+       writing, then at most four messages of two beats
      - link K sends INITs and comes up again, and the partner restarts its side of
        the link when it sees them
    * - ring_rst_n
