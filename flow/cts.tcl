@@ -555,6 +555,17 @@ estimate_parasitics -placement
 # Branch balance
 # Taps and gates reach their registers at different times, mostly from the lengths of their trunks, so delay
 # cells go in front of the early tap buffers and gate feeders until each lies within 10 ps of the latest.
+# The latencies are taken on global routes, which price each wire on the layers it will be routed on. On
+# placement estimates, with every clock wire on M5, the taps came out 32 ps apart after routing.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+proc routed_estimate {} {
+  global_route
+  estimate_parasitics -global_routing
+}
+
+routed_estimate
 proc group_latency {group} {
   set sum 0.0
   set count 0
@@ -588,12 +599,13 @@ for {set round 0} {$round < 8} {incr round} {
       -buffer_name ${group}_delay_buf -net_name ${group}_delay]
     lappend hand_built [$block findInst [get_full_name $delay]]
   }
-  estimate_parasitics -placement
+  routed_estimate
   set latencies [group_latencies]
 }
 set values [dict values $latencies]
 puts [format "cts: %d taps and gates from %.1f to %.1f ps after %d rounds" \
   [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $round]
+estimate_parasitics -placement
 
 # Scan port registers to the mean
 # Port budgets count from the mean clock arrival of all of a domain's registers. In a lane domain that mean
