@@ -1363,6 +1363,10 @@ module gypsum_qm_tb;
     counters_check("die_id_move");
     reg_expect(R_CTRL, 32'h1C | model.die_id, "CTRL");
     status_check(7);
+    purge_during_unlink_case();
+    counters_check("purge_during_unlink");
+    reg_expect(R_CTRL, 32'h1C | model.die_id, "CTRL");
+    status_check(7);
   endtask
 
   // Link 1 taken down with confirmed, rejected and outstanding cells in three queues of slice 1. The
@@ -1503,6 +1507,159 @@ module gypsum_qm_tb;
     for (int k = 0; k < 3; k++)
       ledger_check(queues[k], "die_id_move, queues emptied");
     case_end("die_id_move");
+  endtask
+
+  // Link 0 taken down by link_enable while its tracker unlinks a rejected cell that has outstanding
+  // cells on both sides. The purge walk reads one token word a cycle from id 0, and each round times a
+  // reject so that an unlink would write its fix of a neighbour's word in the cycle in which the walk
+  // reads that word. No token read may fall between an unlink's start and its fixes, and the tracker's
+  // assertion stops the run when one does.
+  task automatic purge_during_unlink_case();
+    int queue;
+    queue = remote_queue(0, 3, 4, 3);
+    case_start($sformatf("purge_during_unlink: link 0 down while queue 0x%03h of slice 3 unlinks a rejected %s", queue,
+                         "cell between two outstanding ones"));
+    prefill(3, 64);
+    partner_hold(0, 1);
+    neighbour_fix_round(queue, 1);
+    neighbour_fix_round(queue, 0);
+    waiting_unlink_round(queue);
+
+    // New cells on the link that came back
+    partner_hold(0, 0);
+    for (int i = 0; i < 4; i++) begin
+      partner_verdict(0, 1);
+      enqueue(queue);
+    end
+    drain();
+    links_settle();
+    pointer_check(3, "purge_during_unlink");
+    dequeue_all(queue, "purge_during_unlink");
+    case_end("purge_during_unlink");
+  endtask
+
+  // Leads of the CONFIRM, in lane cycles after the falling ring_clk edge that the bench waits for
+  // before the CTRL write, measured at a 1.25 ns core period. Link 0 sees the write 73 core cycles
+  // after that edge, and the walk reads id i 3 + i cycles after that. A single reject sent after a
+  // lead of 71 has its unlink report in the cycle in which the link sees the write, and 4 core cycles
+  // later take 5 lane cycles more. Two rejects sent after a lead of 67 start the second unlink 2 cycles
+  // after the link sees the write, in the cycle in which the walk is due. At another period the rounds
+  // still check every cell, but their timing is no longer aimed.
+  localparam int PURGE_REPORT_LEAD = 71;
+  localparam int PURGE_WAITING_LEAD = 67;
+
+  // Three outstanding cells and the middle one rejected. The fix of the cell in front is written one
+  // cycle after the unlink's report and the fix of the cell behind one cycle later, so the report is
+  // aimed at id + 2 or id + 1 cycles after the link sees the write.
+  task automatic neighbour_fix_round(int queue, bit aim_behind);
+    qm_result front, rejected, behind;
+    qm_result rejects[$];
+    int aim_id, delay, lead;
+    for (int i = 0; i < 3; i++) begin
+      partner_verdict(0, i != 1);
+      enqueue(queue);
+    end
+    drain();
+    wait_held(0, 3, "purge_during_unlink");
+    front = u_partner0.results[0];
+    rejected = u_partner0.results[1];
+    behind = u_partner0.results[2];
+    u_partner0.results.delete(1);
+    rejects.push_back(rejected);
+
+    aim_id = aim_behind ? behind.id : front.id;
+    delay = aim_behind ? behind.id + 1 : front.id + 2;
+    lead = PURGE_REPORT_LEAD + delay + (delay + 1) / 4;
+    $display("bench: purge_during_unlink: token ids %0d %0d %0d in queue order, the reject of id %0d sent %0d %s %0d",
+             front.id, rejected.id, behind.id, rejected.id, lead + 1,
+             "lane cycles into the CTRL write, so that the walk reads the fixed word of id", aim_id);
+    link_down_with_rejects(queue, lead, rejects);
+  endtask
+
+  // Ten outstanding cells. The head's reject goes first and alone, so that the tracker then takes
+  // the rejected ids in rotation from the one above it. Two more rejects follow in one CONFIRM, and
+  // the second unlink waits for the first. Its fixes come 8 and 9 cycles after its start, so they meet
+  // the walk when the cell in front holds id 7 or the cell behind holds id 8. The first reject is the
+  // fourth cell, so that its own fixes go to outstanding words too.
+  task automatic waiting_unlink_round(int queue);
+    qm_result rejects[$];
+    int ids[10];
+    int first, second;
+    for (int i = 0; i < 10; i++) begin
+      partner_verdict(0, i != 0);
+      enqueue(queue);
+    end
+    drain();
+    wait_held(0, 10, "purge_during_unlink");
+    foreach (ids[i])
+      ids[i] = u_partner0.results[i].id;
+    u_partner0.results_release = 1;
+    wait_cycles(100);
+    if (!passed(partner_held(0) == 9))
+      fail($sformatf("purge_during_unlink: partner 0 holds %0d results after the head's reject, expected 9",
+                     partner_held(0)));
+
+    first = 3;
+    second = -1;
+    for (int i = first + 2; i < 9 && second < 0; i++)
+      if (ids[i - 1] == 7 || ids[i + 1] == 8)
+        second = i;
+    if (!passed(second > 0 && ids[0] < ids[first] && ids[first] < ids[second])) begin
+      fail($sformatf("purge_during_unlink: token ids %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d leave no second reject %s",
+                     ids[0], ids[1], ids[2], ids[3], ids[4], ids[5], ids[6], ids[7], ids[8], ids[9],
+                     "with neighbours of ids 7 or 8"));
+      return;
+    end
+    rejects.push_back(u_partner0.results[first - 1]);
+    rejects.push_back(u_partner0.results[second - 1]);
+    u_partner0.results.delete(second - 1);
+    u_partner0.results.delete(first - 1);
+    $display("bench: purge_during_unlink: token ids %0d to %0d, the rejects of ids %0d and %0d sent %0d %s %0d and %0d",
+             ids[0], ids[9], ids[first], ids[second], PURGE_WAITING_LEAD + 1,
+             "lane cycles into the CTRL write, so that the second unlink is due with the walk and fixes ids",
+             ids[second - 1], ids[second + 1]);
+    link_down_with_rejects(queue, PURGE_WAITING_LEAD, rejects);
+  endtask
+
+  // One CONFIRM of rejects from partner 0, timed from the CTRL write that takes link 0 down, and then
+  // the link back up
+  task automatic link_down_with_rejects(int queue, int lead, qm_result rejects[$]);
+    logic [52:0] body;
+    logic [61:0] m;
+    body = '0;
+    body[52] = rejects[0].epoch;
+    body[51:49] = rejects.size();
+    foreach (rejects[i])
+      body[48 - 8 * i -: 8] = {rejects[i].id[6:0], 1'b0};
+
+    // The ring write starts on a ring_clk edge, and every clock of the bench keeps its phase to it
+    @(negedge ring_clk);
+    model.down_event(0, cycle, cycle + 400);
+    fork
+      reg_write(R_CTRL, 32'h18 | model.die_id);
+      begin
+        repeat (lead) @(posedge rx_clk0);
+        // An idle beat when the partner would start a message on the next edge, so that the CONFIRM
+        // always leaves one lane cycle after this one
+        if (!u_partner0.second_beat)
+          u_partner0.raw_beats.push_back('0);
+        m = make_msg(M_CONFIRM, u_partner0.read_count[5:0], body);
+        u_partner0.raw_beats.push_back({2'b11, 1'b1, m[61:31]});
+        u_partner0.raw_beats.push_back({2'b10, 1'b0, m[30:0]});
+        foreach (rejects[i])
+          model.result_sent(0, rejects[i].target, 0);
+      end
+    join
+    model.down_l1[0] = cycle + 10;
+    model.link_set(0, L_DOWN, 30);
+    model.set_ctrl(32'h18 | model.die_id);
+
+    reg_write(R_CTRL, 32'h1C | model.die_id);
+    model.set_ctrl(32'h1C | model.die_id);
+    wait_links(7, 4000);
+
+    // A reject leaves the partner's shadow of the queue at 0xFFFF
+    partner_depth_zero(0, queue);
   endtask
 
   // Refresh bound and the window run's deadline, in time
