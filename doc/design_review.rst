@@ -488,9 +488,11 @@ part in it. Rows U1 to U9 merge their findings.
      - The next unlink's token read in the cycle of the last fix's write would
        read the old word.
      - serious
-     - An unlink ends the cycle after its last fix is written, and an assertion
-       checks that no token read meets a fix write of the same id.
-     - the assertion, in every run
+     - An unlink ends the cycle after its last fix is written, a purge walk starts
+       only once an unlink under way has ended, and no unlink starts while a purge
+       waits for its walk or walks. An assertion checks that no token read meets a
+       fix write of the same id.
+     - the assertion, in every run, and ``purge_during_unlink`` (linkdown run)
    * - U5
      - A token fix holds its link's enqueues for up to 3 cycles, so a remote
        enqueue that meets every other condition answers in 6 cycles.

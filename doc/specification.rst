@@ -572,7 +572,7 @@ bit in rotation, from the one after the id it started last, so that a rejected h
 never waits behind a stream of lower ids. An unlink of cell Y starts when no result is
 waiting, or when four results have gone ahead of it since the last unlink started (the
 tracker then stops reading results until it starts). It also needs the read stage
-empty, no confirm write waiting and the purge walk not running. The tracker
+empty, no confirm write waiting and no purge waiting for its walk or walking. The tracker
 reads Y's token word and offers the unlink {Y, next X, prev W, queue Q} to the
 issue logic, which sends it to Y's slice (see Issue). The slice runs it (see
 Slice, Unlink) and reports up to two token fixes. The tracker writes them into the
@@ -611,7 +611,8 @@ Purge
 ~~~~~
 
 When the link goes down every outstanding token is rejected locally. The tracker
-walks the 128 ids, and each outstanding id without its unlink bit gets a back-out
+walks the 128 ids, one token read a cycle, from the cycle after an unlink under way has
+written its fixes, so that no fix meets a read. Each outstanding id without its unlink bit gets a back-out
 (without setting the owner's shadow) and its unlink bit. The unlinks then run as
 above, and the purge ends when no unlink bit is left. While it runs the link stays
 down and the tracker offers no token id. Then the epoch flips. No take reaches the
