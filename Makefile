@@ -92,7 +92,7 @@ check-floorplan-cases: place
 # the spare cluster nearest to the slices' registers removed it must fail on the engine's registers too.
 SPARE_CASES := $(BUILD)/spare_cases
 SPARE_LISTED_MISSES := register-kind pairs beyond the reach|the change list does not describe this layout
-SPARE_LISTED_REGISTERS := u_engine\.u_slice1\.s3_data\[19\]
+SPARE_LISTED_REGISTERS := u_engine\.u_slice1\.s3_data\[14\]
 spare-cases: place
 	@mkdir -p $(SPARE_CASES)
 	$(call spare_report,$(BUILD)/place/3_place.def,$(SPARE_CASES)/placed.txt) > $(SPARE_CASES)/placed.log \
