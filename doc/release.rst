@@ -1,6 +1,37 @@
 Gypsum-QM releases
 ==================
 
+Release 1.3.3
+-------------
+
+Release 1.3.3 is release 1.3.2 with one defect of the token tracker mended: a purge walk
+could read a token word in the cycle in which the fix of an unlink that was under way when
+the link went down wrote it. The walk now starts once such an unlink has written its fixes,
+and no unlink starts while a purge waits for its walk or walks (*Gypsum-QM specification*,
+Token tracker; *Gypsum-QM design review*, U4). The test is ``purge_during_unlink`` (linkdown
+run), which stops at the tracker's assertion on release 1.3.2's RTL. The clock tree's taps
+are now balanced on global-route parasitics, since the layout of the mended RTL balanced on
+placement estimates missed the skew with OCV (81.7 ps against 80). The level is laid out
+anew from the RTL. Release 1.3.3 is commit fac4387. Run 67, the steps of ``make signoff
+THREADS=6 SIGNOFF_JOBS=10`` with ``--record`` on both configurations, on a fresh clone (laid
+out at 88911fc, whose layout inputs equal fac4387's), gave SIGNOFF PASS at 800 MHz and at
+900 MHz, 29 checks passed at each, the lock check included (frozen, antenna, rebuilt, levels
+and record not applicable; the run wrote the record). The equivalence checker proved the
+final netlist equal to the RTL, and every one of the project's own scripts, view checks and
+bad-input cases passed but the spare report (see Open). The README's table gives the
+figures; against release 1.3.2, setup at SS is +10.2 ps (+6.6), hold at FF +5.0 ps (+6.8),
+core_clk insertion at SS 337.9 ps (329.0) and its skew with OCV 69.8 ps (79.4), and the RTL
+synthesizes to 85,563 cells (85,794).
+
+Open:
+
+- The spare report fails on release 1.2's change list, as before, and on one register of
+  slice 1, s3_data[14], which stands 35.2 to 35.8 um from six spare kinds, beyond the reach
+  of 35 um (``signoff/pending``).
+- Two taps of the links branch come out about 25 ps before the latest after routing, and
+  the cause was not found.
+- U1, U5 and F6 stay as release 1.3.2 leaves them.
+
 Release 1.3.2
 -------------
 

@@ -78,6 +78,9 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 62    03eeb3a   sign-off      +5.8 s    0 s       +6.0 s    n/a        0 r, 0 d  34,458
 63    none      sign-off      +9.5 s    0 s       +3.0 s    n/a        0 r, 0 d  34,319
 64    3ce861e   sign-off      +6.6 s    0 s       +6.8 s    n/a        0 r, 0 d  34,510
+65    a941edd   routing       +8.3 x    0 x       +1.1 x    n/a        0 r       n/a
+66    none      routing       +10.1 x   0 x       +3.5 x    n/a        0 r       n/a
+67    fac4387   sign-off      +10.2 s   0 s       +5.0 s    n/a        0 r, 0 d  34,698
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -136,6 +139,13 @@ run 63 was ``make final THREADS=6`` on a clone holding 8255c3d's sources, then b
 configurations with ``--record``, the project's own measurements, the views and their checks; run 64 was
 the release run, the steps of make signoff with ``--record`` on both configurations, on a fresh clone of
 3ce861e. Run 63 needed the ECO stage's second round, run 64 one round.
+Runs 65 to 67 are release 1.3.3's, the purge walk held for a running unlink: run 65 was ``make final
+THREADS=6`` on a fresh clone of a941edd and the project's own measurements, whose clock report missed
+the skew with OCV; run 66 was ``make final THREADS=6`` again in that clone with the taps balanced on
+global routes (the content of 88911fc's flow but for a comment), and its clock report; run 67 was the
+release run, ``make final THREADS=6`` on a fresh clone of 88911fc, then at fac4387 (no layout input
+changed, and no stage ran again) both sign-off configurations with ``--record``, the project's own
+measurements, the views and their checks. Run 67's final DEF equals run 66's byte for byte.
 
 Records:
 
@@ -172,8 +182,12 @@ Records:
   the final picture of run 54 until release 1.3.1.
 * ``unlink.rst``: runs 62 to 64, release 1.3.2: the tests of the unlink and their failing lines, the
   layout, the ECO stage's second round, the equivalence check's missing answer and its cause, and the
-  release run; excerpts in ``run64/``. ``layout.png`` is now the final picture of run 64,
-  reduced to 720 pixels by ImageMagick.
+  release run; excerpts in ``run64/``. ``layout.png`` was the final picture of run 64 until release
+  1.3.3.
+* ``purge_walk.rst``: runs 65 to 67, release 1.3.3: the purge walk's test and its failing lines, the
+  clock report's skew miss on the first layout and the taps balanced on global routes, and the release
+  run; excerpts in ``run67/``. ``layout.png`` is now the final picture of run 67, reduced to 720
+  pixels by ImageMagick.
 * ``mended_rtl.rst``: runs 58 to 61, release 1.3.1: the tests of the six mends and their failing lines
   on release 1.3's RTL, the clock report's skew with OCV, the layout of the mended RTL, the spare report's
   two misses, and the release run; excerpts in ``run61/``. ``layout.png`` was the final picture of run
