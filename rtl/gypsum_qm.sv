@@ -148,6 +148,7 @@ module gypsum_qm #(
   logic [9:0]             pair_queue1;
   logic [15:0]            pair_depth1;
   logic [2:0][7:0]        pair_count;
+  logic [2:0]             pair_stale;
   logic [2:0]             pair_taken;
 
   // Links and token trackers
@@ -385,6 +386,7 @@ module gypsum_qm #(
     .pair_queue1    (pair_queue1),
     .pair_depth1    (pair_depth1),
     .pair_count     (pair_count),
+    .pair_stale     (pair_stale),
     .pair_taken     (pair_taken)
   );
 
@@ -509,6 +511,7 @@ module gypsum_qm #(
     .pair_queue1    (pair_queue1),
     .pair_depth1    (pair_depth1),
     .pair_count     (pair_count[0]),
+    .pair_stale     (pair_stale[0]),
     .pair_taken     (pair_taken[0]),
     .proto_error    (link_proto_error[0]),
     .window_drop    (window_drop[0])
@@ -621,6 +624,7 @@ module gypsum_qm #(
     .pair_queue1    (pair_queue1),
     .pair_depth1    (pair_depth1),
     .pair_count     (pair_count[1]),
+    .pair_stale     (pair_stale[1]),
     .pair_taken     (pair_taken[1]),
     .proto_error    (link_proto_error[1]),
     .window_drop    (window_drop[1])
@@ -733,6 +737,7 @@ module gypsum_qm #(
     .pair_queue1    (pair_queue1),
     .pair_depth1    (pair_depth1),
     .pair_count     (pair_count[2]),
+    .pair_stale     (pair_stale[2]),
     .pair_taken     (pair_taken[2]),
     .proto_error    (link_proto_error[2]),
     .window_drop    (window_drop[2])

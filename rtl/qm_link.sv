@@ -66,6 +66,7 @@ module qm_link
   input  logic [9:0]            pair_queue1,
   input  logic [15:0]           pair_depth1,
   input  logic [7:0]            pair_count,
+  input  logic                  pair_stale,
   output logic                  pair_taken,
 
   output logic                  proto_error,
@@ -555,23 +556,24 @@ module qm_link
   // Refresh pair
   logic pair_done_here;
   logic pair_reached;
-  logic pair_stale;
+  logic pair_down_seen;
   logic pair_ready;
 
   always_ff @(posedge clk) begin
     if (rst || !pair_valid) begin
       pair_done_here <= 1'b0;
       pair_reached <= 1'b0;
-      pair_stale <= 1'b0;
+      pair_down_seen <= 1'b0;
     end else begin
       pair_done_here <= pair_done_here || pair_taken;
       pair_reached <= pair_reached || pair_count == sent_count || (pair_count - sent_count) >= 8'd128;
-      pair_stale <= pair_stale || state != LINK_UP;
+      pair_down_seen <= pair_down_seen || state != LINK_UP;
     end
   end
 
   // A pair read before the link last went down may count tokens that the purge took back.
-  assign pair_ready = pair_valid && !pair_done_here && (pair_reached || pair_stale);
+  // The walk marks a pair that waited through a link down, and the flag covers the offer.
+  assign pair_ready = pair_valid && !pair_done_here && (pair_reached || pair_stale || pair_down_seen);
 
   // Transmit
   logic [5:0] sent_messages;

@@ -19,6 +19,7 @@ module qm_refresh (
   output logic [9:0]      pair_queue1,
   output logic [15:0]     pair_depth1,
   output logic [2:0][7:0] pair_count,
+  output logic [2:0]      pair_stale,
   input  logic [2:0]      pair_taken
 );
 
@@ -31,6 +32,7 @@ module qm_refresh (
   logic [15:0]          ahead_depth0 [2];
   logic [15:0]          ahead_depth1 [2];
   logic [2:0][7:0]      ahead_count [2];
+  logic [2:0]           ahead_stale [2];
   logic [8:0]           next_pair;
   logic [8:0]           pair;
   logic [2:0]           sent;
@@ -99,6 +101,18 @@ module qm_refresh (
     end
   end
 
+  // A link that is down while a pair waits here may have its unsent tokens purged, which
+  // lowers its admitted count below the pair's. The mark tells that link not to wait for it.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (refd_valid && refd_queue[0] && refd_queue[1] == 1'(entry)) begin
+        ahead_stale[entry] <= ~link_up;
+      end else begin
+        ahead_stale[entry] <= ahead_stale[entry] | ~link_up;
+      end
+    end
+  end
+
   // The pair on offer
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,6 +137,7 @@ module qm_refresh (
       pair_depth0 <= ahead_depth0[next_pair[0]];
       pair_depth1 <= ahead_depth1[next_pair[0]];
       pair_count <= ahead_count[next_pair[0]];
+      pair_stale <= ahead_stale[next_pair[0]] | ~link_up;
     end
   end
 
