@@ -769,9 +769,9 @@ its refresh slot, one message in eight, so each partner's shadows are rewritten 
 512 x 8 messages x 2 ns = 8.2 us of any change, whatever the load. While no link comes
 up, every gap between two refresh reports on a lane is exactly 8 messages at any
 core_clk period from 1.111 to 1.25 ns, and a walk takes 8,192 ns. A link that comes up
-sends its first report as its 8th message, and the pair on offer waits for it, so each
-other link can send one report up to 8 messages late and that walk takes up to 16 ns
-longer.
+sends its first report as its 8th message, and the pair on offer waits for it. Each other
+link can then send its next one or two reports late, by up to 8 messages in all, and that
+walk takes up to 16 ns longer.
 
 A slot lasts 16 ns, which is only 12.8 core cycles at 1.25 ns, so the walk must never be
 the one that waits. It reads ahead: the ledger takes the second read of a pair as soon

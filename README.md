@@ -132,7 +132,8 @@ What is left, with its reason:
 - The refresh walk's read-ahead, by reasoning and not seen in the bench: pairs read ahead
   before every link goes down may carry counts that include purged tokens, and after one
   link restarts its slot phase against the shared pair offer is arbitrary, so each other
-  link can send one report up to 8 messages late (specification, Refresh).
+  link can send its next one or two reports late, by up to 8 messages in all
+  (specification, Refresh).
 - The readies' asynchronous fall at core reset runs from core_rst_n through the
   synchronizer's set pin to the ports, an arc that the timer does not time; its clocked
   path is timed against the port budget.
