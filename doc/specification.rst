@@ -763,10 +763,11 @@ Refresh
 The refresh walk reads the local depth of queues 0 to 1,023 in turn, two at a
 time, through the ledger's refresh source, and offers each pair to all three links
 together with each link's admitted-token count as it was at the pair's second read.
-A pair that was read before a link last went down leaves that link without waiting for
-the count, because the purge takes unsent tokens back from it. A link sends the pair in
-its refresh slot, one message in eight, so each partner's shadows are rewritten within
-512 x 8 messages x 2 ns = 8.2 us of any change, whatever the load. While no link comes
+A pair that was read before a link last came up, whether it was then on offer or still
+read ahead, leaves that link without waiting for the count, because the purge takes
+unsent tokens back from it. A link sends the pair in its refresh slot, one message in
+eight, so each partner's shadows are rewritten within 512 x 8 messages x 2 ns = 8.2 us
+of any change, whatever the load. While no link comes
 up, every gap between two refresh reports on a lane is exactly 8 messages at any
 core_clk period from 1.111 to 1.25 ns, and a walk takes 8,192 ns. A link that comes up
 sends its first report as its 8th message, and the pair on offer waits for it. Each other
