@@ -1367,6 +1367,10 @@ module gypsum_qm_tb;
     counters_check("purge_during_unlink");
     reg_expect(R_CTRL, 32'h1C | model.die_id, "CTRL");
     status_check(7);
+    refresh_after_purge_case();
+    counters_check("refresh_after_purge");
+    reg_expect(R_CTRL, 32'h1C | model.die_id, "CTRL");
+    status_check(7);
   endtask
 
   // Link 1 taken down with confirmed, rejected and outstanding cells in three queues of slice 1. The
@@ -1662,9 +1666,10 @@ module gypsum_qm_tb;
     partner_depth_zero(0, queue);
   endtask
 
-  // Refresh bound and the window run's deadline, in time
+  // Refresh bound, the window run's deadline and the slack of a walk after the links come up, in time
   localparam real REFRESH_BOUND_NS = 8192.0;
   localparam real REFRESH_DEADLINE_NS = 8692.5;
+  localparam real REFRESH_WALK_ALLOWANCE_NS = 32.0;
 
   // Window overflow under a busy lane, then refresh convergence within 8.2 us
   task automatic test_window();
@@ -1758,6 +1763,7 @@ module gypsum_qm_tb;
   int          refresh_gaps[3];
   int          refresh_late[3];
   int          refresh_longest[3];
+  string       refresh_label = "refresh_slot";
 
   // A refresh pair is a DEPTH of an even queue and the next one. The test's own traffic changes
   // only odd queues, so no window report can look like one.
@@ -1790,8 +1796,8 @@ module gypsum_qm_tb;
       if (!passed(refresh_since[k] == 8 && queue == expected)) begin
         refresh_late[k]++;
         if (refresh_late[k] <= 2)
-          fail($sformatf("TEST refresh_slot: lane tx%0d sent the pair of 0x%03h %0d messages after 0x%03h, expected 0x%03h after 8",
-                         k, queue, refresh_since[k], refresh_last[k], expected));
+          fail($sformatf("TEST %s: lane tx%0d sent the pair of 0x%03h %0d messages after 0x%03h, expected 0x%03h after 8",
+                         refresh_label, k, queue, refresh_since[k], refresh_last[k], expected));
       end
     end
     refresh_last[k] = queue;
@@ -1866,6 +1872,139 @@ module gypsum_qm_tb;
     gen_deq = GEN_OFF;
     drain();
     drain_frees();
+  endtask
+
+  // Every link taken down by link_enable while TOKENs of link 1 wait for credits that partner 1 holds
+  // back. The purge takes those tokens back, so refresh pairs read before the down carry an admitted
+  // count for link 1 that its sent count never reaches again. Once the links are up, every lane must
+  // still carry a full walk in its slots and the partners' shadows must converge.
+  task automatic refresh_after_purge_case();
+    qm_link_book book;
+    logic [61:0] m;
+    int queues[16];
+    int die, hold_at, stream, start, admits_before, refusals_before, queued, unsent, inits, waited, up_at;
+    int window_cycles, pairs, refresh_cycles, flight_cycles, judge_from, deadline, mismatches, checked, depth;
+    die = model.die_id;
+    for (int i = 0; i < 16; i++)
+      queues[i] = remote_queue(1, (i & 1) << 1, i >> 1, 0);
+    hold_at = 10 + rnd.below(51);
+    stream = 120 + rnd.below(141);
+    case_start($sformatf("refresh_after_purge: every link down while link 1 holds unsent tokens, %0d enqueues %s %0d %s",
+                         stream, "and partner 1 stops reading", hold_at, "cycles into them"));
+
+    // One enqueue a cycle to class 0 queues of partner 1, slices 0 and 2 by turns
+    admits_before = model.admits;
+    refusals_before = model.refusals;
+    start = cycle + 2;
+    for (int i = 0; i < stream; i++)
+      enqueue(queues[i & 15], -1, 0, -1, start + i);
+    while (cycle < start + hold_at)
+      @(negedge core_clk);
+    u_partner1.hold_reads = 1;
+    drain();
+    wait_cycles(50);
+
+    // Tokens admitted for link 1 that are neither read by partner 1 nor waiting in its FIFO
+    queued = 0;
+    for (int i = 0; i < u_partner1.fifo.size(); i++) begin
+      m = u_partner1.fifo[i];
+      if (m[61:59] == M_TOKEN)
+        queued += m[51] + m[33];
+    end
+    book = model.book[1];
+    unsent = book.await_token.size() - queued;
+    $display("bench: refresh_after_purge: %0d enqueues admitted and %0d refused, %0d tokens in partner 1's FIFO, %0d unsent",
+             model.admits - admits_before, model.refusals - refusals_before, queued, unsent);
+    if (!passed(unsent > 0))
+      fail("TEST refresh_after_purge: no token waited unsent on link 1 when the links went down, so the case tests nothing");
+
+    // Every link down for 300 cycles, and until link 1's purge has ended. Links 0 and 2 purge at once,
+    // and if they came up alone the walk would move on and take the pairs read before the down past
+    // link 1 while it is still down. All three must come up together for those pairs to meet link 1 up.
+    for (int k = 0; k < 3; k++)
+      model.down_event(k, cycle, cycle + 400);
+    reg_write(R_CTRL, die);
+    model.set_ctrl(die);
+    for (int k = 0; k < 3; k++) begin
+      model.down_l1[k] = cycle + 10;
+      model.link_set(k, L_DOWN, 30);
+    end
+    wait_cycles(300);
+    while (model.unlinks_open(1) > 0)
+      wait_cycles(10);
+    inits = u_partner1.inits_seen;
+    reg_write(R_CTRL, 32'h1C | die);
+    model.set_ctrl(32'h1C | die);
+
+    // Partner 1 reads again once the block's INIT has restarted it, which empties its FIFO of the
+    // old TOKENs
+    waited = 0;
+    while (u_partner1.inits_seen == inits && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    u_partner1.hold_reads = 0;
+    wait_links(7, 4000);
+    up_at = cycle;
+
+    // A full walk on every lane, in order and 8 messages apart. The first pair of a walk leaves within
+    // one slot and the last 511 slots later, and the allowance takes the slot that a link coming up
+    // may cost the others and the phase of the slots against this window.
+    for (int k = 0; k < 3; k++) begin
+      refresh_since[k] = 0;
+      refresh_last[k] = -1;
+      refresh_gaps[k] = 0;
+      refresh_late[k] = 0;
+      refresh_longest[k] = 0;
+    end
+    refresh_label = "refresh_after_purge";
+    refresh_watch = 1;
+    window_cycles = $rtoi((REFRESH_BOUND_NS + REFRESH_WALK_ALLOWANCE_NS) / core_period);
+    wait_cycles(window_cycles);
+    refresh_watch = 0;
+    refresh_label = "refresh_slot";
+    for (int k = 0; k < 3; k++) begin
+      pairs = refresh_gaps[k] + ((refresh_last[k] >= 0) ? 1 : 0);
+      $display("TEST refresh_after_purge: lane tx%0d carried %0d refresh pairs in %0d cycles after the links came up, %0d gaps not 8 messages",
+               k, pairs, window_cycles, refresh_late[k]);
+      if (!passed(pairs >= 512))
+        fail($sformatf("TEST refresh_after_purge: lane tx%0d carried %0d refresh pairs in the %0.1f ns after every link came up, expected the 512 of a full walk",
+                       k, pairs, window_cycles * core_period));
+    end
+
+    // Shadows judged as the window run judges them, from the later of the last local change and the
+    // link up, since no walk moves while every link is down
+    refresh_cycles = $rtoi(REFRESH_BOUND_NS / core_period);
+    if (refresh_cycles * core_period < REFRESH_BOUND_NS)
+      refresh_cycles++;
+    flight_cycles = $rtoi((REFRESH_DEADLINE_NS - refresh_cycles * core_period) / core_period);
+    judge_from = (model.last_local_change > up_at) ? model.last_local_change : up_at;
+    deadline = judge_from + refresh_cycles + flight_cycles;
+    while (cycle < deadline)
+      @(negedge core_clk);
+    mismatches = 0;
+    checked = 0;
+    for (int q = 0; q < 1024; q++) begin
+      if (!model.local_exact(q, depth))
+        continue;
+      checked++;
+      if (u_partner0.pshadow[q] != depth || u_partner1.pshadow[q] != depth || u_partner2.pshadow[q] != depth) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("TEST refresh_after_purge: queue 0x%03h local depth %0d, partners hold %0d %0d %0d %0d cycles after the links came up",
+                         q, depth, u_partner0.pshadow[q], u_partner1.pshadow[q], u_partner2.pshadow[q], cycle - up_at));
+      end
+    end
+    $display("TEST refresh_after_purge: %0d settled local depths against the partners' shadows, %0d differ", checked,
+             mismatches);
+    if (!passed(checked > 1000))
+      fail($sformatf("TEST refresh_after_purge: only %0d queues had a settled local depth", checked));
+    if (!passed(mismatches == 0))
+      fail($sformatf("TEST refresh_after_purge: %0d queues not converged after the refresh bound", mismatches));
+
+    for (int i = 0; i < 16; i++)
+      dequeue_all(queues[i], "refresh_after_purge");
+    case_end("refresh_after_purge");
   endtask
 
   // Refresh pairs read as one snapshot
@@ -3879,6 +4018,9 @@ module gypsum_qm_tb;
       watchdog_us = 100.0;
     if (test_name == "reject")
       watchdog_us = 200.0;
+    // The linkdown run ends with a full refresh walk after every link came back
+    if (test_name == "linkdown")
+      watchdog_us = 80.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.1f us", watchdog_us));
     finish_bench();
