@@ -258,6 +258,91 @@ foreach lane {0 1 2} {
     $lane $steps [forward_offset $lane] $before_trim]
 }
 
+# core_clk tap trim
+# The tree stage balances its taps and gate feeders on global routes, which price the long branch nets well
+# above the extracted wires (the far tap of the links branch by about 15 ps on one net). After routing the
+# taps at the ends of the longest branch nets then reach their registers up to 35 ps before the latest one.
+# Each group more than 10 ps before the latest takes, in front of its buffer, the delay cells that bring its
+# mean arrival nearest the latest, each worth the mean delay of the tree stage's own delay cells here.
+proc clock_flops {net} {
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        lappend flops [get_pins [$inst getName]/CLK]
+      } elseif {[regexp {^(BUF|HB|INV|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set clock_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_clk_[a-z0-9]+_tap[0-9]+_buf$|_feed_buf$} [$inst getName]]} {
+    set flops [clock_flops [[$inst findITerm Y] getNet]]
+    if {[llength $flops]} {
+      dict set clock_groups $inst $flops
+    }
+  }
+}
+set cell_delays {}
+foreach inst [$block getInsts] {
+  if {[regexp {(_tap[0-9]+|_icg)_delay_buf} [$inst getName]]} {
+    set name [$inst getName]
+    lappend cell_delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  }
+}
+if {![dict size $clock_groups] || ![llength $cell_delays]} {
+  error "eco: the core_clk taps or the tree stage's delay cells are missing"
+}
+set step [expr {[tcl::mathop::+ 0.0 {*}$cell_delays] / [llength $cell_delays]}]
+proc group_means {} {
+  dict map {inst flops} $::clock_groups { mean_arrival $flops }
+}
+
+set means [group_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set trim_cells 0
+dict for {inst mean} $means {
+  if {$latest - $mean <= 10.0} {
+    continue
+  }
+  set count [expr {int(round(($latest - $mean) / $step))}]
+  set name [$inst getName]
+  $inst setDoNotTouch 0
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list $name/A] \
+      -buffer_name ${name}_eco_delay_buf -net_name ${name}_eco_delay]
+    set_dont_touch [get_cells [get_full_name $delay]]
+  }
+  $inst setDoNotTouch 1
+  incr trim_cells $count
+  puts [format "eco: %s at %.1f ps, %.1f before the latest, takes %d delay cells" $name $mean [expr {$latest - $mean}] $count]
+}
+puts [format "eco: core_clk groups from %.1f to %.1f ps, %d delay cells of %.1f ps added" \
+  [tcl::mathfunc::min {*}[dict values $means]] $latest $trim_cells $step]
+
 # One round: repair what misses, legalize what changed, route it again and time the result. Only what
 # misses is repaired. A hold margin just under zero keeps the repair from padding ends that meet hold
 # narrowly, which it otherwise does by the hundred.
@@ -355,6 +440,9 @@ proc eco_round {round timing_misses electrical_misses} {
   }
 
   wires $out/5_3_eco.spef
+  set means [dict values [group_means]]
+  puts [format "eco: after round %d: core_clk groups from %.1f to %.1f ps" $round [tcl::mathfunc::min {*}$means] \
+    [tcl::mathfunc::max {*}$means]]
   misses "after round $round"
 }
 
