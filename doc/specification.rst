@@ -1436,6 +1436,15 @@ clock, where setup and hold keep the same margin. This is done in two steps.
   delay cells the same way until the middle of the data lies nearest 10 ps before
   the clock.
 
+core_clk's taps and clock gate feeders are balanced in two steps too. The tree stage
+puts delay cells in front of the early ones until each group's mean register arrival
+lies within 10 ps of the latest, timed on global routes. Those routes price the long
+branch nets well above the extracted wires, so after routing the taps at the ends of
+the longest branch nets come out up to 35 ps early (the far tap of links 0 and 1 in
+run 68). The ECO stage therefore times the groups again on its own extraction and gives
+each one that is more than 10 ps early the delay cells that bring it nearest the
+latest, before its repair round.
+
 The port budgets count from the mean clock arrival of all of a domain's
 registers. A scan chain's port registers are its first and last flops, so each
 chain runs out over every other flop of its part of the die and back over the
