@@ -797,8 +797,11 @@ specification*, Spare cells): 2,686 spares and 541 tie cells in the final layout
 clusters with the base mix (34 on the grid, 21 fills), 22 dense clusters near the
 engine, the ledger and the ring's register block, and 35 spare flops on the other
 clocks (7 on rx_clk0, 8 each on rx_clk1, rx_clk2 and tx_clk, 4 on ring_clk). Every
-register of the block is within 35 um (Manhattan, between cell centres) of a spare
-of each kind, a spare flop of its own clock domain included.
+register of release 1.3's layout is within 35 um (Manhattan, between cell centres) of a
+spare of each kind, a spare flop of its own clock domain included. The delivered layout of
+release 1.3.4 (run 71) holds 2,837 spares and 567 tie cells, 2.60% of its 108,951 placed
+instances, on the same plan, and there 26 registers of link 2's receive FIFO stand 35.2 to
+47.4 um from the nearest spare flop on rx_clk2, beyond the reach.
 
 - Names: spare_<cluster>_<kind>_<n>, where the cluster is g, f or d with a number
   (grid, fill or dense) or <clock port>_<n> for a flop on another clock, and the

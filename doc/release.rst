@@ -1,6 +1,43 @@
 Gypsum-QM releases
 ==================
 
+Release 1.3.4
+-------------
+
+Release 1.3.4 is release 1.3.3 with one defect of the refresh walk mended: once every link
+had gone down while tokens waited unsent on one of them, the walk stopped on all three links
+after they came up again, until that link had sent as many new tokens as the purge took
+back. Pairs that the walk had read ahead carried admitted counts from before the purge, and
+a link let a pair go without its count only if that pair had been on offer while it was
+down. The walk now marks each read-ahead pair for every link that is down while it waits
+(*Gypsum-QM specification*, Refresh). The test is ``refresh_after_purge`` (linkdown run),
+which fails on release 1.3.3's RTL with no refresh pair on any lane in 8.2 us. The ECO stage
+now trims core_clk's taps on its own extraction, since the tree stage's balance on global
+routes left the far taps of the links branch up to 35 ps early after routing, which took the
+layout of the mended RTL to 80.5 ps of skew with OCV against 80 (*Gypsum-QM specification*,
+Clocking). The level is laid out anew from the RTL. Release 1.3.4 is commit 18d7bfe. Run 71,
+the steps of ``make signoff THREADS=6 SIGNOFF_JOBS=10`` with ``--record`` on both
+configurations, on a fresh clone (laid out and signed off at 30f1e0f, whose layout inputs
+and sign-off configurations equal 18d7bfe's, and measured at 18d7bfe), gave SIGNOFF PASS at
+800 MHz and at 900 MHz, 29 checks passed at each, the lock check included (frozen, antenna,
+rebuilt, levels and record not applicable; the run wrote the record). The equivalence
+checker proved the final netlist equal to the RTL, and every one of the project's own
+scripts, view checks and bad-input cases passed but the spare report (see Open). The
+README's table gives the figures; against release 1.3.3, setup at SS is +7.3 ps (+10.2),
+hold at FF +4.1 ps (+5.0), core_clk insertion at SS 335.3 ps (337.9) and its skew with OCV
+69.7 ps (69.8), and the RTL synthesizes to 85,782 cells (85,563).
+
+Open:
+
+- The spare report fails on release 1.2's change list, as before, and on 26 registers of
+  link 2's receive FIFO, which stand 35.2 to 47.4 um from the nearest spare flop on rx_clk2,
+  beyond the reach of 35 um, because the placement after the spare insertion moved them
+  (``signoff/pending``).
+- ``refresh_after_purge`` brings the three links up together after a link_enable write,
+  with tokens unsent on link 1 only; a link that comes up after the others, the other causes
+  of a link down and a pair read during a purge's wait are not driven.
+- U1, U5 and F6 stay as release 1.3.3 leaves them.
+
 Release 1.3.3
 -------------
 

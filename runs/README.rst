@@ -81,6 +81,10 @@ Run   Commit    Stage reached WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC count
 65    a941edd   routing       +8.3 x    0 x       +1.1 x    n/a        0 r       n/a
 66    none      routing       +10.1 x   0 x       +3.5 x    n/a        0 r       n/a
 67    fac4387   sign-off      +10.2 s   0 s       +5.0 s    n/a        0 r, 0 d  34,698
+68    db5a01b   routing       +6.3 x    0 x       +6.8 x    n/a        0 r       n/a
+69    6a172fa   routing       +6.3 x    0 x       +6.8 x    n/a        0 r       n/a
+70    none      routing       +6.3 x    0 x       +4.7 x    n/a        0 r       n/a
+71    18d7bfe   sign-off      +7.3 s    0 s       +4.1 s    n/a        0 r, 0 d  34,464
 ===== ========= ============= ========= ========= ========= ========== ========= ==========
 
 \* all groups; the core_clk share of run 2's TNS was not kept. \*\* over both modes at SS and FF, on
@@ -146,6 +150,15 @@ global routes (the content of 88911fc's flow but for a comment), and its clock r
 release run, ``make final THREADS=6`` on a fresh clone of 88911fc, then at fac4387 (no layout input
 changed, and no stage ran again) both sign-off configurations with ``--record``, the project's own
 measurements, the views and their checks. Run 67's final DEF equals run 66's byte for byte.
+Runs 68 to 71 are release 1.3.4's, the refresh walk's counts after a purge: run 68 was ``make final
+THREADS=8`` on a fresh clone of db5a01b (the mended RTL) and the project's own measurements, whose
+clock report missed the skew with OCV; run 69 was ``make final THREADS=6`` on a fresh clone of
+6a172fa, with the same layout inputs, and gave the same layout and miss; run 70 was the ECO and
+finishing stages again on run 68's clone with 30f1e0f's ECO stage, which trims core_clk's taps on the
+extracted wires, and its clock report; run 71 was the release run, ``make final THREADS=6`` and both
+sign-off configurations with ``--record`` on a fresh clone of 30f1e0f, then at 18d7bfe (no layout
+input changed) the project's own measurements, the views and their checks. Run 71's final DEF
+equals run 70's byte for byte.
 
 Records:
 
@@ -186,8 +199,11 @@ Records:
   1.3.3.
 * ``purge_walk.rst``: runs 65 to 67, release 1.3.3: the purge walk's test and its failing lines, the
   clock report's skew miss on the first layout and the taps balanced on global routes, and the release
-  run; excerpts in ``run67/``. ``layout.png`` is now the final picture of run 67, reduced to 720
-  pixels by ImageMagick.
+  run; excerpts in ``run67/``. ``layout.png`` was the final picture of run 67 until release 1.3.4.
+* ``refresh_purge.rst``: runs 68 to 71, release 1.3.4: the refresh walk's test and its failing lines,
+  the skew miss of the first layout and its cause, the tap trim in the ECO stage, the spare report's
+  new misses, and the release run; excerpts in ``run71/``. ``layout.png`` is now the final picture of
+  run 71, reduced to 720 pixels by ImageMagick.
 * ``mended_rtl.rst``: runs 58 to 61, release 1.3.1: the tests of the six mends and their failing lines
   on release 1.3's RTL, the clock report's skew with OCV, the layout of the mended RTL, the spare report's
   two misses, and the release run; excerpts in ``run61/``. ``layout.png`` was the final picture of run
